@@ -1,0 +1,358 @@
+Interface
+=========
+
+The fold engine has four streams on its west and east edges, one clock and one reset
+for each of its three functional domains, and scan access on its south edge. Every
+stream uses a valid/ready or valid/credit handshake, and a beat is transferred on a
+rising edge of the stream's clock where valid and ready (or valid and a credit) are
+both high. Bit 0 is the least significant bit of every field.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+   * - ``return_valid``, ``return_data``, ``return_tag``, ``return_last``
+     - in
+     - 1, 256, 16, 1
+     - chan_clk
+     - west
+   * - ``return_ready``
+     - out
+     - 1
+     - chan_clk
+     - west
+   * - ``host_valid``, ``host_data``, ``host_last``
+     - in
+     - 1, 128, 1
+     - host_clk
+     - west
+   * - ``host_ready``
+     - out
+     - 1
+     - host_clk
+     - west
+   * - ``request_valid``, ``request_data``
+     - out
+     - 1, 64
+     - core_clk
+     - west
+   * - ``request_ready``
+     - in
+     - 1
+     - core_clk
+     - west
+   * - ``program_valid``, ``program_data``, ``program_kind``, ``program_last``
+     - out
+     - 1, 256, 2, 1
+     - core_clk
+     - east
+   * - ``program_credit``
+     - in
+     - 1
+     - core_clk
+     - east
+   * - ``core_clk``, ``chan_clk``, ``host_clk``, ``scan_clk``
+     - in
+     - 1 each
+     -
+     - south
+   * - ``core_rst_n``, ``chan_rst_n``, ``host_rst_n``
+     - in
+     - 1 each
+     - asynchronous
+     - south
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 1, 1, 16
+     - scan_clk
+     - south
+   * - ``scan_out``
+     - out
+     - 16
+     - scan_clk
+     - south
+
+``test_mode`` and ``scan_en`` are low in functional operation. With ``test_mode``
+high, every register is clocked by ``scan_clk`` and ``scan_en`` selects shift. The
+port timing budgets are in the plan, under clocking.
+
+Codewords and tags
+------------------
+
+A codeword is 32,768 bits in 256 column blocks of 128 bits. Bit ``i`` of column block
+``j`` is codeword bit ``128 j + i``. A fold job names one destination wordline and its
+source pages, and every source page holds four codewords (codeword index 0 to 3).
+
+Every codeword that the engine requests carries a 16-bit tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:9
+     - generation
+   * - 8:4
+     - wordline entry (0 to 31)
+   * - 3:2
+     - page (0 to 3)
+   * - 1:0
+     - codeword (0 to 3)
+
+The generation is 7 bits. It advances by one at every assertion of ``core_rst_n`` and
+at every assertion of ``chan_rst_n``, and it returns to 0 only when all three resets
+are asserted together. The read path must deliver or drop every return within 127
+generation advances of its request, and must not deliver a return that was requested
+before all three resets were last asserted together.
+
+Read requests
+-------------
+
+Each accepted beat of ``request_data`` is one request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:62
+     - kind: 1 page sense, 2 codeword transfer (0 and 3 are never sent)
+   * - 61:46
+     - tag (the codeword field is 0 in a page-sense request)
+   * - 45:32
+     - 0
+   * - 31:0
+     - source page address, from the fold job
+
+A page-sense request is sent for every source page of a wordline once the fold job is
+accepted, in acceptance order, bounded only by the 32 wordline entries. A transfer
+request asks for one codeword of a page whose sense request has been sent. Page-sense
+requests go ahead of transfer requests when both are waiting.
+
+Codewords are numbered in egress order: wordline in acceptance order, then page, then
+codeword. Let ``e`` be the number of the oldest codeword not yet streamed east. A
+transfer request for codeword ``k`` is sent only while ``k < e + 64``, in increasing
+``k``. A codeword that was returned to idle (after an errored return or a chan_clk
+reset) is requested again by the same rule, so it goes ahead of any higher ``k``.
+
+The read path may return transfers in any order but one: codeword ``k`` is returned
+only after every codeword numbered ``k - W`` or lower has been returned, where
+``W = 2 NUM_LANES + 3`` (11 at four lanes). The engine holds a return of ``k >= e + W``
+at the head of the read-return stream until ``e`` advances, so a read path that breaks
+the rule can stop the engine, but never corrupts data.
+
+The window of 64 transfers is sized for 16 channels. A transfer of 4 KB at 1.6 GB/s
+occupies its channel for 2.56 us, and the four codewords of a page share one channel,
+so 64 requests spanning 16 source pages on 16 channels keep every channel busy. The
+return port then carries 25.6 GB/s, which is one codeword per 225.7 core cycles.
+
+Read returns
+------------
+
+A return is exactly 128 beats. Beat ``b`` carries column block ``2 b`` in bits 127:0
+and column block ``2 b + 1`` in bits 255:128. ``return_tag`` is taken from the first
+beat, and ``return_last`` must be high on beat 127 and only there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - tag's generation is current and its codeword is requested
+     - decoded and streamed east in its place
+   * - any other tag (stale generation, codeword not requested)
+     - all 128 beats are taken and dropped, and the dropped count advances
+   * - ``return_last`` before beat 127 (short)
+     - the engine pads the return to 128 beats with ``return_ready`` low, drops it,
+       advances the errored count and requests the codeword again
+   * - no ``return_last`` on beat 127 (long)
+     - beats up to and including the next ``return_last`` are taken and discarded,
+       the errored count advances and the codeword is requested again
+
+A short or long return with a stale tag advances the dropped count only.
+
+Host packets
+------------
+
+The host stream carries packets of one header beat and ``length`` payload beats, with
+``host_last`` high on the last beat of each packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header bits
+     - field
+   * - 127:124
+     - type: 1 host write, 2 fold job, 3 configuration
+   * - 123:116
+     - length: payload beats (write 1 to 64, fold job 1, configuration 0)
+   * - 115:100
+     - identifier, echoed in the east stream
+   * - 99:0
+     - write: the host's own fields, passed east unchanged; configuration: the fields
+       below; fold job: 0
+
+A packet with another type, a length out of range, a configuration field out of range,
+or ``host_last`` on any beat but its last is discarded whole. Beats are then taken and
+discarded up to the next ``host_last``, and the bad-packet count advances. A packet is
+visible to the core only once its last beat has been written, so no part of a
+discarded packet is parsed.
+
+The payload beat of a fold job holds the four source page addresses: page 0 in bits
+31:0, page 1 in 63:32, page 2 in 95:64 and page 3 in 127:96. Page 3 is ignored while
+pages per wordline is 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration bits
+     - field
+     - range
+     - after core reset
+   * - 3:0
+     - iteration limit
+     - 1 to 15
+     - 8
+   * - 6:4
+     - flip threshold of the first iteration
+     - 1 to 4
+     - 4
+   * - 10:8
+     - flip threshold of later iterations
+     - 1 to 4
+     - 3
+   * - 12
+     - pages per wordline: 0 for 3 (TLC), 1 for 4 (QLC)
+     - 0 or 1
+     - 0
+   * - 19:16
+     - interleave ratio: fold units per host unit
+     - 1 to 15
+     - 4
+
+Other configuration bits are ignored. Packets take effect in their order on the
+stream. Pages per wordline binds every fold job that follows the configuration packet.
+The iteration limit and thresholds bind a codeword whose decode starts after the
+packet is parsed, and whether a codeword already loaded starts before or after it is
+free. The interleave ratio binds from the next unit boundary on the east stream.
+
+A fold job waits in the host buffer while all 32 wordline entries are in use, and the
+packets behind it wait with it.
+
+Program stream
+--------------
+
+The east stream carries units, each a run of beats with ``program_last`` on the last.
+Units never interleave, but the beats of a unit need not be consecutive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``program_kind``
+     - unit
+     - beats
+   * - 0
+     - fold data: one codeword, beat ``b`` carrying column blocks ``2 b`` and ``2 b + 1``
+     - 128
+   * - 1
+     - host write: the header in bits 127:0 of the first beat, then each payload beat in
+       bits 127:0, with bits 255:128 zero
+     - 1 + length
+   * - 2
+     - status reply
+     - 1
+
+Fold units leave in egress order. A codeword that converged leaves corrected. A
+codeword that failed at the iteration limit leaves as the decoder left it, and its
+wordline's status reply reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status bits
+     - wordline complete (type 1)
+     - configuration applied (type 2)
+   * - 255:252
+     - 1
+     - 2
+   * - 251:236
+     - job identifier
+     - packet identifier
+   * - 63:0
+     - failed mask in 15:0 (bit ``4 page + codeword``), dropped returns in 31:16,
+       errored returns in 47:32, bad host packets in 63:48
+     - the configuration fields as applied, in bits 19:0
+   * - others
+     - 0
+     - 0
+
+The three counts are the events since the previous wordline-complete reply, each
+saturating at 65,535. A wordline-complete reply leaves right after the wordline's last
+codeword, and a configuration reply at the next unit boundary after the packet is
+parsed.
+
+At a unit boundary the egress chooses in this order: a waiting status reply; a fold
+unit, if fewer than ratio fold units have left since the last host unit; a host unit;
+a fold unit. A fold unit is ready when its codeword has been decoded and wholly moved
+into the reorder buffer, and a host unit when its whole packet is in the host buffer.
+So either side goes alone while the other is empty.
+
+Credits
+-------
+
+The east receiver grants 16 beats of credit. The engine holds a credit counter, sends
+a beat only while the counter is above zero, and decrements it for every beat. Each
+cycle with ``program_credit`` high returns one credit. After ``core_rst_n`` the counter
+is 16, so the east receiver must reset with ``core_rst_n`` and discard a unit that has
+no ``program_last``. Every beat leaves at most five core cycles after the buffer read
+that supplied it, provided a credit is in hand.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously to its clock inside
+the block. Each must be held low for at least 20 ns (16 cycles of chan_clk at 800 MHz)
+with all three functional clocks running, and may be asserted at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - Clears every core_clk register: wordline entries, lanes, reorder buffer, egress,
+       configuration (to the values above) and counts. Empties both buffers on both
+       sides. Advances the generation. Sets the credit counter to 16. Drops the unit in
+       flight east without ``program_last``.
+   * - ``chan_rst_n``
+     - Empties the read-return buffer on both sides and drops a partly loaded
+       codeword. Every codeword that is requested or partly loaded returns to idle and
+       the sense flag of its page clears, so page and codeword are requested again.
+       Advances the generation. Decoded codewords and everything else in core_clk stay.
+   * - ``host_rst_n``
+     - Drops a partly received packet and every whole packet not yet parsed. A host
+       unit already started east finishes from its latched length. The host buffer is
+       then emptied on both sides, and ``host_ready`` stays low until it is.
+       Configuration, fold jobs and status already parsed stay.
+
+No port accepts a transfer while the logic behind it is in reset: ``return_ready`` is
+low while either side of the read-return buffer is in reset, and ``host_ready`` while
+either side of the host buffer is. A domain that keeps running sees another domain's
+reset only through synchronizers, at both assertion and release. After a reset of
+core_clk alone, the host write side discards the rest of a packet that was being
+received, up to its ``host_last``, before it takes a header again.
+
+Integration rules
+-----------------
+
+- The east receiver resets with ``core_rst_n`` and grants 16 beats of credit.
+- The read path keeps the return-order rule above and the generation rules under
+  codewords and tags.
+- ``scan_en`` and ``test_mode`` are held low in functional operation.

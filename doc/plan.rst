@@ -1,0 +1,385 @@
+Fold engine plan
+================
+
+The fold engine reads SLC codewords back from the flash channels, corrects them with a
+hard-decision bit-flipping decoder for a quasi-cyclic LDPC code, puts them back in
+wordline order and streams one-shot program data east, interleaved with host SLC write
+data. It is one flat ASAP7 block, ``fold_engine``, with a 709 ps core clock and two
+foreign clock domains on its west edge. The ports, packets and reset behaviour seen
+from outside are in the interface manual. This manual gives the code, the decoder
+schedule, the units, clocking, floorplan and the sizes behind them.
+
+Data flow
+---------
+
+The scoreboard accepts a fold job, stores its source page addresses and sends a
+page-sense request for each page, then transfer requests in egress order. Codewords
+return on chan_clk, 128 beats of 256 bits, and cross into core_clk through the
+read-return buffer. The dispatcher checks each codeword's tag with the scoreboard and
+loads it into an idle decode lane. The lane corrects it and drains it into the reorder
+buffer, which releases codewords in egress order. The egress merges them with host
+write units by the interleave ratio onto the credited east stream. Host packets cross
+on host_clk through the host buffer and are parsed in core_clk into fold jobs,
+configuration writes and host write units.
+
+Code
+----
+
+The parity-check matrix ``H`` has 4 row blocks and 256 column blocks of 128 x 128
+circulant permutation matrices. Bit ``i`` of column block ``j`` checks row
+``(i + s_r(j)) mod 128`` of row block ``r``, for each ``r`` from 0 to 3, with
+
+``s_r(j) = (a_r j + b_r + c_r floor(j / 128)) mod 128``
+
+.. list-table::
+   :header-rows: 1
+
+   * - row block r
+     - a_r
+     - b_r
+     - c_r
+   * - 0
+     - 27
+     - 125
+     - 40
+   * - 1
+     - 41
+     - 7
+     - 91
+   * - 2
+     - 100
+     - 120
+     - 109
+   * - 3
+     - 94
+     - 11
+     - 126
+
+The syndrome is 512 bits, ``S_r[x]`` for row ``x`` of row block ``r``, and is the XOR
+of every codeword bit that checks that row.
+
+Distinct columns
+  Columns ``(j, i)`` and ``(j', i')`` are equal exactly when the four differences
+  ``d_r = s_r(j) - s_r(j')`` are equal mod 128. Within one half (both blocks below 128,
+  or both at 128 and above) ``d_2 - d_0 = 73 (j - j')``, and 73 is odd, so it vanishes
+  only for ``j = j'``. Across the halves, with ``j`` below 128 and ``j'`` above,
+  ``d_r = a_r (j - j') - c_r``, and ``d_2 = d_0`` forces ``j - j' = 29 mod 128``. Then
+  ``d_1 - d_0 = 14 x 29 - 51 = 99 mod 128``, which is not 0. So all 32,768 columns are
+  distinct and a single error has a unique syndrome. Without the ``c_r`` term, blocks
+  ``j`` and ``j + 128`` would be equal.
+
+Rank and message length
+  Every column has exactly one 1 in each row block, so the four row blocks have equal
+  row sums and ``rank(H) <= 509``. Gaussian elimination over GF(2) gives
+  ``rank(H) = 508``, so the code has 32,768 - 508 = 32,260 message bits. The model
+  recomputes both figures.
+
+Encoding
+  Column blocks 126, 127, 254 and 255 carry the parity, and together they have rank
+  508. The other 252 blocks carry 32,256 message bits. To encode, the syndrome of the
+  message blocks is computed, and the 512 x 512 system of the parity blocks is solved
+  by Gaussian elimination, taking pivots in increasing bit order of the parity blocks
+  (block 126 first) and setting the four bits that get no pivot to 0. The testbench
+  and the model both encode this way.
+
+Decoder schedule
+----------------
+
+The decoder works on the codeword ``c`` and its syndrome ``S``.
+
+1. After load, ``S = H c``. If ``S`` is zero the codeword has converged after 0
+   iterations and leaves unchanged.
+2. Iteration ``n`` (from 1) uses the threshold ``t`` of the first iteration if ``n = 1``
+   and of later iterations otherwise. Column blocks are visited in order ``j = 0 .. 255``.
+3. For block ``j`` and each bit ``i``, the count of unsatisfied checks is the number of
+   row blocks ``r`` with ``S_r[(i + s_r(j)) mod 128] = 1``, and the bit flips when the
+   count is at least ``t``.
+4. The decision for block ``j`` reads a syndrome that holds the flips of every block
+   up to ``j - 2`` of this iteration and of every earlier iteration, but not those of
+   block ``j - 1``. The flips of block ``j`` enter the syndrome before block ``j + 2``
+   decides.
+5. At the end of an iteration every flip has entered the syndrome and every block has
+   been written back. If ``S`` is zero the codeword has converged after ``n``
+   iterations. If not and ``n`` equals the iteration limit, it has failed. Otherwise
+   iteration ``n + 1`` starts, and its block 0 sees all flips of iteration ``n``.
+
+The schedule is checked only at iteration ends. A codeword that fails leaves with the
+bits as they stand after its last iteration.
+
+Decode lane
+-----------
+
+A lane holds two codeword slots in two ``sram_256x128`` banks. Slot ``s`` uses rows
+``128 s`` to ``128 s + 127`` of both banks. Even column blocks lie in bank 0 and odd ones
+in bank 1, so block ``j`` of slot ``s`` is row ``128 s + floor(j / 2)`` of bank
+``j mod 2``.
+
+Load
+  One 256-bit beat (blocks ``2 b`` and ``2 b + 1``) is written per cycle, to both banks,
+  and the syndrome takes both blocks in the same cycle.
+
+Drain
+  Two blocks (one row of each bank) are read per cycle into the reorder buffer. Load
+  has priority over drain, so loading the next codeword overlaps draining the last and
+  never throttles the read-return stream.
+
+Decode
+  One column block per cycle. The read of block ``j`` and the write-back of block
+  ``j - 3`` go to different banks. Read data is registered before the flip XOR, and
+  write data comes from a register, so no path runs from one macro to another in one
+  cycle. Write-back has priority over load and drain.
+
+Syndrome alignment
+  Each row block's syndrome register is kept rotated so that bit ``i`` of the current
+  block reads register bit ``i``. Between blocks it turns by ``a_r``, with ``c_r`` more
+  at block 128 and ``c_r`` less at the wrap to block 0, so alignment is fixed wiring
+  and no barrel shifter sits in the loop.
+
+Flip loop
+  The syndrome flops feed the unsatisfied-check counts and threshold compare into the
+  flip register. The flip register enters the syndrome in the next cycle. Each is one
+  register-to-register stage, and together they make the two-block schedule above.
+
+A lane is idle when it is not decoding, holds no loaded codeword that waits to decode,
+and has a free slot. A slot is free once its drain has read the last row, or at once
+when its load is discarded. A lane that only drains is idle. A drain waits while its
+lane decodes, because the decode uses both banks in every cycle. The dispatcher gives a codeword only to an
+idle lane, lowest number first.
+
+Ordering and windows
+--------------------
+
+Codewords are numbered ``k`` in egress order, modulo 4096, and ``e`` is the oldest
+codeword not yet streamed. The reorder buffer gives codeword ``k`` slot ``k mod 4``,
+usable only while ``k < e + 4``. A lane may be loaded with ``k`` only while
+``k < e + W``, ``W = 2 NUM_LANES + 3``. Then at most ``W - 1`` codewords after ``e``
+are held, three of them in the reorder buffer, so at most ``2 NUM_LANES - 1`` wait in
+lanes and one of the ``2 NUM_LANES`` lane slots is always free for ``e``. Transfer
+requests run ahead to ``k < e + 64`` to keep 16 channels busy, and the read path's
+return-order rule keeps returns inside the loading window.
+
+Wordline entries form a ring of 32 in acceptance order. Each holds the job identifier,
+pages per wordline (latched at acceptance), a sense flag for each page and a state for
+each of its 16 codewords: idle, requested, loading, decoding, decoded or failed.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - contents
+   * - ``fold_engine``
+     - all
+     - top, test clock muxes, reset synchronizers, generation control
+   * - ``return_ingress``
+     - chan_clk, core_clk
+     - read-return write side, four ``cdc_ram_128x64``, Gray pointers, tag buffer,
+       dispatcher
+   * - ``host_ingress``
+     - host_clk, core_clk
+     - host write side, two ``cdc_ram_128x64``, packet parser, configuration registers
+   * - ``fold_scoreboard``
+     - core_clk
+     - 32 wordline entries, codeword states, one ``sram_128x64`` of source page
+       addresses, request issue
+   * - ``decode_lane``
+     - core_clk
+     - one lane, two ``sram_256x128`` banks, syndrome, flip logic, iteration control
+   * - ``reorder_buffer``
+     - core_clk
+     - four ``sram_256x128`` banks as two 256-bit pairs, slot allocation
+   * - ``egress``
+     - core_clk
+     - interleave, credit counter, status replies, counts, output registers
+
+Wrappers, each in its own file: ``sram_256x128`` (fakeram_256x128), ``sram_128x64``
+(fakeram7_128x64), ``cdc_ram_128x64`` (fakeregfile_128x64), ``clock_gate`` (ICG cell,
+test enable on ``scan_en``), ``clock_mux`` (test clock select), ``sync_cell``
+(two-stage synchronizer) and ``reset_sync``. The lane count is ``NUM_LANES``, 2 to 5,
+and the macros number ``11 + 2 NUM_LANES``.
+
+Read-return buffer
+  The write side writes beat ``b`` of a codeword to row ``b`` of the four macros (64 bits
+  each). The 8-bit write pointer counts beats, and its top bit (the codeword bit) goes
+  with a two-entry tag buffer. The tag, and at the codeword's end its error flag, are
+  written into the entry of the codeword bit, and the core reads an entry only once the
+  synchronized Gray pointer shows the rows behind it written (a qualified crossing).
+
+Host buffer
+  The write side commits its Gray pointer only at the end of a good packet, so a packet
+  that is bad or cut by a reset is never seen by the core. A 1 KB write unit and its
+  header take 65 of the 128 rows, so the next unit can arrive while one leaves.
+
+Unit connections
+----------------
+
+All signals below are in core_clk. ``L`` is ``NUM_LANES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+     - meaning
+   * - return_ingress, lanes
+     - ``load_lane[L]``, ``load_valid``, ``load_data[256]``, ``load_beat[7]``,
+       ``load_tag[16]``, ``load_seq[12]``, ``load_wordline_last``
+     - one beat of the codeword being loaded into the one-hot selected lane; tag,
+       number and last-of-wordline flag hold for the whole codeword
+   * - return_ingress, lanes
+     - ``load_end``, ``load_error``, ``load_abort``
+     - the codeword's end, with its error flag; ``load_abort`` drops a partly loaded
+       codeword after a chan_clk reset
+   * - lanes, return_ingress
+     - ``lane_idle[L]``
+     - idle as defined above
+   * - return_ingress, fold_scoreboard
+     - ``query_valid``, ``query_tag[16]``
+     - asks whether a return's tag is current and requested
+   * - fold_scoreboard, return_ingress
+     - ``query_done``, ``query_accept``, ``query_hold``, ``query_seq[12]``,
+       ``query_wordline_last``
+     - one cycle later: accept (the codeword moves to loading), hold (``k >= e + W``,
+       ask again) or neither (drop)
+   * - return_ingress, fold_scoreboard
+     - ``load_done_valid``, ``load_done_tag[16]``, ``load_done_error``
+     - a loaded codeword is complete (to decoding) or errored (to idle)
+   * - return_ingress, fold_scoreboard
+     - ``chan_reset_seen``
+     - high while the core side is held in reset by chan_rst_n; loading and requested
+       codewords go to idle and their sense flags clear
+   * - lanes, fold_scoreboard
+     - ``done_valid[L]``, ``done_tag[L][16]``, ``done_failed[L]``
+     - decode finished; the codeword is decoded or failed
+   * - lanes, reorder_buffer
+     - ``drain_request[L]``, ``drain_seq[L][12]``, ``drain_tag[L][16]``,
+       ``drain_failed[L]``, ``drain_wordline_last[L]``
+     - a decoded codeword waits for its slot
+   * - reorder_buffer, lanes
+     - ``drain_grant[L]``
+     - one-cycle pulse: the slot is reserved and the lane may drain
+   * - lanes, reorder_buffer
+     - ``drain_valid[L]``, ``drain_beat[L][7]``, ``drain_data[L][256]``
+     - one drained row; a drain write has priority over an egress read of the same pair
+   * - reorder_buffer, egress
+     - ``head_ready``, ``head_tag[16]``, ``head_failed``, ``head_wordline_last``
+     - slot ``e mod 4`` holds a whole codeword
+   * - egress, reorder_buffer
+     - ``head_read_valid``, ``head_read_beat[7]``; back ``head_read_ready`` in the same
+       cycle and ``head_read_data[256]`` two cycles after an accepted read; ``head_done``
+     - streaming of the head codeword; ``head_done`` frees the slot and advances ``e``
+   * - reorder_buffer, fold_scoreboard
+     - ``streamed_valid``, ``streamed_tag[16]``
+     - codeword ``e`` has left
+   * - fold_scoreboard, egress
+     - ``status_valid``, ``status_id[16]``, ``status_failed[16]``; back ``status_taken``
+     - a wordline has fully left
+   * - host_ingress, fold_scoreboard
+     - ``job_valid``, ``job_id[16]``, ``job_pages[128]``, ``job_pages_per_wordline``;
+       back ``job_ready``
+     - a fold job
+   * - host_ingress, lanes
+     - ``config_iteration_limit[4]``, ``config_threshold_first[3]``,
+       ``config_threshold_later[3]``
+     - decoder settings, sampled at decode start
+   * - host_ingress, egress
+     - ``config_ratio[4]``, ``config_reply_valid``, ``config_reply_id[16]``,
+       ``config_reply_fields[20]``; back ``config_reply_taken``
+     - interleave ratio and configuration replies
+   * - host_ingress, egress
+     - ``host_unit_ready``, ``host_unit_beats[7]``; back ``host_read_valid``;
+       ``host_read_data[128]`` two cycles later; back ``host_unit_done``
+     - a whole write packet at the head of the host buffer, header included
+   * - return_ingress, host_ingress, egress
+     - ``return_dropped``, ``return_errored``, ``host_bad_packet``
+     - one-cycle events for the status counts
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - registers
+   * - core_clk
+     - 709 ps
+     - controller PLL
+     - lanes, scoreboard, reorder buffer, egress, requests, core sides of both buffers
+   * - chan_clk
+     - 1250 ps
+     - flash channel subsystem
+     - write side of the read-return buffer
+   * - host_clk
+     - 1000 ps
+     - host write buffer
+     - write side of the host buffer
+   * - scan_clk
+     - 10 ns
+     - tester
+     - every register, shift mode only
+
+The three functional clocks are mutually asynchronous. The crossings are the Gray
+pointers and reset states through ``sync_cell``, the tag buffer and the packet words
+as qualified crossings, and data through the two-clock macros. Each crossing is
+bounded by ``set_max_delay -ignore_clock_latency`` at the faster clock's period, with
+``set_false_path -hold``. No clock groups are used.
+
+Each domain's reset passes through its own ``reset_sync``, asserted asynchronously and
+released after two edges. Functional registers use synchronous reset, since no ASAP7
+scan flop has an asynchronous reset. A domain that keeps running learns of another
+domain's reset through a ``sync_cell``, so it sees assertion and release on its own
+edges. The write side of each buffer first drops its ready register and only then
+resets its own logic, and the raw reset of its own domain gates ready after the
+register. The generation register has no reset. It clears when all three resets are
+seen together in core_clk and advances once for each core_clk or chan_clk reset.
+
+Modes are ``func`` and ``shift``. In shift mode ``test_mode`` and ``scan_en`` are high
+and every domain runs on scan_clk through its ``clock_mux``. Scan flops are swapped in
+after the floorplan and stitched by placement into 16 chains, each within one clock
+domain, balanced in length, none ending on a synchronizer's first stage. Only the
+reset synchronizers stay off the chains.
+
+Floorplan
+---------
+
+The outline is 1:2 with its long edges east and west, at 62% utilization of cells and
+macros over the core. Every macro stays in R0 or MY, since the fakeram pins and supply
+stripes are on M4 along one vertical edge.
+
+- The twelve 256x128 banks (16.72 x 84 um) form three rows of two facing pairs, each
+  pair with its pins toward a logic channel between its two banks. South row: lanes 0
+  and 1. Middle row: reorder pairs 0 and 1, beside the egress. North row: lanes 2 and 3.
+- The west band holds the six two-clock macros in MY with pins facing east, near the
+  west pins they serve, with the chan_clk and host_clk logic beside them. The scoreboard
+  macro sits next to the request pins.
+- The east band holds the egress with its output registers against the east pins.
+- Channels beside macros are 0 or at least 15 um wide, so every row gets its taps.
+- Rails on M1 and M2, M5 and M6 straps crossing the macros' M4 stripes, and an M8 and
+  M9 mesh that carries the supply pins. Signals stay on M1 to M7.
+
+Timing budget
+-------------
+
+At SS (0.63 V, 100 C) a scan flop has about 97 ps clock-to-output and 40 ps setup, so
+with 20 ps uncertainty and 5% OCV a core_clk stage has about 520 ps of logic and wire.
+The macros have typical views only and take a 10% derate, so their figures (240 ps
+clock-to-output, 55 ps setup, 55 ps hold) are estimates, and every macro pin is
+registered on both sides. The core_clk tree is built from the south pin with wire RC
+on M5 and large buffers, to at most 380 ps insertion and 60 ps skew. Scheduled offsets
+are listed in the offset table, each at most 150 ps.
+
+Throughput
+----------
+
+A lane spends per codeword about 226 cycles loading at the 800 MHz return rate (181 at
+1000 ps), 2 x 256 decode cycles at two iterations, and a few cycles of pipeline fill at
+each iteration end. Draining overlaps the next load. Four lanes then give about
+``(226 + 512 + 20) / 4 = 190`` cycles per codeword, under the required 225. The
+read-return stream at 800 MHz delivers at most one codeword per 225.7 core cycles, so
+the throughput run clocks chan_clk at 1000 ps to keep the lanes saturated.
