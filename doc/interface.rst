@@ -107,8 +107,8 @@ Every codeword that the engine requests carries a 16-bit tag.
      - codeword (0 to 3)
 
 The generation is 7 bits. It advances by one at every assertion of ``core_rst_n`` and
-at every assertion of ``chan_rst_n``, and it returns to 0 only when all three resets
-are asserted together. The read path must deliver or drop every return within 127
+at every assertion of ``chan_rst_n`` (by one only, where both begin in the same core_clk
+cycle), and it returns to 0 only when all three resets are asserted together. The read path must deliver or drop every return within 127
 generation advances of its request, and must not deliver a return that was requested
 before all three resets were last asserted together.
 
@@ -243,8 +243,9 @@ The iteration limit and thresholds bind a codeword whose decode starts after the
 packet is parsed, and whether a codeword already loaded starts before or after it is
 free. The interleave ratio binds from the next unit boundary on the east stream.
 
-A fold job waits in the host buffer while all 32 wordline entries are in use, and the
-packets behind it wait with it.
+Packets are parsed one at a time in stream order. A fold job waits in the host buffer
+while all 32 wordline entries are in use, and a host write waits at the head until it
+has left east, and the packets behind either wait with it.
 
 Program stream
 --------------
@@ -298,9 +299,10 @@ saturating at 65,535. A wordline-complete reply leaves right after the wordline'
 codeword, and a configuration reply at the next unit boundary after the packet is
 parsed.
 
-At a unit boundary the egress chooses in this order: a waiting status reply; a fold
-unit, if fewer than ratio fold units have left since the last host unit; a host unit;
-a fold unit. A fold unit is ready when its codeword has been decoded and wholly moved
+At a unit boundary the egress chooses in this order: a waiting wordline-complete
+reply; a waiting configuration reply; a fold unit, if fewer than ratio fold units have
+left since the last host unit; a host unit; a fold unit. Status replies do not count
+toward the ratio. A fold unit is ready when its codeword has been decoded and wholly moved
 into the reorder buffer, and a host unit when its whole packet is in the host buffer.
 So either side goes alone while the other is empty.
 

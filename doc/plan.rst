@@ -70,17 +70,30 @@ Distinct columns
 
 Rank and message length
   Every column has exactly one 1 in each row block, so the four row blocks have equal
-  row sums and ``rank(H) <= 509``. Gaussian elimination over GF(2) gives
-  ``rank(H) = 508``, so the code has 32,768 - 508 = 32,260 message bits. The model
-  recomputes both figures.
+  row sums and ``rank(H) <= 509``. One more dependency comes from the shifts: for every
+  column block the four shifts add up to an odd number, so the even rows of all four
+  row blocks together also sum to the all-ones row. Gaussian elimination over GF(2)
+  gives ``rank(H) = 508``, so the code has 32,768 - 508 = 32,260 message bits. The
+  model recomputes both figures.
+
+Minimum distance
+  Distinct columns give a minimum distance of at least 3, and the shift law gives
+  exactly 4. Because ``64 a_r mod 128`` is 0 or 64 for any ``a_r``, the bits ``(j, i)``,
+  ``(j, i + 64)``, ``(j + 64, i)`` and ``(j + 64, i + 64)`` form a codeword for every ``j``
+  in 0 to 63 or 128 to 191 and ``i`` in 0 to 63, 8,192 codewords of weight 4 in all. Two
+  errors on such a set are never corrected (each bit sees two unsatisfied checks), and
+  three can converge to the wrong codeword without a failed flag. The model found such
+  miscorrections in about 3 of 1,000 random patterns of 8 errors. The design review
+  lists this as open.
 
 Encoding
   Column blocks 126, 127, 254 and 255 carry the parity, and together they have rank
-  508. The other 252 blocks carry 32,256 message bits. To encode, the syndrome of the
-  message blocks is computed, and the 512 x 512 system of the parity blocks is solved
-  by Gaussian elimination, taking pivots in increasing bit order of the parity blocks
-  (block 126 first) and setting the four bits that get no pivot to 0. The testbench
-  and the model both encode this way.
+  508. The other 252 blocks carry 32,256 message bits, in increasing bit order. To
+  encode, the syndrome of the message blocks is computed, and the 512 x 512 system of
+  the parity blocks is solved by Gaussian elimination, taking pivots in increasing
+  codeword-bit order of the parity blocks and setting the four bits that get no pivot
+  (16383, 32639, 32766 and 32767) to 0. The testbench and the model both encode this
+  way.
 
 Decoder schedule
 ----------------
@@ -103,7 +116,8 @@ The decoder works on the codeword ``c`` and its syndrome ``S``.
    iterations. If not and ``n`` equals the iteration limit, it has failed. Otherwise
    iteration ``n + 1`` starts, and its block 0 sees all flips of iteration ``n``.
 
-The schedule is checked only at iteration ends. A codeword that fails leaves with the
+Blocks 0 and 1 of the first iteration decide on the syndrome as loaded. The schedule
+is checked only at iteration ends. A codeword that fails leaves with the
 bits as they stand after its last iteration.
 
 Decode lane

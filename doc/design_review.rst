@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were
+given only the statement of work and the plan. Each finding below is a failing case
+worked through the plan, with the fix now in the specification and the test or run
+that covers it. Bench runs are named by their plusargs (``test=...``). A second review
+of the plan added cases S1 to S6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - Shifts ``(a_r j + b_r) mod 128`` make blocks ``j`` and ``j + 128`` equal, so a
+       single error in block 200 is "corrected" in block 8 and two wrong bits leave
+       unflagged. Equal row sums also bound the rank at 509.
+     - serious
+     - Shift law with ``c_r floor(j / 128)`` and ``a_r`` of mixed parity. The plan shows
+       the columns distinct and gives rank 508, the message length and the encoding.
+     - model tests (distinct columns, rank, encoding); ``test=errors`` injects a single
+       error in every column block and compares with the encoded data
+   * - R2
+     - A window read as "at most W beyond e" admits ``k = e + W``. At two lanes,
+       codewords ``e + 4`` to ``e + 7`` fill every lane slot and ``e`` never gets one.
+     - serious
+     - Loading only for ``k < e + W``, ``W = 2 NUM_LANES + 3``, so at most
+       ``2 NUM_LANES - 1`` codewords wait in lanes.
+     - Murphi message model (fails at ``k <= e + W``, passes at ``k < e + W``);
+       ``test=window``
+   * - R3
+     - With every read inside an 11-codeword window, an SLC read of 20 us gives one
+       codeword per 2,660 cycles.
+     - serious
+     - Page-sense requests for every page of an accepted wordline; transfer requests
+       windowed.
+     - ``test=throughput`` with a page-sense latency of several microseconds
+   * - R4
+     - The macros carry only data, so tags and ``last`` flags have no way into core_clk.
+     - serious
+     - Two-entry tag buffer as a qualified crossing; returns of exactly 128 beats; host
+       packets with a header, ``host_last`` checked on the write side.
+     - crossing report; ``test=returns`` and ``test=host``
+   * - R5
+     - Dispatch to any lane with a free slot queues codewords behind a decode while
+       other lanes idle, about 393 cycles per codeword.
+     - serious
+     - Dispatch only to an idle lane.
+     - ``test=throughput``, ``test=throughput_mixed``
+   * - R6
+     - A core reset alone clears the read pointers but not the write pointers, and old
+       packets are parsed again.
+     - serious
+     - A reset of either side empties the buffer on both sides.
+     - ``test=reset_core`` (no packet parsed twice)
+   * - R7
+     - ``return_ready`` learns of a core reset through synchronizers, so beats are taken
+       into logic in reset.
+     - serious
+     - Ready drops from its register before the logic behind it resets, and is gated by
+       the raw reset of its own domain.
+     - bench assertion in every run; reset runs sweep the assertion phase
+   * - R8
+     - After a core reset, returns of earlier requests arrive under reissued tags and
+       are programmed as another job's data.
+     - serious
+     - Tags carry a generation (7 bits, see S1).
+     - ``test=reset_core`` with requests outstanding, data compared end to end
+   * - R9
+     - After a core reset alone the credit count is wrong.
+     - serious
+     - The counter resets to 16, and the east receiver resets with ``core_rst_n``.
+     - east model in every run checks counter, beats in flight and free receiver slots
+   * - R10
+     - Turned R90, the banks have vertical M4 stripes that M5 straps never cross.
+     - serious
+     - Macros in R0 or MY only, three rows of facing bank pairs.
+     - floorplan check in CI; sign-off grid and drop checks
+   * - R11
+     - A 2 KB host unit never fits in the 128-row host buffer.
+     - serious
+     - Host write units at most 1 KB (64 rows).
+     - ``test=host``, maximum units back to back
+   * - R12
+     - The glob ``host_*`` also binds host_clk and host_rst_n to the 450 ps budget.
+     - serious
+     - Host ports named one by one in the limits.
+     - sign-off's sdc check
+   * - R13
+     - Lane time is about 788 cycles, and a stage has about 520 ps of logic, not 600.
+     - minor
+     - Figures corrected.
+     - ``test=throughput``; syndrome-loop slack at placement
+   * - R14
+     - Macro hold is 55 ps after the derate.
+     - minor
+     - Corrected; early offset of 55 to 150 ps for macro clock pins.
+     - hold at FF after the tree; hold-buffer share
+   * - R15
+     - A drain started when the syndrome clears can read block 0 before its write-back.
+     - serious
+     - Convergence also needs every write-back done; write-back has bank priority.
+     - ``test=errors`` with single errors in blocks 0, 1, 254 and 255
+   * - S1
+     - A one-bit generation repeats after two core resets, and a chan_clk reset alone
+       keeps it, so a stale return is accepted as a new page.
+     - serious
+     - Tag widened to 16 bits with a 7-bit generation that advances at every core_clk
+       and chan_clk reset; the interface bounds a return's life to 127 advances.
+     - ``test=reset_core`` (two core resets), ``test=reset_chan``
+   * - S2
+     - One domain's reset is asserted asynchronously into synchronous-reset flops of
+       domains that keep running.
+     - serious
+     - A running domain sees another domain's reset only through synchronizers, and
+       ready drops from its register before the logic behind the port resets.
+     - crossing check; reset runs sweep the assertion phase
+   * - S3
+     - An 11-codeword transfer window spans at most four channels, about 900 cycles
+       per codeword against 225.
+     - serious
+     - Transfer requests run to ``k < e + 64``; the read path returns codeword ``k`` only
+       after every codeword up to ``k - W``, which keeps loads inside ``e + W``.
+     - ``test=throughput`` with 16 channels at the specified transfer rate
+   * - S4
+     - A return of the wrong length leaves its codeword requested forever and shifts
+       the next codeword's beats.
+     - serious
+     - Short returns are padded, long ones cut at 128 beats, an error flag crosses with
+       the codeword's end, and the codeword is requested again.
+     - ``test=returns``
+   * - S5
+     - A host_clk reset both empties the buffer and lets the started unit finish.
+     - serious
+     - The started unit finishes from its latched length, then both pointers reset with
+       ``host_ready`` low; whole packets not yet parsed are dropped.
+     - ``test=reset_host``
+   * - S6
+     - After a core reset in mid-packet, payload is parsed as a header.
+     - serious
+     - A framing flag in host_clk, cleared only by ``host_rst_n``, discards the rest of
+       the packet.
+     - ``test=host``
+
+Found later, by the reference model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - P1
+     - Because ``64 a_r mod 128`` is 0 or 64, the bits ``(j, i)``, ``(j, i + 64)``,
+       ``(j + 64, i)`` and ``(j + 64, i + 64)`` form a codeword, so the minimum distance
+       is 4. Three errors on such a set converge to the wrong codeword with no failed
+       flag (about 3 in 1,000 random patterns of 8 errors).
+     - serious
+     - Open. The shift law is the plan's. An extra shift step every 64 blocks breaks
+       this set but changes the lane's alignment wiring, and needs its own review and a
+       search for other low-weight codewords before the lane changes.
+     - model tests (the weight-4 set is a codeword); the two-error pairs in the
+       ``failing`` cases of ``test=errors``
+
+Not changed, with the reason:
+
+- The planned size in the limits is 164,000 cells, a ceiling at twice the estimate,
+  because synthesis settings alone move the count by half. About 110,000 synthesized
+  cells is the limit for one level on the sign-off machine.
+- Insertion delay (380 ps) and skew (60 ps) are not sign-off goals, because sign-off
+  counts one level's registers only. The project's own scripts measure them on the
+  routed tree at every corner.
