@@ -1,0 +1,23 @@
+TOOLS_MK_INCLUDED := 1
+tools_default_goal := $(.DEFAULT_GOAL)
+
+# synthesis: OUT_DIR THREADS NUM_LANES SDC FILES..
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# place and route: SCRIPT
+PNR_RUN = laypnr -exit
+
+# simulation: FILES.f [model] --top TOP --seed N
+SIM_RUN = poppy sim
+
+# equivalence: JOB
+EQUIV_RUN = eqcheck --config
+
+.PHONY: tool-versions
+tool-versions:
+	gatesyn --version
+	laypnr --version
+	poppy --version
+	eqcheck --version
+
+.DEFAULT_GOAL := $(tools_default_goal)
