@@ -154,10 +154,18 @@ Flip loop
   flip register. The flip register enters the syndrome in the next cycle. Each is one
   register-to-register stage, and together they make the two-block schedule above.
 
-A lane is idle when it is not decoding, holds no loaded codeword that waits to decode,
-and has a free slot. A slot is free once its drain has read the last row, or at once
+A lane is idle when it is not loading or decoding, holds no loaded codeword that waits
+to decode, and has a free slot. A slot is free once its drain has read the last row, or at once
 when its load is discarded. A lane that only drains is idle. A drain waits while its
-lane decodes, because the decode uses both banks in every cycle. The dispatcher gives a codeword only to an
+lane decodes, because the decode uses both banks in every cycle. Where both slots
+hold decoded codewords, the lane asks for the older one's reorder slot first, and
+withdraws a pending request for the younger one when the older one finishes. Draining
+the one that finished first could deadlock, because the oldest codeword ``e`` may be
+loaded behind a younger codeword that cannot get its slot until ``e`` has left.
+
+An iteration takes 258 cycles: 256 decisions, one cycle to put block 255's flips into
+the syndrome and one for the zero and limit check, during which block 0 of the next
+iteration is already read. The decoder settings are sampled when the load ends. The dispatcher gives a codeword only to an
 idle lane, lowest number first.
 
 Ordering and windows
