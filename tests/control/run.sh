@@ -1,0 +1,45 @@
+#!/bin/sh
+# usage: tests/control/run.sh [tb_scoreboard tb_reorder tb_egress tb_control]
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${CONTROL_BUILD:-$root/build/control}
+threads=${CONTROL_THREADS:-3}
+benches=${*:-"tb_scoreboard tb_reorder tb_egress tb_control"}
+
+sources() {
+  case $1 in
+    tb_scoreboard) echo rtl/fold_scoreboard.sv rtl/sram_128x64.sv macros/fakeram7_128x64.sv ;;
+    tb_reorder)    echo rtl/reorder_buffer.sv rtl/sram_256x128.sv macros/fakeram_256x128.sv ;;
+    tb_egress)     echo rtl/egress.sv ;;
+    tb_control)    echo rtl/fold_scoreboard.sv rtl/reorder_buffer.sv rtl/egress.sv \
+                        rtl/sram_128x64.sv rtl/sram_256x128.sv \
+                        macros/fakeram7_128x64.sv macros/fakeram_256x128.sv ;;
+    *) echo "unknown bench $1" >&2; return 1 ;;
+  esac
+}
+
+status=0
+cd "$root" || exit 1
+for bench in $benches; do
+  files=$(sources "$bench") || { status=1; continue; }
+  rtl_dir=${CONTROL_RTL:-rtl}
+  files=$(echo "$files" | sed "s|rtl/|$rtl_dir/|g")
+  log=$build/$bench.log
+  mkdir -p "$build"
+  if ! verilator --binary --timing --assert -Wno-fatal --build-jobs "$threads" \
+       -I"$rtl_dir" --top-module "$bench" -Mdir "$build/$bench" \
+       "$rtl_dir/fold_pkg.sv" $files "tests/control/$bench.sv" > "$log.build" 2>&1; then
+    echo "FAIL $bench: build, see $log.build"
+    status=1
+    continue
+  fi
+  if timeout 120 "$build/$bench/V$bench" > "$log" 2>&1 && grep -q "^PASS $bench" "$log"; then
+    echo "PASS $bench"
+  else
+    echo "FAIL $bench, see $log"
+    grep -m 5 "FAIL\|Error" "$log"
+    status=1
+  fi
+done
+exit $status
