@@ -143,8 +143,9 @@ transfer request for codeword ``k`` is sent only while ``k < e + 64``, in increa
 reset) is requested again by the same rule, so it goes ahead of any higher ``k``.
 
 The read path may return transfers in any order but one: codeword ``k`` is returned
-only after every codeword numbered ``k - W`` or lower has been returned, where
-``W = 2 NUM_LANES + 3`` (11 at four lanes). The engine holds a return of ``k >= e + W``
+only after every codeword numbered ``k - W`` or lower has been returned with exactly
+128 beats, where ``W = 2 NUM_LANES + 3`` (11 at four lanes). A short or long return
+does not count, because the engine requests that codeword again. The engine holds a return of ``k >= e + W``
 at the head of the read-return stream until ``e`` advances, so a read path that breaks
 the rule can stop the engine, but never corrupts data.
 

@@ -180,6 +180,10 @@ lanes and one of the ``2 NUM_LANES`` lane slots is always free for ``e``. Transf
 requests run ahead to ``k < e + 64`` to keep 16 channels busy, and the read path's
 return-order rule keeps returns inside the loading window.
 
+A chan_clk reset clears the sense flag of every page that still has a codeword not
+yet loaded, because the channel may have lost any sensed page. An entry stays
+allocated until its wordline-complete reply has been taken.
+
 Wordline entries form a ring of 32 in acceptance order. Each holds the job identifier,
 pages per wordline (latched at acceptance), a sense flag for each page and a state for
 each of its 16 codewords: idle, requested, loading, decoding, decoded or failed.
