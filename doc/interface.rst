@@ -345,10 +345,15 @@ with all three functional clocks running, and may be asserted at any time.
        then emptied on both sides, and ``host_ready`` stays low until it is.
        Configuration, fold jobs and status already parsed stay.
 
-No port accepts a transfer while the logic behind it is in reset: ``return_ready`` is
-low while either side of the read-return buffer is in reset, and ``host_ready`` while
-either side of the host buffer is. A domain that keeps running sees another domain's
-reset only through synchronizers, at both assertion and release. After a reset of
+No port accepts a transfer while the logic behind it is in reset. ``return_ready`` and
+``host_ready`` are low while the port's own reset (``chan_rst_n``, ``host_rst_n``) is
+asserted, and while the buffer's write side is held in reset for any reason. A domain
+that keeps running sees another domain's reset only through synchronizers, at both
+assertion and release, so after ``core_rst_n`` falls the write side of each buffer may
+take up to five more beats before its ready drops. It then resets its logic, and those
+beats are discarded with the buffer, like every transfer in flight at a core reset.
+The ready stays low until both sides of the buffer are out of reset and empty, which
+takes about 15 ns after the later release. After a reset of
 core_clk alone, the host write side discards the rest of a packet that was being
 received, up to its ``host_last``, before it takes a header again.
 

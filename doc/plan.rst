@@ -235,8 +235,11 @@ Read-return buffer
   synchronized Gray pointer shows the rows behind it written (a qualified crossing).
 
 Host buffer
-  The write side commits its Gray pointer only at the end of a good packet, so a packet
-  that is bad or cut by a reset is never seen by the core. A 1 KB write unit and its
+  The write side writes each beat as it arrives and rolls its write position back when
+  a packet turns out bad. What crosses to the core is a Gray count of good packets,
+  stepped when a packet's last row is written, so a packet that is bad or cut by a
+  reset is never seen by the core. The count of bad packets crosses as a 4-bit Gray
+  count. A 1 KB write unit and its
   header take 65 of the 128 rows, so the next unit can arrive while one leaves.
 
 Unit connections
@@ -362,7 +365,11 @@ scan flop has an asynchronous reset. A domain that keeps running learns of anoth
 domain's reset through a ``sync_cell``, so it sees assertion and release on its own
 edges. The write side of each buffer first drops its ready register and only then
 resets its own logic, and the raw reset of its own domain gates ready after the
-register. The generation register has no reset. It clears when all three resets are
+register. Each buffer's reset is a handshake. The core side stops and raises a hold, the write
+side drops ready, clears its pointer and reports itself held, the core side clears its
+read pointer, and each side runs again only once it sees the other's pointer at zero.
+Every step passes through ``sync_cell``, and a release always finishes, so every
+acknowledgement is fresh. The generation register has no reset. It clears when all three resets are
 seen together in core_clk and advances once for each core_clk or chan_clk reset.
 
 Modes are ``func`` and ``shift``. In shift mode ``test_mode`` and ``scan_en`` are high
