@@ -1,0 +1,42 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+PYTHON ?= python3
+CONFIG := signoff/fold_engine.toml
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include model/murphi/model.mk
+-include scripts/checks.mk
+
+.PHONY: help test model-test unit-test bench bench-mutants early check-floorplan ci signoff
+
+help:
+	@echo "make test        model tests and unit tests"
+	@echo "make bench       sign-off's lock, design and bench checks"
+	@echo "make model       the Murphi models (not in CI)"
+	@echo "make place       synthesis, floorplan and placement at full size"
+	@echo "make early       sign-off's early checks on the placed design"
+	@echo "make ci          everything that CI runs"
+
+# model and unit tests
+model-test:
+	$(PYTHON) -m pytest -q model
+
+unit-test:
+	verilator --binary --timing --assert -j 3 --top-module lane_tb --timescale 1ns/1ps \
+	    --Mdir build/lane/obj -o lane_tb -f tests/lane/files.f > build/lane.build.log 2>&1
+	build/lane/obj/lane_tb
+	sh tests/ingress/run.sh 1
+	sh tests/control/run.sh
+
+test: model-test unit-test
+
+# sign-off checks on the sources
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+bench-mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+ci: test bench
