@@ -184,6 +184,20 @@ A chan_clk reset clears the sense flag of every page that still has a codeword n
 yet loaded, because the channel may have lost any sensed page. An entry stays
 allocated until its wordline-complete reply has been taken.
 
+The state table has these rules, which the cycle model checks:
+
+- A codeword becomes requested when its request enters the request register, and its
+  tag takes the generation of that moment. A request on the port stays until taken.
+- Request issue stalls while ``chan_reset_seen`` is high, so one tag is never issued
+  twice in a generation.
+- A query is answered in this order: a stale tag or a codeword not requested gives
+  drop, ``k >= e + W`` gives hold, otherwise accept.
+- A load that completes in the dispatcher's last cycle before a chan_clk reset keeps
+  its codeword, because the codeword is whole.
+- Decoded and failed states stay until the entry retires, because the status reply's
+  failed mask needs them.
+- A codeword returned to idle restarts the transfer scan from ``e``.
+
 Wordline entries form a ring of 32 in acceptance order. Each holds the job identifier,
 pages per wordline (latched at acceptance), a sense flag for each page and a state for
 each of its 16 codewords: idle, requested, loading, decoding, decoded or failed.

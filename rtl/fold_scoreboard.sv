@@ -675,6 +675,14 @@ module fold_scoreboard
   streamed_in_order: assert property (@(posedge clk) disable iff (core_reset)
     !streamed_pending || streamed_index == {head_entry[4:0], head_page, head_codeword});
 
+  // no codeword at or beyond e + W is ever loaded, whatever the read path does
+  logic [11:0] oldest_seq;
+
+  assign oldest_seq = entry_base[head_entry[4:0]] + 12'({head_page, head_codeword});
+
+  load_within_window: assert property (@(posedge clk) disable iff (core_reset)
+    !query_accept || 12'(query_seq - oldest_seq) < 12'(WINDOW));
+
   done_not_overrun: assert property (@(posedge clk) disable iff (core_reset)
     (done_valid & done_waiting & ~done_pick) == '0);
 
