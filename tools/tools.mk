@@ -13,6 +13,15 @@ SIM_RUN = poppy sim
 # equivalence: JOB
 EQUIV_RUN = eqcheck --config
 
+# equivalence reference and synthesis stages: OUT_DIR THREADS NUM_LANES SDC FILES..
+EQUIV_REF_RUN = gatesyn tools/equiv/reference.tcl
+
+# equivalence job from tools/equiv/job.yaml
+EQUIV_JOB = python3 tools/equiv/write_job.py
+
+# exit status of the equivalence check on a netlist that differs
+EQUIV_DIFFERS := 1
+
 .PHONY: tool-versions
 tool-versions:
 	gatesyn --version
