@@ -6,6 +6,7 @@ CONFIG := signoff/fold_engine.toml
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/equiv.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
 
