@@ -79,7 +79,8 @@ Ports
      - scan_clk
      - south
 
-``test_mode`` and ``scan_en`` are low in functional operation. With ``test_mode``
+``test_mode`` and ``scan_en`` are low in functional operation, and ``scan_out`` is low
+while ``scan_en`` is low. With ``test_mode``
 high, every register is clocked by ``scan_clk`` and ``scan_en`` selects shift. The
 port timing budgets are in the plan, under clocking.
 
