@@ -29,6 +29,19 @@ export GRID_M6_OFFSET := 2.7
 # placement
 export PLACE_DENSITY := 0.65
 
+# clock trees, with the macros' offsets scheduled in flow/clock_offsets.txt
+export CTS_MAX_SKEW := 30
+export CTS_MAX_SLEW := 50
+export CTS_FOREIGN_INSERTION := 250
+export HOLD_MARGIN := 5
+
+# routing, with a smaller hold margin on extracted wires, and a margin in
+# percent on the slew limits
+export ROUTE_HOLD_MARGIN := 2
+export ROUTE_SLEW_MARGIN := 25
+CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_FOREIGN_INSERTION) $(HOLD_MARGIN)
+ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN)
+
 RTL_FILES := rtl/fold_pkg.sv $(filter-out rtl/fold_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SETTINGS := $(THREADS) $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_CHANNEL) $(MACRO_HALO) $(TAP_DISTANCE) \
     $(GRID_M6_WIDTH) $(GRID_M6_SPACING) $(GRID_M6_PITCH) $(GRID_M6_OFFSET)
@@ -43,7 +56,7 @@ endef
 
 TIMED = /usr/bin/time -f '$(1) %e s %M kB' -a -o $(FLOW_BUILD)/runtime.txt
 
-.PHONY: synth floorplan place early check-floorplan
+.PHONY: synth floorplan place cts route final early check-floorplan check-clocks check-area
 .PHONY: FORCE
 FORCE:
 
@@ -81,9 +94,61 @@ $(FLOW_BUILD)/place.hash: FORCE $(FLOW_BUILD)/2_3_pdn.odb
 $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/place.hash
 	$(call TIMED,place) $(PNR_RUN) flow/place.tcl > $(FLOW_BUILD)/3_place.log 2>&1
 
+# clock trees, with timing repair
+CTS_INPUTS := $(FLOW_BUILD)/3_place.odb constraints/func.sdc constraints/shift.sdc flow/corners.tcl flow/clocks.tcl \
+    flow/clock_offsets.txt flow/cts.tcl
+cts: $(FLOW_BUILD)/4_cts.def
+
+$(FLOW_BUILD)/cts.hash: FORCE $(FLOW_BUILD)/3_place.def
+	$(call content_hash,$(CTS_INPUTS),$(FLOW_SETTINGS) $(PLACE_DENSITY) $(CTS_SETTINGS))
+
+$(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/cts.hash
+	$(call TIMED,cts) $(PNR_RUN) flow/cts.tcl > $(FLOW_BUILD)/4_cts.log 2>&1
+
+# global and detailed routing, fill, the netlist and the DEF for sign-off
+ROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb constraints/func.sdc constraints/shift.sdc flow/corners.tcl flow/clocks.tcl \
+    flow/clock_offsets.txt flow/route.tcl
+route: $(FLOW_BUILD)/final.def
+
+$(FLOW_BUILD)/route.hash: FORCE $(FLOW_BUILD)/4_cts.def
+	$(call content_hash,$(ROUTE_INPUTS),$(FLOW_SETTINGS) $(PLACE_DENSITY) $(ROUTE_SETTINGS))
+
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/route.hash
+	$(call TIMED,route) $(PNR_RUN) flow/route.tcl > $(FLOW_BUILD)/5_route.log 2>&1
+
+# GDS, picture and hand-off views of the routed block. The fakeram macros
+# have no layout in the kit, so they stay empty cells, which sign-off takes
+# as black boxes with their LEF pins.
+FINAL_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/final.spef constraints/func.sdc constraints/shift.sdc \
+    flow/corners.tcl flow/final.tcl flow/views.tcl flow/merge_gds.py flow/picture.tcl
+final: $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/final.hash: FORCE $(FLOW_BUILD)/final.def
+	$(call content_hash,$(FINAL_INPUTS),$(FLOW_SETTINGS))
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.hash
+	@mkdir -p $(FLOW_BUILD)/views
+	$(call TIMED,gds) klayout -zz -r flow/merge_gds.py -rd def=$(FLOW_BUILD)/final.def -rd out=$(FLOW_BUILD)/final.new.gds \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd 'empty=fake.*' > $(FLOW_BUILD)/6_gds.log 2>&1
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/6_picture.log 2>&1
+	$(call TIMED,views) $(PNR_RUN) flow/final.tcl > $(FLOW_BUILD)/6_views.log 2>&1
+	grep -v '^set_driving_cell' constraints/func.sdc > $(FLOW_BUILD)/views/undriven.sdc
+	VIEW_CORNER=slow $(call TIMED,view_slow) $(PNR_RUN) flow/views.tcl > $(FLOW_BUILD)/6_view_slow.log 2>&1
+	VIEW_CORNER=fast $(call TIMED,view_fast) $(PNR_RUN) flow/views.tcl > $(FLOW_BUILD)/6_view_fast.log 2>&1
+	cp $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/views/
+	mv $(FLOW_BUILD)/final.new.gds $@
+
 # checks on the placed design
 check-floorplan: $(FLOW_BUILD)/3_place.def
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/3_place.def
+
+# checks on the routed design: clock trees at every mode and corner, hold
+# buffers and threshold voltages
+check-clocks: $(FLOW_BUILD)/final.def
+	python3 scripts/clock_report.py --build $(FLOW_BUILD) --tables $(FLOW_BUILD)/clocks
+
+check-area: $(FLOW_BUILD)/final.def
+	python3 scripts/area_report.py $(FLOW_BUILD)/final.def
 
 early: $(FLOW_BUILD)/3_place.def
 	signoff run signoff/fold_engine.toml --early $(FLOW_BUILD)/3_place.def

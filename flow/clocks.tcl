@@ -1,0 +1,425 @@
+set clock_ports {core_clk chan_clk host_clk}
+
+# the test clock mux of a functional clock, behind the port's own buffer
+proc clock_mux {port} {
+    set net [[$::block findBTerm $port] getNet]
+    while {1} {
+        set loads [lsort -unique [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
+        }]]
+        if {[llength $loads] != 1} {
+            error "$port drives [llength $loads] cells, not its clock mux alone"
+        }
+        set inst [$::block findInst [lindex $loads 0]]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# early and late arrival of the rising clock at a pin
+proc clock_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin] in $scene"
+    }
+    list $early $late
+}
+
+proc midpoint {pin scene} {
+    lassign [clock_arrival $pin $scene] early late
+    expr {($early + $late) / 2.0}
+}
+
+# register clock pins of a clock, without macros and clock gates
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_property $pin instance]]
+        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc mean_arrival {clock scene} {
+    set total 0.0
+    set pins [register_clock_pins $clock]
+    foreach pin $pins {
+        set total [expr {$total + [midpoint $pin $scene]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# offset schedule: a glob on instance/pin and its offset, the first match holding
+proc read_offsets {file} {
+    set in [open $file]
+    set schedule {}
+    foreach line [split [read $in] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string match #* $line]} {
+            continue
+        }
+        lappend schedule [lindex $line 0] [lindex $line 1]
+    }
+    close $in
+    return $schedule
+}
+
+proc scheduled_offset {schedule load} {
+    foreach {pattern offset} $schedule {
+        if {[string match $pattern [string map {\\ {}} $load]]} {
+            return $offset
+        }
+    }
+    error "no scheduled offset for $load"
+}
+
+proc detach_macro_clocks {} {
+    set roots {}
+    foreach port $::clock_ports {
+        dict set roots [[[clock_mux $port] findITerm Y] getNet] $port
+    }
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![dict exists $roots $net]} {
+                continue
+            }
+            lappend found [list [$inst getName] [[$iterm getMTerm] getName] [dict get $roots $net]]
+            $iterm disconnect
+        }
+    }
+    return $found
+}
+
+# A chain of buffers from the macro root to a macro clock pin, spread evenly
+# on the way, the last one beside the pin. Nets are named apart from their
+# buffers, since SPEF would read a node net:N as the pin N of the buffer.
+proc build_chain {net count from_x from_y to_x to_y load name body last} {
+    set chain {}
+    for {set step 1} {$step <= $count} {incr step} {
+        set share [expr {$count == 1 ? 1.0 : double($step - 1) / ($count - 1)}]
+        set x [expr {$from_x + $share * ($to_x - $from_x)}]
+        set y [expr {$from_y + $share * ($to_y - $from_y)}]
+        set cell [expr {$step == $count ? $last : $body}]
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] ${name}_$step]
+        $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $::block ${name}_net_$step]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        lappend chain $buffer
+    }
+    set inst_name [lindex [split $load /] 0]
+    [[$::block findInst $inst_name] findITerm [lindex [split $load /] end]] connect $net
+    return $chain
+}
+
+proc remove_chain {chain load} {
+    set inst_name [lindex [split $load /] 0]
+    [[$::block findInst $inst_name] findITerm [lindex [split $load /] end]] disconnect
+    set nets [lmap buffer $chain { [$buffer findITerm Y] getNet }]
+    foreach buffer $chain {
+        odb::dbInst_destroy $buffer
+    }
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+}
+
+# Each clock's macros hang on a macro root, a buffer beside its mux, so that
+# their chains load the register tree with one pin alone.
+proc macro_root {clock} {
+    set mux [clock_mux $clock]
+    set name ${clock}_macro_root
+    set root [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
+    $root setLocation [[$mux getBBox] xMin] [[$mux getBBox] yMin]
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect [[$mux findITerm Y] getNet]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$root findITerm Y] connect $net
+    return $net
+}
+
+# Each macro clock pin gets a chain of its own from the macro root. The
+# chain's length sets its delay in steps of one buffer, and the size of its
+# last buffer trims it. Each trial is timed.
+proc tune_macro_clock {entry net target index} {
+    lassign $entry inst_name pin_name clock
+    set load "$inst_name/$pin_name"
+    set box [[[$::block findInst $inst_name] findITerm $pin_name] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    lassign [location [[$net getFirstOutput] getInst]] root_x root_y
+    set distance [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+    set count [expr {max(1, int(ceil($distance / 70.0)))}]
+    set body BUFx12f_ASAP7_75t_L
+    set last BUFx12f_ASAP7_75t_L
+    set trials {}
+    set previous ""
+    while {1} {
+        set miss [try_chain $net $count $root_x $root_y $pin_x $pin_y $load $index $body $last $target]
+        dict set trials [list $count $body $last] $miss
+        set step [expr {$miss < 0 ? 1 : -1}]
+        if {abs($miss) < 12.0 || ($previous ne "" && abs($miss) >= abs($previous))
+                || [dict exists $trials [list [expr {$count + $step}] $body $last]] || $count + $step < 1} {
+            break
+        }
+        set previous $miss
+        incr count $step
+    }
+
+    # trimmed by the size of its last buffer; the chain stays in LVT, so that
+    # a swap of threshold voltage can trim it either way once it is routed
+    set count [lindex [best_trial $trials] 0]
+    foreach body {BUFx12f_ASAP7_75t_L} {
+        foreach last {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+            if {![dict exists $trials [list $count $body $last]]} {
+                dict set trials [list $count $body $last] [try_chain $net $count $root_x $root_y $pin_x $pin_y $load $index $body $last $target]
+            }
+        }
+    }
+    lassign [best_trial $trials] count body last
+    build_chain $net $count $root_x $root_y $pin_x $pin_y $load macro_clock_$index $body $last
+}
+
+proc try_chain {net count root_x root_y pin_x pin_y load index body last target} {
+    set chain [build_chain $net $count $root_x $root_y $pin_x $pin_y $load macro_clock_$index $body $last]
+    estimate_parasitics -placement
+    set miss [expr {[midpoint [get_pins $load] slow] - $target}]
+    remove_chain $chain $load
+    return $miss
+}
+
+proc best_trial {trials} {
+    lindex [lsort -real -index 1 [lmap {key miss} $trials { list $key [expr {abs($miss)}] }]] 0 0
+}
+
+proc attach_macro_clocks {macro_pins schedule} {
+    foreach clock $::clock_ports {
+        dict set means $clock [mean_arrival $clock slow]
+        dict set roots $clock [macro_root $clock]
+    }
+    estimate_parasitics -placement
+    set index 0
+    foreach entry $macro_pins {
+        lassign $entry inst_name pin_name clock
+        set target [expr {[dict get $means $clock] - [scheduled_offset $schedule "$inst_name/$pin_name"]}]
+        set chain [tune_macro_clock $entry [dict get $roots $clock] $target $index]
+        set_dont_touch [lmap buffer $chain { $buffer getName }]
+        estimate_parasitics -placement
+        set miss [expr {[midpoint [get_pins "$inst_name/$pin_name"] slow] - $target}]
+        puts [format "macro clock %s/%s through %d buffers: %+.1f ps from schedule" $inst_name $pin_name [llength $chain] $miss]
+        incr index
+    }
+    set_dont_touch [lmap clock $::clock_ports { format %s_macro_root $clock }]
+}
+
+# The registers of a foreign clock are delayed at the root of their tree to
+# a mean arrival that leaves their macros room for the scheduled offset,
+# since the two-clock macros lie far from the clock pins.
+proc delay_tree {clock goal} {
+    set mux [clock_mux $clock]
+    set index 0
+    while {[mean_arrival $clock slow] < $goal - 8.0} {
+        set net [[$mux findITerm Y] getNet]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] -location [location $mux] \
+            -buffer_name ${clock}_delay_$index -net_name ${clock}_delay_net_$index
+        estimate_parasitics -placement
+        incr index
+    }
+    puts [format "%s: %d delay buffers, mean arrival %.1f ps" $clock $index [mean_arrival $clock slow]]
+}
+
+# On the routed tree each chain is trimmed to its schedule by swapping the
+# threshold voltage of its buffers one step (super-low, low, regular), which
+# keeps their footprint and wires.
+proc trim_macro_clocks {macro_pins schedule} {
+    set db [ord::get_db]
+    foreach clock $::clock_ports {
+        dict set means $clock [mean_arrival $clock slow]
+    }
+    set index 0
+    foreach entry $macro_pins {
+        lassign $entry inst_name pin_name clock
+        set load "$inst_name/$pin_name"
+        set target [expr {[dict get $means $clock] - [scheduled_offset $schedule $load]}]
+        set chain {}
+        for {set step 1} {[set buffer [$::block findInst macro_clock_${index}_$step]] ne "NULL"} {incr step} {
+            $buffer setDoNotTouch 0
+            lappend chain $buffer
+        }
+        set miss [expr {[midpoint [get_pins $load] slow] - $target}]
+        set swaps 0
+        while {abs($miss) > 2.0} {
+            set best ""
+            foreach buffer $chain {
+                set name [[$buffer getMaster] getName]
+                regexp {^(.*_)(SL|L|R)$} $name -> stem vt
+                set step [expr {$miss > 0 ? [dict get {SL SL L SL R L} $vt] : [dict get {SL L L R R R} $vt]}]
+                if {$step eq $vt} {
+                    continue
+                }
+                set other $stem$step
+                $buffer swapMaster [$db findMaster $other]
+                set trial [expr {[midpoint [get_pins $load] slow] - $target}]
+                $buffer swapMaster [$db findMaster $name]
+                if {abs($trial) < abs($miss) && ($best eq "" || abs($trial) < abs([lindex $best 1]))} {
+                    set best [list $buffer $trial $other]
+                }
+            }
+            if {$best eq ""} {
+                break
+            }
+            lassign $best buffer miss other
+            $buffer swapMaster [$db findMaster $other]
+            incr swaps
+        }
+        foreach buffer $chain {
+            $buffer setDoNotTouch 1
+        }
+        puts [format "macro clock %s: %d swaps, %+.1f ps from schedule" $load $swaps $miss]
+        incr index
+    }
+}
+
+# new buffers since a list of names are hold buffers, named so
+proc name_hold_buffers {before} {
+    set known [dict create]
+    foreach name $before {
+        dict set known $name 1
+    }
+    set index 0
+    while {[$::block findInst hold_$index] ne "NULL"} {
+        incr index
+    }
+    foreach inst [$::block getInsts] {
+        if {[dict exists $known [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        $inst rename hold_$index
+        incr index
+    }
+}
+
+# slack by clock, scene and check, from the end report
+proc slack_summary {scene delay group} {
+    with_output_to_variable text {
+        report_checks -path_delay $delay -scenes $scene -path_group $group -format end \
+            -group_path_count 1000000 -endpoint_path_count 1
+    }
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach line [split $text \n] {
+        if {![regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
+            continue
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    list $worst $total $failing
+}
+
+proc write_clock_report {file macro_pins} {
+    set report [open $file w]
+    foreach {scene clocks} {slow {core_clk chan_clk host_clk} fast {core_clk chan_clk host_clk} shift_slow scan_clk shift_fast scan_clk} {
+        set_scene $scene
+        foreach clock $clocks {
+            set low ""
+            set high ""
+            set total 0.0
+            set latest 0.0
+            set pins [register_clock_pins $clock]
+            foreach pin $pins {
+                lassign [clock_arrival $pin $scene] early late
+                set middle [expr {($early + $late) / 2.0}]
+                set low [expr {$low eq "" ? $middle : min($low, $middle)}]
+                set high [expr {$high eq "" ? $middle : max($high, $middle)}]
+                set total [expr {$total + $middle}]
+                set latest [expr {max($latest, $late)}]
+            }
+            set mean [expr {$total / [llength $pins]}]
+            puts $report [format "clock %s %s registers %d insertion %.1f mean %.1f first %.1f last %.1f skew %.1f" \
+                $scene $clock [llength $pins] $latest $mean $low $high [expr {$high - $low}]]
+            foreach entry $macro_pins {
+                lassign $entry inst_name pin_name domain
+                if {$domain ne $clock && $clock ne "scan_clk"} {
+                    continue
+                }
+                set arrival [midpoint [get_pins "$inst_name/$pin_name"] $scene]
+                puts $report [format "macro %s %s %s/%s arrival %.1f offset %.1f" \
+                    $scene $clock $inst_name $pin_name $arrival [expr {$mean - $arrival}]]
+            }
+            foreach delay {max min} {
+                lassign [slack_summary $scene $delay $clock] worst total failing
+                puts $report [format "slack %s %s %s worst %s tns %.1f failing %d" $scene $clock \
+                    [expr {$delay eq "max" ? "setup" : "hold"}] $worst $total $failing]
+            }
+        }
+    }
+
+    set_scene slow
+
+    # hold buffers and threshold voltages over the cells, taps and fill left out
+    set cells 0
+    set area 0.0
+    set hold_count 0
+    set hold_area 0.0
+    set slvt 0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        set size [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+        incr cells
+        set area [expr {$area + $size}]
+        if {[string match hold_* [$inst getName]]} {
+            incr hold_count
+            set hold_area [expr {$hold_area + $size}]
+        }
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    puts $report [format "cells %d area %.1f um2" $cells $area]
+    puts $report [format "hold buffers %d area %.1f um2, %.2f%% of cell area" $hold_count $hold_area [expr {100 * $hold_area / $area}]]
+    puts $report [format "SLVT %d cells, %.2f%%" $slvt [expr {100.0 * $slvt / $cells}]]
+    close $report
+}
+
+proc write_macro_pins {file macro_pins} {
+    set out [open $file w]
+    foreach entry $macro_pins {
+        puts $out $entry
+    }
+    close $out
+}
+
+proc read_macro_pins {file} {
+    set in [open $file]
+    set entries [lmap line [split [string trim [read $in]] \n] { string trim $line }]
+    close $in
+    return $entries
+}

@@ -1,0 +1,77 @@
+set build $::env(FLOW_BUILD)
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+source flow/corners.tcl
+source flow/clocks.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_pins [read_macro_pins $build/4_cts_macros.txt]
+
+# signals on M2 to M7, trunks of the clock trees on M5 to M7
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# global route, which stops on overflow; estimates then foretell extraction
+set_extraction_rules_file $platform/rcx_patterns.rules
+global_route -congestion_report_file $build/5_1_congestion.rpt
+estimate_parasitics -global_routing
+write_clock_report $build/5_1_grt_clocks.txt $macro_pins
+
+# Slew and setup are repaired on the global routes, then the routes of what
+# moved. The slew margin is kept because sign-off's extraction loads weak
+# drivers of spread nets more than the router's own. Hold waits for
+# extracted wires, because the estimates put the clock trees late and would
+# pad ends that meet.
+global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+repair_timing -setup -skip_last_gasp
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_clock_report $build/5_1_repaired_clocks.txt $macro_pins
+
+# The kit's LEF has no antenna rules and no diode, so this is a count alone.
+check_antennas -report_file $build/5_2_antenna.rpt
+
+detailed_route \
+    -output_drc $build/5_2_route_drc.rpt \
+    -bottom_routing_layer M1 \
+    -top_routing_layer M7 \
+    -or_seed 1
+
+# repair on extracted wires, then the macros' chains trimmed to schedule
+set before [lmap inst [$block getInsts] { $inst getName }]
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+    -design_args [list -slew_margin $::env(ROUTE_SLEW_MARGIN)] \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set_dont_use {HB*xp67_ASAP7_75t_*}
+name_hold_buffers $before
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+trim_macro_clocks $macro_pins [read_offsets flow/clock_offsets.txt]
+
+# every row filled, so that every n-well reaches a tap, each site with fill
+# of its own threshold voltage
+filler_placement {DECAPx* FILLER*}
+global_connect
+check_placement -verbose
+
+# a last pass restores the patches that extraction drops, and checks the rules
+detailed_route \
+    -output_drc $build/5_2_route_drc.rpt \
+    -bottom_routing_layer M1 \
+    -top_routing_layer M7 \
+    -or_seed 1
+
+# the database and DEF come before extraction, which drops the router's patches
+write_db $build/5_route.odb
+write_def $build/final.def
+write_verilog -remove_cells [lsort -unique [lmap inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    expr {[regexp {^(TAPCELL|DECAP|FILLER)} $master] ? $master : [continue]}
+}]] $build/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+write_clock_report $build/5_route_clocks.txt $macro_pins
