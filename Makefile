@@ -40,4 +40,12 @@ bench:
 bench-mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
-ci: test bench
+# CI: sources, then the flow at full size through routing, judged by sign-off's
+# layout and timing checks; what fails there must stand in signoff/pending
+ci: test xcheck
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
+	$(MAKE) route
+	$(MAKE) check-floorplan
+	signoff run $(CONFIG) --early build/flow/3_place.def --out build/signoff/ci_early -j 6
+	signoff run $(CONFIG) --only placement,macros,grid,routing,corners,parasitics,slack,constrained,sdc,exceptions --out build/signoff/ci_layout -j 6
+	$(MAKE) equiv
