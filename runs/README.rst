@@ -26,8 +26,19 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - not routed
      - not routed
      - 30,218
+   * - r2
+     - 65ab834 (RTL), 087ecea (stages)
+     - routed, GDS, whole sign-off
+     - +20.9
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 router, 1,085 deck markers
+     - 30,002 (11,102 cells)
 
 Records:
 
 - r1-first-placement.rst: the first placement of the whole design, which fixed
   NUM_LANES at 4.
+- r2-first-signoff.rst: the first routed layout and whole sign-off run, its
+  failing items by class and what each needs.
