@@ -9,9 +9,10 @@ crossings through two-clock macros, 19 SRAM macros and about 79,000 placed cells
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. The placed design meets the placement timing target,
-and the RTL passes sign-off's lock, design and bench checks. Routing, sign-off in both
-modes and RTL freeze are open (see Status).
+The design is **not signed off**. It is routed and streamed to GDS, and the first whole
+sign-off run (r2) met setup and hold in both modes at SS, TT and FF with no router
+violation, but failed on mutants, gate-level simulation, IR drop, supply-grid DRC and
+clock port buffers. Every failing item stands in signoff/pending (see Status).
 
 ## Targets and results
 
@@ -24,9 +25,16 @@ modes and RTL freeze are open (see Status).
 | placed cells | about 82,000 | 79,103 (NUM_LANES = 4) | r1, 4996f6a |
 | starting utilization | 62% | 62.2% (core 151.20 x 302.40 um) | r1, 4996f6a |
 | SLVT share of cells | at most 35% | 5.3% at placement | r1, 4996f6a |
-| hold at SS and FF, insertion, skew, offsets, hold buffers | see the plan | open: not yet measured on a routed layout | |
-| static IR drop | 3% per rail | open | |
-| sign-off in both modes | SIGNOFF PASS | open | |
+| setup at SS with OCV, routed, extracted | met | +20.9 ps (func), +5.32 ns (shift) | r2, 65ab834 |
+| hold at SS and FF | met | +5.4 ps at FF, +20.1 ps at SS | r2, 65ab834 |
+| clock skew at registers | within 60 ps | 56 ps | r2, 65ab834 |
+| core_clk insertion | at most 380 ps | 289 ps mean arrival at SS | r2, 65ab834 |
+| clock-pin slew at TT | at most 60 ps (sign-off) | 40.5 ps | r2, 65ab834 |
+| router violations | 0 | 0 | r2, 65ab834 |
+| static IR drop | 3% per rail | 3.23% (open) | r2, 65ab834 |
+| DRC | no class beyond a stock block's | 1,085 markers, M7 width and V6 spacing in the supply grid (open) | r2, 65ab834 |
+| sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL (open) | r2, 65ab834 |
+| scheduled offsets within 15 ps, hold-buffer share, SLVT share on the routed tree | see the plan | measured by scripts/clock_report.py and scripts/area_report.py, figures not yet recorded | |
 
 Figures that rest on the macros' typical-only timing views are estimates.
 
@@ -44,9 +52,15 @@ Closed:
   stitching, placement; sign-off's early checks pass on the placed design.
 - Scan shift simulation through all 16 chains and the four-state reset check.
 
-Open:
-- Clock trees, routing, GDS and a whole sign-off run (scripts in progress in flow/).
-- Coverage and mutants in CI, RTL freeze.
+- Clock trees, routing, GDS and views (flow/), equivalence of the routed netlist with
+  the RTL (proved), a first whole sign-off run (r2), crossings listed and passing.
+
+Open (each sign-off item in signoff/pending):
+- Mutants: 19 of 30 caught, 85% needed. Gate-level simulation: the bench judges an
+  output before the reset has met a clock edge.
+- The rtl check stopped while reading the RTL; the equivalence target stands in.
+- IR drop 3.23% against 3%, supply-grid DRC markers, clock port buffers.
+- runs/signoff.csv, RTL freeze and the outline's area as a goal.
 - P1 in the design review: the shift law gives the code a minimum distance of 4.
 
 ## Using it
@@ -58,10 +72,11 @@ counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit tests, sign-off's lock, design and bench checks, the flow at full size, the early checks and the floorplan check |
+| `make ci` | the test command: model and unit tests, the reset check, sign-off's function checks, the flow through routing, the floorplan check, sign-off's early, layout and timing checks, and equivalence |
 | `make test` | model tests and unit tests |
 | `make bench` | sign-off's lock, design and bench checks |
-| `make place` | synthesis, floorplan, scan, power grid and placement in build/flow |
+| `make place`, `make route`, `make final` | synthesis, floorplan, scan, power grid and placement; clock trees and routing; GDS and views, in build/flow |
+| `make equiv` | proves the last netlist of the flow equal to the RTL |
 | `make early` | sign-off's early checks on the placed design |
 | `make scan-check`, `make xcheck` | scan shift simulation, four-state reset check |
 | `make model` | the Murphi models (not in CI) |
