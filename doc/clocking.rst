@@ -107,7 +107,8 @@ A macro pin on the routed tree must land within 15 ps of its schedule at SS.
 Measurements
 ------------
 
-The figures below are from the first routed run of the full design (four lanes),
+The figures below are from the routed run of the full design (four lanes) that went
+to sign-off,
 measured by ``make check-clocks`` on the extracted parasitics, at SS and FF in both
 modes. Insertion is the latest arrival at a register, OCV derates included. Skew is
 the spread of the registers' arrivals, each taken midway between early and late, and
@@ -124,46 +125,53 @@ leaves the macros out.
      - macro offsets (ps)
    * - func, SS
      - core_clk
-     - 361.3
-     - 313.0
-     - 28.5
-     - 58.6 to 82.5
+     - 362.0
+     - 314.1
+     - 27.1
+     - 60.4 to 82.0
    * - func, SS
      - chan_clk
-     - 273.0
-     - 250.7
+     - 272.1
+     - 249.9
      - 2.2
-     - 53.9 to 56.0
+     - 53.3 to 55.2
    * - func, SS
      - host_clk
-     - 258.3
-     - 237.0
-     - 1.5
-     - 42.7 to 43.8
+     - 258.9
+     - 237.5
+     - 1.4
+     - 44.8 to 45.6
    * - func, FF
      - core_clk
-     - 238.4
-     - 208.3
-     - 22.1
-     - 36.4 to 68.0
+     - 238.8
+     - 209.1
+     - 21.5
+     - 37.4 to 68.9
    * - func, FF
      - chan_clk
-     - 172.4
-     - 158.8
-     - 2.5
-     - 36.1 to 42.4
+     - 171.8
+     - 158.2
+     - 2.6
+     - 35.0 to 41.9
    * - func, FF
      - host_clk
-     - 169.7
-     - 156.4
+     - 170.2
+     - 156.9
      - 1.5
-     - 24.0 to 25.6
+     - 25.7 to 27.1
+   * - shift, SS
+     - core_clk
+     - 353.9
+     - 316.0
+     - 18.3
+     - 58.6 to 80.2
 
 In shift mode the registers behind clock gates get no edge in the timer, because the
 gates' test enable holds them open (4,612 registers), and are left out of that mode's
-figures. The worst miss against the schedule at SS is 12.3 ps, on the host buffer's
-wclk pins. Sign-off's own figures on the same layout are a mean core_clk arrival of
-289 ps at SS (its registers only) and a clock-pin slew of 41 ps at TT.
+figures. The worst miss against the schedule at SS is 10.2 ps, on the host buffer's
+wclk pins. On the same layout sign-off's clocks check passes, with a clock-pin slew
+of about 41 ps at TT. Its worst hold slack is 1.2 ps at FF in shift mode, from
+scan_in[0] to the first register of its chain.
 
 The SDC sets no ``set_max_transition -clock_path``, so clock-pin slew is judged by
 sign-off alone (60 ps at TT on ASAP7).

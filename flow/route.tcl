@@ -24,6 +24,17 @@ write_clock_report $build/5_1_grt_clocks.txt $macro_pins
 # pad ends that meet.
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+
+# scan_en is held in both modes, so the timer gives its buffer tree no slew
+# and repair would leave it slow. Its case analysis is lifted for one repair.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+set_mode func
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -case_ports
+read_modes
+
 repair_timing -setup -skip_last_gasp
 detailed_placement
 global_route -end_incremental
