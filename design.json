@@ -88,7 +88,8 @@
    "+test=errors",
    "+test=returns",
    "+test=window",
-   "+test=host"
+   "+test=host",
+   "+test=test_mode"
   ]
  },
  "spec": "doc/plan.rst",
