@@ -25,6 +25,7 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 unit-test:
+	@mkdir -p build/lane
 	verilator --binary --timing --assert -j 3 --top-module lane_tb --timescale 1ns/1ps \
 	    --Mdir build/lane/obj -o lane_tb -f tests/lane/files.f > build/lane.build.log 2>&1
 	build/lane/obj/lane_tb
