@@ -337,9 +337,11 @@ with all three functional clocks running, and may be asserted at any time.
        flight east without ``program_last``.
    * - ``chan_rst_n``
      - Empties the read-return buffer on both sides and drops a partly loaded
-       codeword. Every codeword that is requested or partly loaded returns to idle and
-       the sense flag of its page clears, so page and codeword are requested again.
-       Advances the generation. Decoded codewords and everything else in core_clk stay.
+       codeword. Every codeword that is requested or partly loaded returns to idle, and
+       the sense flag clears on every page that still has a codeword not yet loaded
+       (idle ones included), since the channel may have lost any sensed page; such
+       pages are sensed and their codewords requested again. Advances the generation.
+       Decoded codewords and everything else in core_clk stay.
    * - ``host_rst_n``
      - Drops a partly received packet and every whole packet not yet parsed. A host
        unit already started east finishes from its latched length. The host buffer is
