@@ -56,8 +56,9 @@ module fold_scoreboard
   localparam logic [2:0] STATE_FAILED = 3'd5;
 
   // wordline entries
-  logic [2:0]        codeword_state [CODEWORDS];
-  logic [2:0]        codeword_state_next [CODEWORDS];
+  // packed, so that each codeword's state is a plain register with one next value
+  logic [CODEWORDS-1:0][2:0] codeword_state;
+  logic [CODEWORDS-1:0][2:0] codeword_state_next;
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_four_pages;
   logic [15:0]       entry_job [ENTRIES];
