@@ -25,6 +25,12 @@ export GRID_M6_WIDTH := 0.288
 export GRID_M6_SPACING := 0.096
 export GRID_M6_PITCH := 10.8
 export GRID_M6_OFFSET := 2.7
+export MACRO_M5_WIDTH := 0.504
+export MACRO_M5_PITCH := 2.16
+export GRID_M7_WIDTH := 0.544
+export GRID_M7_SPACING := 0.544
+export GRID_M7_PITCH := 10.8
+export GRID_M7_OFFSET := 2.7
 
 # placement
 export PLACE_DENSITY := 0.65
@@ -44,7 +50,8 @@ ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN)
 
 RTL_FILES := rtl/fold_pkg.sv $(filter-out rtl/fold_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SETTINGS := $(THREADS) $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_CHANNEL) $(MACRO_HALO) $(TAP_DISTANCE) \
-    $(GRID_M6_WIDTH) $(GRID_M6_SPACING) $(GRID_M6_PITCH) $(GRID_M6_OFFSET)
+    $(GRID_M6_WIDTH) $(GRID_M6_SPACING) $(GRID_M6_PITCH) $(GRID_M6_OFFSET) \
+    $(GRID_M7_WIDTH) $(GRID_M7_SPACING) $(GRID_M7_PITCH) $(GRID_M7_OFFSET) $(MACRO_M5_WIDTH) $(MACRO_M5_PITCH)
 
 # A stage reruns when the content of its inputs or settings changes. Its hash
 # file is rewritten only then, so its date moves only then.

@@ -7,7 +7,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: rails on M1 and M2, M5 and M6 straps, and an M8 and M9 mesh
+# core grid: rails on M1 and M2, M5, M6 and M7 straps, and an M8 and M9 mesh
 # whose straps are the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -19,23 +19,44 @@ add_pdn_stripe -grid core -layer M6 \
     -spacing $::env(GRID_M6_SPACING) \
     -pitch $::env(GRID_M6_PITCH) \
     -offset $::env(GRID_M6_OFFSET)
+# M7 joins the horizontal M6 straps to the horizontal M8 straps at every
+# crossing; 0.544 um is the widest M7 that the deck allows (M7.W.2)
+add_pdn_stripe -grid core -layer M7 \
+    -width $::env(GRID_M7_WIDTH) \
+    -spacing $::env(GRID_M7_SPACING) \
+    -pitch $::env(GRID_M7_PITCH) \
+    -offset $::env(GRID_M7_OFFSET)
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 reaches the mesh where it crosses M9, since M8 runs parallel to it.
-# The cut pitch is set because pdngen's default arrays break the V6 and V8
-# spacing rules of the deck.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# The cut pitches are set because pdngen's default arrays put V6 and V7 cuts
+# 34 nm apart, where the deck wants 45 nm (V6.S.1-2-3), and break the V8
+# spacing too.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # the macros' supply stripes run on M4 along their width, under the M5 straps
 define_pdn_grid -name macros -macro -voltage_domains CORE \
-    -cells {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64} \
+    -cells {fakeram_256x128} \
     -orient {R0 MY} \
     -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# The two-clock buffers and the scoreboard macro are 8.36 um wide and draw up
+# to 7.4 mW each, which the core's 0.12 um M5 straps at 5.4 um carried with a
+# drop over 3%: they get wide M5 straps of their own, joined to the M6 straps.
+# No halo, so that the core straps still reach the rows beside them.
+define_pdn_grid -name narrow_macros -macro -voltage_domains CORE \
+    -cells {fakeram7_128x64 fakeregfile_128x64} \
+    -orient {R0 MY} \
+    -halo {0 0}
+add_pdn_stripe -grid narrow_macros -layer M5 \
+    -width $::env(MACRO_M5_WIDTH) -spacing 0.216 -pitch $::env(MACRO_M5_PITCH) -offset 0.3
+add_pdn_connect -grid narrow_macros -layers {M4 M5}
+add_pdn_connect -grid narrow_macros -layers {M5 M6}
 
 pdngen -failed_via_report $build/pdn_failed_vias.txt
 
