@@ -18,6 +18,7 @@ help:
 	@echo "make model       the Murphi models (not in CI)"
 	@echo "make place       synthesis, floorplan and placement at full size"
 	@echo "make early       sign-off's early checks on the placed design"
+	@echo "make signoff     the layout from what is committed, the whole sign-off and the own checks"
 	@echo "make ci          everything that CI runs"
 
 # model and unit tests
@@ -50,3 +51,15 @@ ci: test xcheck
 	signoff run $(CONFIG) --early build/flow/3_place.def --out build/signoff/ci_early -j 6
 	signoff run $(CONFIG) --only placement,macros,grid,routing,corners,parasitics,slack,constrained,sdc,exceptions --out build/signoff/ci_layout -j 6
 	$(MAKE) equiv
+
+# whole sign-off: the layout to GDS from what is committed (content hashes rebuild
+# every stage whose inputs changed), sign-off in both modes at SS, TT and FF, and the
+# project's own checks on the routed design: scan shift, four-state reset of the RTL
+# and of the netlist, clock trees, hold buffers, SLVT and utilization.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+signoff: final
+	$(MAKE) -k scan-check xcheck xcheck-netlist check-clocks check-area; own=$$?; \
+	    signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); whole=$$?; \
+	    echo "own checks exit $$own, sign-off exit $$whole"; test $$own -eq 0 -a $$whole -eq 0
