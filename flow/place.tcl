@@ -14,6 +14,30 @@ source flow/stitch.tcl
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# buffer_ports passes over the scan inputs, whose nets the stitching made:
+# each gets a buffer of its own at its pin, so that no port meets a flop
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+for {set index 0} {$index < 16} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set net [$port getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {$buffered} {
+        continue
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[[$block getCoreArea] yMin] / double($dbu)}]] \
+        -buffer_name scan_in_${index}_port -net_name scan_in_${index}_port_net
+    # repair would take it out again as a buffer that gains nothing
+    set_dont_touch [get_cells scan_in_${index}_port*]
+}
 repair_design
 detailed_placement
 

@@ -44,9 +44,11 @@ write_clock_report $build/5_1_repaired_clocks.txt $macro_pins
 # The kit's LEF has no antenna rules and no diode, so this is a count alone.
 check_antennas -report_file $build/5_2_antenna.rpt
 
+# M1 stays with the cells: an M1 wire across a cell's pin widens the metal over
+# its V0, which the deck forbids (V0.M1.AUX.3)
 detailed_route \
     -output_drc $build/5_2_route_drc.rpt \
-    -bottom_routing_layer M1 \
+    -bottom_routing_layer M2 \
     -top_routing_layer M7 \
     -or_seed 1
 
@@ -70,7 +72,7 @@ check_placement -verbose
 # a last pass restores the patches that extraction drops, and checks the rules
 detailed_route \
     -output_drc $build/5_2_route_drc.rpt \
-    -bottom_routing_layer M1 \
+    -bottom_routing_layer M2 \
     -top_routing_layer M7 \
     -or_seed 1
 
