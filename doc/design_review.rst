@@ -170,6 +170,30 @@ Found later, by the reference model:
      - model tests (the weight-4 set is a codeword); the two-error pairs in the
        ``failing`` cases of ``test=errors``
 
+Found later, by reading the RTL against the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R16
+     - After ``chan_rst_n`` falls, the generation advances on the synchronized reset
+       a few core cycles before the read-return buffer's handshake reports the reset
+       to the scoreboard. A transfer request issued in that gap carries the new
+       generation for a page whose sense flag has not yet cleared, and the same tag is
+       requested again after the page is sensed anew.
+     - serious
+     - The request engine also stops on the synchronized reset that advances the
+       generation. No request in the gap was seen in the bench before the fix (the gap
+       was open for 3 cycles in 16 chan_clk resets).
+     - ``test=reset_chan`` (a transfer request without a new page sense after a
+       chan_clk reset fails it)
+
 Not changed, with the reason:
 
 - The planned size in the limits is 164,000 cells, a ceiling at twice the estimate,

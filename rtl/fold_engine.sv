@@ -308,6 +308,7 @@ module fold_engine #(
     .load_done_tag          (load_done_tag),
     .load_done_error        (load_done_error),
     .chan_reset_seen        (chan_reset_seen),
+    .chan_reset_synced      (chan_reset_core),
     .done_valid             (done_valid),
     .done_tag               (done_tag),
     .done_failed            (done_failed),

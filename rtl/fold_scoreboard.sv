@@ -31,6 +31,7 @@ module fold_scoreboard
   input  logic                    load_done_error,
 
   input  logic                    chan_reset_seen,
+  input  logic                    chan_reset_synced,
 
   input  logic [NUM_LANES-1:0]    done_valid,
   input  logic [NUM_LANES*16-1:0] done_tag,
@@ -398,7 +399,11 @@ module fold_scoreboard
   logic [1:0]  issue_kind;
   logic [15:0] issue_tag;
 
-  assign engine_free = !engine_busy && !writing && !chan_reset_held && !chan_reset_seen;
+  // The generation advances on the synchronized chan_clk reset, some cycles
+  // before the buffer's handshake reports it, so requests stop on the former.
+  // Otherwise a page could be requested in the new generation before its sense
+  // flag clears, and its tag requested twice.
+  assign engine_free = !engine_busy && !writing && !chan_reset_held && !chan_reset_seen && !chan_reset_synced;
 
   // sense walk, one page every two cycles
   logic [5:0] sense_entry;

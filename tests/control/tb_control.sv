@@ -80,7 +80,7 @@ module tb_control;
   fold_scoreboard #(.NUM_LANES(LANES)) u_scoreboard (.clk, .core_reset, .scan_enable(1'b0), .generation,
     .request_valid, .request_data, .request_ready, .job_valid, .job_id, .job_pages, .job_pages_per_wordline, .job_ready,
     .query_valid, .query_tag, .query_done, .query_accept, .query_hold, .query_seq, .query_wordline_last,
-    .load_done_valid, .load_done_tag, .load_done_error, .chan_reset_seen, .done_valid, .done_tag, .done_failed,
+    .load_done_valid, .load_done_tag, .load_done_error, .chan_reset_seen, .chan_reset_synced(1'b0), .done_valid, .done_tag, .done_failed,
     .streamed_valid, .streamed_tag, .status_valid, .status_id, .status_failed, .status_taken);
 
   reorder_buffer #(.NUM_LANES(LANES)) u_reorder (.clk, .core_reset, .scan_enable(1'b0),

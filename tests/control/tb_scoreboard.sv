@@ -39,7 +39,8 @@ module tb_scoreboard;
   logic                  status_taken;
 
   fold_scoreboard #(.NUM_LANES(LANES)) dut (
-    .scan_enable (1'b0),
+    .scan_enable       (1'b0),
+    .chan_reset_synced (1'b0),
     .*
   );
 
