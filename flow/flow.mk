@@ -41,12 +41,14 @@ export CTS_MAX_SLEW := 50
 export CTS_FOREIGN_INSERTION := 250
 export HOLD_MARGIN := 5
 
-# routing, with a smaller hold margin on extracted wires, and a margin in
-# percent on the slew limits
-export ROUTE_HOLD_MARGIN := 2
+# routing, with a smaller hold margin on extracted wires, a wider hold
+# uncertainty at the macros' clock pins, and a margin in percent on the slew
+# limits
+export ROUTE_HOLD_MARGIN := 4
+export MACRO_HOLD_UNCERTAINTY := 28
 export ROUTE_SLEW_MARGIN := 25
 CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_FOREIGN_INSERTION) $(HOLD_MARGIN)
-ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN)
+ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTE_HOLD_MARGIN) $(MACRO_HOLD_UNCERTAINTY) $(ROUTE_SLEW_MARGIN)
 
 RTL_FILES := rtl/fold_pkg.sv $(filter-out rtl/fold_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SETTINGS := $(THREADS) $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_CHANNEL) $(MACRO_HALO) $(TAP_DISTANCE) \

@@ -52,7 +52,26 @@ detailed_route \
     -top_routing_layer M7 \
     -or_seed 1
 
-# repair on extracted wires, then the macros' chains trimmed to schedule
+# The macros' clock chains are trimmed to schedule on extracted wires before
+# the repair, because the trim moves their arrivals at the fast corner too, and
+# hold into the macros' write pins was missed when it came after.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+trim_macro_clocks $macro_pins [read_offsets flow/clock_offsets.txt]
+
+# Sign-off's extraction puts the macros' clock chains later at the fast corner
+# than the router's own extraction does (17 ps on a lane bank's write pins), so
+# hold into the macros is repaired against a wider uncertainty at their clock
+# pins. The SDC's own 8 ps still hold everywhere else.
+foreach mode {func shift} {
+    set_mode $mode
+    foreach entry $macro_pins {
+        lassign $entry inst_name pin_name clock
+        set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) [get_pins $inst_name/$pin_name]
+    }
+}
+set_mode func
+
+# repair on extracted wires
 set before [lmap inst [$block getInsts] { $inst getName }]
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN) \
@@ -60,8 +79,6 @@ repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set_dont_use {HB*xp67_ASAP7_75t_*}
 name_hold_buffers $before
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-trim_macro_clocks $macro_pins [read_offsets flow/clock_offsets.txt]
 
 # every row filled, so that every n-well reaches a tap, each site with fill
 # of its own threshold voltage
