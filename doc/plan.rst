@@ -407,8 +407,11 @@ stripes are on M4 along one vertical edge.
   macro sits next to the request pins.
 - The east band holds the egress with its output registers against the east pins.
 - Channels beside macros are 0 or at least 15 um wide, so every row gets its taps.
-- Rails on M1 and M2, M5 and M6 straps crossing the macros' M4 stripes, and an M8 and
-  M9 mesh that carries the supply pins. Signals stay on M1 to M7.
+- Rails on M1 and M2, M5 and M6 straps crossing the macros' M4 stripes, M7 straps
+  (0.544 um, the widest M7 the deck allows) joining M6 to M8, and an M8 and M9 mesh
+  that carries the supply pins. The two-clock buffers and the scoreboard macro are
+  8.36 um wide and draw the most current per area, so they get wide M5 straps of
+  their own (0.504 um at 2.16 um). Signals stay on M1 to M7.
 
 Timing budget
 -------------
@@ -430,3 +433,22 @@ each iteration end. Draining overlaps the next load. Four lanes then give about
 ``(226 + 512 + 20) / 4 = 190`` cycles per codeword, under the required 225. The
 read-return stream at 800 MHz delivers at most one codeword per 225.7 core cycles, so
 the throughput run clocks chan_clk at 1000 ps to keep the lanes saturated.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen from the commit that declares it in the README. The last two
+changes before the freeze packed the scoreboard's codeword states, without any change
+of logic, so that the RTL reads as a netlist of reasonable size, and stopped transfer
+requests on the synchronized chan_clk reset (R16 in the design review). From the
+freeze on, a change in rtl/ needs a new entry in the design review and a new run of
+the whole flow and sign-off.
+
+The die outline for the frozen RTL, to be locked as a goal:
+
+- core 151.20 x 302.40 um (45,723 um2), 1:2 with the long edges east and west,
+  sized for 62% and rounded to whole rows and pitches, which gives 61.6% starting
+  utilization of the frozen RTL's cells and macros (run r8);
+- die 155.52 x 306.72 um, that is **47,701 um2**, with 2.16 um between core and die
+  on every side.
+
