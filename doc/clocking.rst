@@ -107,12 +107,10 @@ A macro pin on the routed tree must land within 15 ps of its schedule at SS.
 Measurements
 ------------
 
-The figures below are from the routed run of the full design (four lanes) that went
-to sign-off,
-measured by ``make check-clocks`` on the extracted parasitics, at SS and FF in both
-modes. Insertion is the latest arrival at a register, OCV derates included. Skew is
-the spread of the registers' arrivals, each taken midway between early and late, and
-leaves the macros out.
+The figures below are from run r8, measured by ``make check-clocks`` on the
+extracted parasitics, at SS and FF in both modes. Insertion is the latest arrival at a
+register, OCV derates included. Skew is the spread of the registers' arrivals, each
+taken midway between early and late, and leaves the macros out.
 
 .. list-table::
    :header-rows: 1
@@ -125,53 +123,59 @@ leaves the macros out.
      - macro offsets (ps)
    * - func, SS
      - core_clk
-     - 362.0
-     - 314.1
-     - 27.1
-     - 60.4 to 82.0
+     - 355.5
+     - 315.0
+     - 21.9
+     - 57.5 to 82.5
    * - func, SS
      - chan_clk
-     - 272.1
-     - 249.9
+     - 272.6
+     - 250.3
      - 2.2
-     - 53.3 to 55.2
+     - 55.2 to 56.4
    * - func, SS
      - host_clk
-     - 258.9
-     - 237.5
-     - 1.4
-     - 44.8 to 45.6
+     - 277.6
+     - 254.9
+     - 4.9
+     - 51.1 to 54.0
    * - func, FF
      - core_clk
-     - 238.8
-     - 209.1
-     - 21.5
-     - 37.4 to 68.9
+     - 237.9
+     - 209.0
+     - 20.0
+     - 33.6 to 66.9
    * - func, FF
      - chan_clk
-     - 171.8
+     - 172.3
      - 158.2
-     - 2.6
-     - 35.0 to 41.9
+     - 3.0
+     - 32.3 to 42.6
    * - func, FF
      - host_clk
-     - 170.2
-     - 156.9
-     - 1.5
-     - 25.7 to 27.1
+     - 181.6
+     - 167.3
+     - 4.7
+     - 27.6 to 32.2
    * - shift, SS
      - core_clk
-     - 353.9
-     - 316.0
-     - 18.3
-     - 58.6 to 80.2
+     - 357.0
+     - 316.6
+     - 20.2
+     - 55.6 to 80.6
 
 In shift mode the registers behind clock gates get no edge in the timer, because the
 gates' test enable holds them open (4,612 registers), and are left out of that mode's
-figures. The worst miss against the schedule at SS is 10.2 ps, on the host buffer's
-wclk pins. On the same layout sign-off's clocks check passes, with a clock-pin slew
-of about 41 ps at TT. Its worst hold slack is 1.2 ps at FF in shift mode, from
-scan_in[0] to the first register of its chain.
+figures. The worst miss against the schedule at SS is 15.4 ps, on the clock pin of
+lane 2's first bank (scheduled 80 ps, measured 64.6 ps), which is 0.4 ps outside the
+tolerance and stays open. The chains are trimmed before the hold repair, so that the
+repair sees the final clocks, and the repair's moves change that chain's wires
+afterwards.
+
+Sign-off's extraction puts the chains' long wires later at FF than the router's own
+extraction, by 17 ps on that bank's write pins. The hold repair after routing
+therefore holds the macros' clock pins to 28 ps of hold uncertainty, against the
+SDC's 8 ps.
 
 The SDC sets no ``set_max_transition -clock_path``, so clock-pin slew is judged by
 sign-off alone (60 ps at TT on ASAP7).
