@@ -35,6 +35,42 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - 0
      - 0 router, 1,085 deck markers
      - 30,002 (11,102 cells)
+   * - r3
+     - 39f4231 with M7 straps (not committed alone)
+     - routed, part of sign-off
+     - +12.4
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 router, 1 deck marker
+     - not recorded
+   * - r4
+     - e3c56e8 (RTL), b3815ac (grid)
+     - routed, GDS, whole sign-off
+     - +23.8
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0 router, 3 deck markers
+     - 30,065 (11,164 cells)
+   * - r5
+     - d24d910
+     - routed, part of sign-off
+     - +3.4
+     - 0
+     - -2.6 (FF)
+     - 0
+     - 0 router, 0 deck markers
+     - not recorded
+   * - r8
+     - df2685e (RTL), 14a8c42 (stages)
+     - routed, GDS, whole sign-off
+     - +15.7
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 router, 0 deck markers
+     - 30,045 (11,145 cells)
 
 Records:
 
@@ -42,3 +78,6 @@ Records:
   NUM_LANES at 4.
 - r2-first-signoff.rst: the first routed layout and whole sign-off run, its
   failing items by class and what each needs.
+- r3-r8-closing.rst: the power grid, the RTL read, the port buffers, the router's
+  bottom layer and hold into the macros, from the first failing whole run to the
+  last.
