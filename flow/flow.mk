@@ -6,8 +6,8 @@ flow_default_goal := $(.DEFAULT_GOAL)
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 NUM_LANES ?= 4
-SYNTH_BUILD := build/synth
-FLOW_BUILD := build/flow
+SYNTH_BUILD ?= build/synth
+FLOW_BUILD ?= build/flow
 
 export FLOW_HOME
 export FLOW_BUILD
