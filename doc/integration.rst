@@ -1,0 +1,533 @@
+Integration
+===========
+
+The fold engine is integrated as one hard block, ``fold_engine``, with an outline of
+155.52 x 306.72 um (47,701 um2) whose long edges face east and west. Read returns and
+host packets enter on the west edge, read requests leave west, program data leaves
+east, and the clocks, resets and scan access sit on the south edge. The block holds
+its 19 SRAM macros, its clock trees and its supply grid up to M9, and the top reaches
+it only through its signal pins and its M8 and M9 supply straps. The streams, packets
+and the behaviour at the ports are in the interface manual.
+
+Figures measured on the layout come from run r8b, which signed off the layout of run
+r8 a second time without change. Each table of such figures names its run.
+
+Placement
+---------
+
+The block is placed in R0, with its west edge toward the flash channel subsystem and
+the host write buffer, its east edge toward the east receiver, and its south edge
+toward the clock and reset sources and the test access. Only R0 was signed off, and
+every other orientation moves some interface to an edge that faces away from the
+units it serves.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - size
+   * - outline (die)
+     - 155.52 x 306.72 um, 47,701 um2
+   * - core
+     - 151.20 x 302.40 um, 2.16 um inside the outline on every side
+   * - outline in sites and rows
+     - 2,880 sites of 0.054 um by 1,136 rows of 0.27 um
+
+The pins lie on the kit's tracks counted from the block's origin (M4 and M5 at a
+pitch of 0.048 um, M6 at 0.064 um). The origin is therefore placed on a multiple of
+0.048 um in x and of 0.192 um in y, so that the pins stay on the top's tracks.
+
+.. list-table:: Pins by edge, run r8b
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, in order
+     - span (um)
+   * - west
+     - M6
+     - ``request_valid``, ``request_ready``, ``request_data[15:0]``
+     - y 2.704 to 23.248
+   * - west
+     - M4
+     - ``request_data[63:16]``
+     - y 26.124 to 61.020
+   * - west
+     - M6
+     - ``return_valid``, ``return_last``, ``return_ready``, ``return_tag[15:0]``,
+       ``return_data[255:0]``
+     - y 63.568 to 197.520
+   * - west
+     - M6
+     - ``host_valid``, ``host_last``, ``host_ready``, ``host_data[127:0]``
+     - y 237.584 to 304.336
+   * - east
+     - M4
+     - ``program_valid``, ``program_last``, ``program_kind[1:0]``, ``program_credit``,
+       ``program_data[255:0]``
+     - y 96.588 to 210.156
+   * - south
+     - M5
+     - ``chan_clk``, ``chan_rst_n``, ``host_clk``, ``host_rst_n``, ``scan_clk``,
+       ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``
+     - x 3.564 to 66.348
+   * - south
+     - M5
+     - ``core_clk``
+     - x 77.772
+   * - south
+     - M5
+     - ``core_rst_n``, ``scan_out[0]`` to ``scan_out[15]``
+     - x 89.724 to 151.404
+
+The west and east edges list their pins from south to north and the south edge from
+west to east, with every bus in increasing bit order. The north edge has no pins. The
+exact position of each pin is in the pin order files among the hand-off views.
+
+The top routes no signal over the block. M1 to M7 are taken by the block's cells,
+signal routing and grid across the whole outline, and the LEF abstract blocks them.
+M8 and M9 hold nothing but the block's supply straps, which are its supply pins. The
+top may bring its own VDD and VSS over the block on these two layers, onto the
+straps of the same net, and its signals go around the block.
+
+Supply
+------
+
+Inside the block, rails on M1 and M2 and straps on M5, M6 and M7 lead up to a mesh on
+M8 and M9. Every pitch of 21.6 um on either layer holds a VSS strap and a VDD strap,
+each 1.6 um wide, 1.6 um apart. All the straps of both layers are pins of VDD and VSS
+in the LEF abstract.
+
+.. list-table:: Supply pins, run r8b
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - straps of each net
+     - length (um)
+     - VSS centres (um)
+     - VDD centres (um)
+   * - M8
+     - horizontal
+     - 14
+     - x 2.16 to 153.36
+     - y = 7.56 + 21.6 k, k = 0 to 13
+     - y = 10.76 + 21.6 k, k = 0 to 13
+   * - M9
+     - vertical
+     - 7
+     - y 2.151 to 304.569
+     - x = 7.56 + 21.6 k, k = 0 to 6
+     - x = 10.76 + 21.6 k, k = 0 to 6
+
+The top connects its mesh to every M9 strap of both nets, for instance by running its
+own M9 straps over them at the same positions and width, and it may land on the M8
+straps as well. The drop below was analysed with ideal supplies on all seven M9
+straps of each net, so a top that feeds fewer of them will see more drop inside the
+block.
+
+The block's share of the static drop budget is 3% of the supply on each rail. In a
+hierarchy the drops of the levels add, so the drop of the top's grid up to the
+block's straps and the block's own drop must together fit in the chip's budget.
+
+.. list-table:: Static drop, run r8b (estimate)
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - of the 0.70 V supply
+     - limit
+     - worst point
+   * - VDD
+     - 18.1 mV
+     - 2.59%
+     - 3%
+     - host buffer macro ``u_host_ingress.g_buffer[1].u_ram.u_macro``, at
+       (6.34, 287.90) um
+   * - VSS
+     - 15.8 mV
+     - 2.25%
+     - 3%
+     - the same macro, at (6.34, 287.52) um
+
+The drop is static, on the power of the workload run at TT, 144.6 mW or about 207 mA
+on each rail (run r8b). Of that power 115.0 mW is in the macros, whose power views are
+typical only (see Macro views), so the power and the drop are estimates. The worst
+point lies in the north-west corner, where the host buffer draws the most current per
+area.
+
+Clocks
+------
+
+The three functional clocks are mutually asynchronous and cross only inside the
+block, so the top relates none of them to another. Each enters on the south edge,
+passes a port buffer and its test clock mux, and drives a tree of its own.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - uncertainty, setup and hold (ps)
+   * - core_clk
+     - 709 ps
+     - controller PLL
+     - 20 and 8
+   * - chan_clk
+     - 1250 ps
+     - flash channel subsystem
+     - 35 and 8
+   * - host_clk
+     - 1000 ps
+     - host write buffer
+     - 30 and 8
+   * - scan_clk
+     - 10 ns
+     - tester, shift mode only
+     - 35 and 8
+
+Budgets count from the mean clock arrival at the registers, that is, from the edge of
+the port's clock as the block's registers see it on average. The top balances each
+clock so that its own registers on port paths are clocked at the same time as the
+block's registers, which means taking the block's clock pin as a sink that has the
+mean arrival below ahead of it. A difference between the top's
+registers and that mean comes out of the top's side of the budget. The block's own
+port registers lie close to the mean, as the last column shows.
+
+.. list-table:: Mean clock arrival at the registers (ps), run r8b
+   :header-rows: 1
+
+   * - clock, mode
+     - SS
+     - TT
+     - FF
+     - farthest port register from the mean, at SS, TT and FF
+   * - core_clk, func
+     - 320.7
+     - 251.5
+     - 215.0
+     - 10.1, 10.8, 11.6
+   * - chan_clk, func
+     - 251.3
+     - 192.2
+     - 159.8
+     - 1.1, 1.3, 1.8
+   * - host_clk, func
+     - 262.4
+     - 204.3
+     - 173.4
+     - 1.3, 1.2, 1.3
+   * - scan_clk, shift
+     - 321.0
+     - 251.9
+     - 215.5
+     - 72.3, 62.0, 58.2
+
+These are sign-off's figures, on its own extraction, against which the budgets were
+signed off. The clocking manual (Measurements) gives the insertion, skew and macro
+offsets of each tree from the project's clock check, which uses the flow's
+extraction, and its means lie up to 7.5 ps below these. The Liberty models carry the
+insertion of each clock as a clock tree path, which a tree builder at the top can
+read.
+
+In shift mode the three trees all run on scan_clk, and the mean is dominated by the
+core_clk registers. The chan_clk and host_clk registers, among them the return and
+host port registers, are then clocked up to 72.3 ps earlier at SS, which the 2 ns
+shift budgets absorb.
+
+Macro clock offsets
+~~~~~~~~~~~~~~~~~~~
+
+The macros' clock pins are not balanced with the registers. Each one hangs on a
+buffer chain of its own and is clocked early by a scheduled offset, to hold the macro
+inputs at the fast corner.
+
+.. list-table:: Scheduled offsets at SS
+   :header-rows: 1
+
+   * - macro clock pins
+     - offset (ps)
+   * - banks of lanes 0 to 2, reorder banks, scoreboard macro, rclk of the read-return
+       buffer
+     - 80
+   * - banks of lane 3
+     - 65
+   * - rclk of the host buffer
+     - 60
+   * - wclk of the read-return and host buffers
+     - 55
+
+An offset is counted from the mean arrival at the registers of the pin's own tree.
+The offsets are internal to the block. They are already in its timing, its Liberty
+models and its port budgets, and the top has nothing to do for them beyond the
+latency above. A flat timing run at the top reads the block's clock network as
+routed, with its SPEF, and sets no latency of its own on the block's inner pins. The
+offset table among the hand-off views gives the routed arrival of each of the 25
+pins.
+
+Port timing
+-----------
+
+Each input and output delay below counts from the clock edge at the mean arrival
+above. The block was signed off with every input driven by ``BUFx2_ASAP7_75t_R``,
+clocks and resets included, and with 5 fF on every output. The top buffers an output
+close to its pin where the load is larger.
+
+.. list-table:: Port budgets, func mode
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - delay, max and min (ps)
+   * - ``return_valid``, ``return_data``, ``return_tag``, ``return_last``
+     - in
+     - chan_clk
+     - 500 and 0
+   * - ``return_ready``
+     - out
+     - chan_clk
+     - 500 and 0
+   * - ``host_valid``, ``host_data``, ``host_last``
+     - in
+     - host_clk
+     - 450 and 0
+   * - ``host_ready``
+     - out
+     - host_clk
+     - 450 and 0
+   * - ``request_ready``
+     - in
+     - core_clk
+     - 300 and 0
+   * - ``request_valid``, ``request_data``
+     - out
+     - core_clk
+     - 300 and 0
+   * - ``program_credit``
+     - in
+     - core_clk
+     - 280 and 0
+   * - ``program_valid``, ``program_data``, ``program_kind``, ``program_last``
+     - out
+     - core_clk
+     - 320 and 0
+
+The resets are asynchronous and have no budget against a clock. Inside the block
+each is bounded by a maximum delay of one period of its own clock, without a hold
+check, and its release passes the domain's reset synchronizer. The top therefore
+needs only clean reset nets and the minimum length given under Resets. The budgets of
+the shift mode are under Test.
+
+Resets
+------
+
+Each domain has its own active-low reset. It is asserted asynchronously and released
+inside the block through the domain's reset synchronizer, two edges after the pin
+rises. Every reset must be held low for at least 20 ns with all three functional
+clocks running, because the buffers' reset handshakes pass between the domains. A
+reset may be asserted at any time, independently of the others.
+
+At power-on the three resets are asserted together, so that the tag generation starts
+at 0. The generation has no reset of its own and clears only when core_clk sees all
+three resets at once, and after that each assertion of ``core_rst_n`` or
+``chan_rst_n`` advances it by one. The read path must not deliver a return that was
+requested before the three resets were last asserted together, and must deliver or
+drop each return within 127 generation advances of its request.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - effect
+   * - ``core_rst_n``
+     - core_clk
+     - Clears the core, with its wordline entries and their jobs, the lanes, the
+       reorder buffer, the egress, the counts and the configuration (to its values
+       after reset). Empties both buffers on both sides, advances the generation, sets
+       the credit counter to 16 and cuts the east unit in flight without
+       ``program_last``. The host write side then discards the rest of a packet it
+       was receiving.
+   * - ``chan_rst_n``
+     - chan_clk
+     - Empties the read-return buffer and drops a partly loaded codeword. Codewords
+       that were requested or partly loaded return to idle, and their pages are sensed
+       and requested again. Advances the generation. Decoded codewords and the rest of
+       the core stay.
+   * - ``host_rst_n``
+     - host_clk
+     - Drops a partly received packet and every whole packet not yet parsed. A host
+       unit already started east finishes. Configuration, jobs and status already
+       parsed stay.
+
+The interface manual (Resets) gives the behaviour in full.
+
+``return_ready`` and ``host_ready`` fall directly from the port's own reset, without a
+clock edge, and stay low while the buffer's write side is held in reset for any
+reason. After ``core_rst_n`` falls, each write side may still take up to five beats
+before its ready drops, and those beats are lost with the buffer. Ready rises again
+about 15 ns after the later of the two sides' releases.
+
+The credit counter restarts at 16 after ``core_rst_n`` and ignores ``program_credit``
+while core_clk is in reset. The east receiver must therefore reset with
+``core_rst_n``. From the release on it counts all 16 beats of credit as granted, it
+returns no credit after the release for a beat received before the reset, and it
+discards the unit that the reset cut, which has no ``program_last``.
+
+Test
+----
+
+Every register is a scan flop on one of 16 chains, except the six stages of the three
+reset synchronizers. Each chain stays within one clock domain, and chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. On the south edge ``scan_in[0]`` to ``scan_in[15]``
+lie in that order from west to east, and so do ``scan_out[0]`` to ``scan_out[15]``.
+
+.. list-table:: Scan chains, run r8b
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - scan flops
+     - at ``scan_out``
+   * - 0 to 12
+     - core_clk
+     - 735 each
+     - inverted
+   * - 13
+     - core_clk
+     - 736
+     - true
+   * - 14
+     - host_clk
+     - 339
+     - inverted
+   * - 15
+     - chan_clk
+     - 347
+     - inverted
+
+The chains hold 10,977 scan flops, and a full load takes 736 shifts. A scan flop
+passes the inverse of its input on to the next, so a chain with an odd number of
+inverting stages on its path, flops included, presents the complement of each bit
+shifted in.
+
+In functional operation ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are
+held low, and the func constraints take all four as constant 0. ``scan_out`` is low
+while ``scan_en`` is low.
+
+To shift, ``test_mode`` and ``scan_en`` are driven high and the tester clocks
+``scan_clk`` at 10 ns. The three test clock muxes then select scan_clk for every
+register, and ``core_clk``, ``chan_clk`` and ``host_clk`` are held low, as the shift
+mode was timed. The muxes are plain multiplexers, so ``test_mode`` may change only
+while all four clock inputs are low, to avoid a clipped clock pulse.
+
+.. list-table:: Port budgets, shift mode
+   :header-rows: 1
+
+   * - ports
+     - budget (ps)
+   * - every input except the clocks
+     - input delay 2,000 max and 0 min, against scan_clk
+   * - every output
+     - output delay 2,000 max and 0 min, against scan_clk
+   * - ``core_rst_n``, ``chan_rst_n``, ``host_rst_n``
+     - maximum delay 10,000, no hold check
+
+Drivers and loads are those of the func mode. Shift is the only test mode that was
+timed. The bench's test-mode run operates the block on scan_clk with ``scan_en`` low,
+but no mode of the constraints times a capture with ``test_mode`` high and
+``scan_en`` low.
+
+Macro views
+-----------
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+   * - fakeram_256x128
+     - 12
+     - lane banks (8) and reorder banks (4)
+   * - fakeram7_128x64
+     - 1
+     - scoreboard
+   * - fakeregfile_128x64
+     - 6
+     - two-clock buffers, four for read returns and two for host packets
+
+The macros have typical timing and power views only, and the kit has no layout for
+them. Their cells take a derate of 10%, twice that of the standard cells. Every
+figure that rests on them is an estimate: the slack of each path into or out of a
+macro, the macro clock offsets, whose schedule follows from the macros' hold, the
+power and the static drop. Every macro pin is registered on both sides, so no port
+path passes through a macro and the port budgets do not rest on these views. The
+GDS holds the macros as empty cells, which the block's layout checks took as black
+boxes with their LEF pins, and the top has to do the same until real views replace
+them.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the routed layout into build/views. None of them
+is committed, and the manifest ties them to the commit and the run they come from.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the block merged with the kit's cells, the macros as empty cells
+   * - netlist
+     - the routed netlist without physical cells, the one that equivalence proves
+       equal to the RTL
+   * - LEF
+     - abstract with the outline, the signal pins, the obstructions and the VDD and
+       VSS pins on M8 and M9
+   * - Liberty
+     - timing models of the func mode at SS and FF, and at TT where built
+   * - SPEF
+     - one extraction, which serves every corner because the kit has one set of RC
+       rules
+   * - SDC
+     - the constraints of the func and shift modes as signed off, and as written for
+       the routed block
+   * - port budgets
+     - each port with its direction, clock, edge, input or output delay (max and
+       min), driver and load
+   * - pin order
+     - one file for each edge, with each pin's layer, position and interface
+   * - offset table
+     - each macro clock pin with its scheduled offset, its routed offset at SS and FF,
+       and the difference
+   * - manifest
+     - every file of the views with its sha256, the commit, whether the checkout was
+       clean, and the run name
+
+The Liberty models are written from the func constraints without their driving cells,
+so that the top's own drivers are counted once. They leave out the shift mode, and
+they leave out the maximum-delay bounds of the crossings between the three clocks and
+of the reset ports, because a timing model holds no exceptions. The crossings lie
+inside the block and were signed off on the flat layout. A flat run at the top takes
+them from the routed netlist, the SPEF and the SDC of each mode.
+
+Open items
+----------
+
+The status list in the README is the current one. When this manual was written it
+held these open items:
+
+- The plan's shift law gives the code a minimum distance of 4, so a few patterns of
+  eight errors converge to a wrong codeword without a failed flag (design review,
+  P1).
+- The project's clock check finds the clock pin of lane 2's first bank 15.4 ps off
+  its 80 ps schedule at SS, against 15 ps allowed (run r8b). Sign-off's setup and
+  hold pass at every corner with it.
+- Eight mutants survive although the bars are met. Seven were traced and cannot be
+  seen at the ports in any specified behaviour, and one was not traced.
+- 268 register bits that nothing reads (tags kept for debug) are removed by synthesis
+  and were left in the RTL.
