@@ -7,6 +7,9 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 # place and route: SCRIPT
 PNR_RUN = laypnr -exit
 
+# the router's own commands, sourced by flow/route.tcl
+export FLOW_HOOKS := tools/pnr_hooks.tcl
+
 # simulation: FILES.f [model] --top TOP --seed N
 SIM_RUN = poppy sim
 
