@@ -10,7 +10,7 @@ module decode_lane
   input  logic         load_valid,
   input  logic [255:0] load_data,
   input  logic [6:0]   load_beat,
-  input  logic [15:0]  load_tag,
+  input  logic [8:0]   load_tag,
   input  logic [11:0]  load_seq,
   input  logic         load_wordline_last,
   input  logic         load_end,
@@ -18,12 +18,10 @@ module decode_lane
   input  logic         load_abort,
   output logic         idle,
   output logic         done_valid,
-  output logic [15:0]  done_tag,
+  output logic [8:0]   done_tag,
   output logic         done_failed,
   output logic         drain_request,
   output logic [11:0]  drain_seq,
-  output logic [15:0]  drain_tag,
-  output logic         drain_failed,
   output logic         drain_wordline_last,
   input  logic         drain_grant,
   output logic         drain_valid,
@@ -77,10 +75,9 @@ module decode_lane
   // slots
   slot_state_t slot_state [2];
   slot_state_t slot_state_next [2];
-  logic [15:0] slot_tag [2];
+  logic [8:0]  slot_tag [2];
   logic [11:0] slot_seq [2];
   logic        slot_wordline_last [2];
-  logic        slot_failed [2];
 
   // load
   logic loading;
@@ -548,8 +545,6 @@ module decode_lane
       withdraw_count <= '0;
       withdrawn_slot <= 1'b0;
       drain_seq <= '0;
-      drain_tag <= '0;
-      drain_failed <= 1'b0;
       drain_wordline_last <= 1'b0;
     end else if (drain_request) begin
       if (drain_grant) begin
@@ -569,8 +564,6 @@ module decode_lane
       drain_request <= 1'b1;
       request_slot <= pick_slot;
       drain_seq <= slot_seq[pick_slot];
-      drain_tag <= slot_tag[pick_slot];
-      drain_failed <= slot_failed[pick_slot];
       drain_wordline_last <= slot_wordline_last[pick_slot];
     end
   end
@@ -602,7 +595,6 @@ module decode_lane
         slot_tag[s] <= '0;
         slot_seq[s] <= '0;
         slot_wordline_last[s] <= 1'b0;
-        slot_failed[s] <= 1'b0;
       end else begin
         slot_state[s] <= slot_state_next[s];
         // a free slot follows the load fields, so a new load finds them in place
@@ -610,9 +602,6 @@ module decode_lane
           slot_tag[s] <= load_tag;
           slot_seq[s] <= load_seq;
           slot_wordline_last[s] <= load_wordline_last;
-        end
-        if (stop_now && decode_slot == 1'(s)) begin
-          slot_failed[s] <= !zero;
         end
       end
     end

@@ -12,8 +12,6 @@ module egress
   input  logic         program_credit,
 
   input  logic         head_ready,
-  input  logic [15:0]  head_tag,
-  input  logic         head_failed,
   input  logic         head_wordline_last,
 
   output logic         head_read_valid,

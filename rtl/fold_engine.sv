@@ -94,7 +94,7 @@ module fold_engine #(
   logic                     load_valid;
   logic [255:0]             load_data;
   logic [6:0]               load_beat;
-  logic [15:0]              load_tag;
+  logic [8:0]               load_tag;
   logic [11:0]              load_seq;
   logic                     load_wordline_last;
   logic                     load_end;
@@ -110,22 +110,19 @@ module fold_engine #(
   logic                     query_wordline_last;
 
   logic                     load_done_valid;
-  logic [15:0]              load_done_tag;
+  logic [8:0]               load_done_tag;
   logic                     load_done_error;
   logic                     chan_reset_seen;
-  logic                     host_reset_seen;
   logic                     return_dropped;
   logic                     return_errored;
   logic                     host_bad_packet;
 
   logic [NUM_LANES-1:0]     done_valid;
-  logic [NUM_LANES*16-1:0]  done_tag;
+  logic [NUM_LANES*9-1:0]   done_tag;
   logic [NUM_LANES-1:0]     done_failed;
 
   logic [NUM_LANES-1:0]     drain_request;
   logic [NUM_LANES*12-1:0]  drain_seq;
-  logic [NUM_LANES*16-1:0]  drain_tag;
-  logic [NUM_LANES-1:0]     drain_failed;
   logic [NUM_LANES-1:0]     drain_wordline_last;
   logic [NUM_LANES-1:0]     drain_grant;
   logic [NUM_LANES-1:0]     drain_valid;
@@ -133,8 +130,6 @@ module fold_engine #(
   logic [NUM_LANES*256-1:0] drain_data;
 
   logic                     head_ready;
-  logic [15:0]              head_tag;
-  logic                     head_failed;
   logic                     head_wordline_last;
   logic                     head_read_valid;
   logic [6:0]               head_read_beat;
@@ -142,7 +137,6 @@ module fold_engine #(
   logic [255:0]             head_read_data;
   logic                     head_done;
   logic                     streamed_valid;
-  logic [15:0]              streamed_tag;
 
   logic                     status_valid;
   logic [15:0]              status_id;
@@ -277,8 +271,7 @@ module fold_engine #(
     .host_read_valid        (host_read_valid),
     .host_read_data         (host_read_data),
     .host_unit_done         (host_unit_done),
-    .host_bad_packet        (host_bad_packet),
-    .host_reset_seen        (host_reset_seen)
+    .host_bad_packet        (host_bad_packet)
   );
 
   // scoreboard and read requests
@@ -313,7 +306,6 @@ module fold_engine #(
     .done_tag               (done_tag),
     .done_failed            (done_failed),
     .streamed_valid         (streamed_valid),
-    .streamed_tag           (streamed_tag),
     .status_valid           (status_valid),
     .status_id              (status_id),
     .status_failed          (status_failed),
@@ -340,12 +332,10 @@ module fold_engine #(
       .load_abort             (load_abort),
       .idle                   (lane_idle[lane]),
       .done_valid             (done_valid[lane]),
-      .done_tag               (done_tag[lane*16 +: 16]),
+      .done_tag               (done_tag[lane*9 +: 9]),
       .done_failed            (done_failed[lane]),
       .drain_request          (drain_request[lane]),
       .drain_seq              (drain_seq[lane*12 +: 12]),
-      .drain_tag              (drain_tag[lane*16 +: 16]),
-      .drain_failed           (drain_failed[lane]),
       .drain_wordline_last    (drain_wordline_last[lane]),
       .drain_grant            (drain_grant[lane]),
       .drain_valid            (drain_valid[lane]),
@@ -366,24 +356,19 @@ module fold_engine #(
     .scan_enable         (scan_en),
     .drain_request       (drain_request),
     .drain_seq           (drain_seq),
-    .drain_tag           (drain_tag),
-    .drain_failed        (drain_failed),
     .drain_wordline_last (drain_wordline_last),
     .drain_grant         (drain_grant),
     .drain_valid         (drain_valid),
     .drain_beat          (drain_beat),
     .drain_data          (drain_data),
     .head_ready          (head_ready),
-    .head_tag            (head_tag),
-    .head_failed         (head_failed),
     .head_wordline_last  (head_wordline_last),
     .head_read_valid     (head_read_valid),
     .head_read_beat      (head_read_beat),
     .head_read_ready     (head_read_ready),
     .head_read_data      (head_read_data),
     .head_done           (head_done),
-    .streamed_valid      (streamed_valid),
-    .streamed_tag        (streamed_tag)
+    .streamed_valid      (streamed_valid)
   );
 
   // egress
@@ -397,8 +382,6 @@ module fold_engine #(
     .program_last        (program_last),
     .program_credit      (program_credit),
     .head_ready          (head_ready),
-    .head_tag            (head_tag),
-    .head_failed         (head_failed),
     .head_wordline_last  (head_wordline_last),
     .head_read_valid     (head_read_valid),
     .head_read_beat      (head_read_beat),

@@ -27,18 +27,17 @@ module fold_scoreboard
   output logic                    query_wordline_last,
 
   input  logic                    load_done_valid,
-  input  logic [15:0]             load_done_tag,
+  input  logic [8:0]              load_done_tag,
   input  logic                    load_done_error,
 
   input  logic                    chan_reset_seen,
   input  logic                    chan_reset_synced,
 
   input  logic [NUM_LANES-1:0]    done_valid,
-  input  logic [NUM_LANES*16-1:0] done_tag,
+  input  logic [NUM_LANES*9-1:0]  done_tag,
   input  logic [NUM_LANES-1:0]    done_failed,
 
   input  logic                    streamed_valid,
-  input  logic [15:0]             streamed_tag,
 
   output logic                    status_valid,
   output logic [15:0]             status_id,
@@ -100,7 +99,6 @@ module fold_scoreboard
   logic [8:0]  load_done_index;
   logic        load_done_errored;
   logic        streamed_pending;
-  logic [8:0]  streamed_index;
 
   always_ff @(posedge clk) begin
     generation_seen <= generation;
@@ -111,15 +109,13 @@ module fold_scoreboard
       load_done_index <= '0;
       load_done_errored <= 1'b0;
       streamed_pending <= 1'b0;
-      streamed_index <= '0;
     end else begin
       chan_reset_held <= chan_reset_seen;
       generation_changed <= generation != generation_seen;
       load_done_pending <= load_done_valid;
-      load_done_index <= load_done_tag[8:0];
+      load_done_index <= load_done_tag;
       load_done_errored <= load_done_error;
       streamed_pending <= streamed_valid;
-      streamed_index <= streamed_tag[8:0];
     end
   end
 
@@ -156,7 +152,7 @@ module fold_scoreboard
         done_failing[lane] <= 1'b0;
       end else if (done_valid[lane]) begin
         done_waiting[lane] <= 1'b1;
-        done_index[lane] <= done_tag[lane*16 +: 9];
+        done_index[lane] <= done_tag[lane*9 +: 9];
         done_failing[lane] <= done_failed[lane];
       end else if (done_pick[lane]) begin
         done_waiting[lane] <= 1'b0;
@@ -677,9 +673,6 @@ module fold_scoreboard
 
   // checks
   lanes_in_range: assert property (@(posedge clk) NUM_LANES >= 2 && NUM_LANES <= 5);
-
-  streamed_in_order: assert property (@(posedge clk) disable iff (core_reset)
-    !streamed_pending || streamed_index == {head_entry[4:0], head_page, head_codeword});
 
   // no codeword at or beyond e + W is ever loaded, whatever the read path does
   logic [11:0] oldest_seq;

@@ -27,8 +27,7 @@ module host_ingress (
   input  logic         host_read_valid,
   output logic [127:0] host_read_data,
   input  logic         host_unit_done,
-  output logic         host_bad_packet,
-  output logic         host_reset_seen
+  output logic         host_bad_packet
 );
 
   // no clock gate is instantiated, the wide registers carry enables that synthesis can gate
@@ -164,8 +163,7 @@ module host_ingress (
     .host_read_valid        (host_read_valid),
     .host_read_data         (host_read_data),
     .host_unit_done         (host_unit_done),
-    .host_bad_packet        (host_bad_packet),
-    .host_reset_seen        (host_reset_seen)
+    .host_bad_packet        (host_bad_packet)
   );
 
 endmodule

@@ -30,8 +30,7 @@ module host_parser
   input  logic         host_read_valid,
   output logic [127:0] host_read_data,
   input  logic         host_unit_done,
-  output logic         host_bad_packet,
-  output logic         host_reset_seen
+  output logic         host_bad_packet
 );
 
   // hold is the top state bit, so it crosses without decode glitches
@@ -140,7 +139,6 @@ module host_parser
   always_ff @(posedge clk) begin
     link <= link_next;
     pending <= link == LINK_RELEASE && link_next == LINK_RELEASE && (pending || partner_request);
-    host_reset_seen <= !reset && link_next[1] && (host_reset_seen || partner_request || pending);
     if (reset) begin
       stop_age <= 2'd3;
     end else if (link == LINK_STOP) begin

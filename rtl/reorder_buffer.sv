@@ -7,8 +7,6 @@ module reorder_buffer #(
 
   input  logic [NUM_LANES-1:0]     drain_request,
   input  logic [NUM_LANES*12-1:0]  drain_seq,
-  input  logic [NUM_LANES*16-1:0]  drain_tag,
-  input  logic [NUM_LANES-1:0]     drain_failed,
   input  logic [NUM_LANES-1:0]     drain_wordline_last,
   output logic [NUM_LANES-1:0]     drain_grant,
 
@@ -17,8 +15,6 @@ module reorder_buffer #(
   input  logic [NUM_LANES*256-1:0] drain_data,
 
   output logic                     head_ready,
-  output logic [15:0]              head_tag,
-  output logic                     head_failed,
   output logic                     head_wordline_last,
 
   input  logic                     head_read_valid,
@@ -27,8 +23,7 @@ module reorder_buffer #(
   output logic [255:0]             head_read_data,
   input  logic                     head_done,
 
-  output logic                     streamed_valid,
-  output logic [15:0]              streamed_tag
+  output logic                     streamed_valid
 );
 
   localparam logic [1:0] SLOT_FREE = 2'd0;
@@ -37,15 +32,11 @@ module reorder_buffer #(
 
   // slots, k mod 4, each with k[11:2] of the one codeword of [e, e + 4) it may take
   logic [1:0]  slot_state [4];
-  logic [15:0] slot_tag [4];
-  logic [3:0]  slot_failed;
   logic [3:0]  slot_wordline_last;
   logic [9:0]  slot_upper [4];
   logic [1:0]  head_slot;
 
   assign head_ready = slot_state[head_slot] == SLOT_FULL;
-  assign head_tag = slot_tag[head_slot];
-  assign head_failed = slot_failed[head_slot];
   assign head_wordline_last = slot_wordline_last[head_slot];
 
   // pairs: slot s lives in pair s mod 2
@@ -73,20 +64,14 @@ module reorder_buffer #(
   end
 
   logic [1:0]  grant_slot;
-  logic [15:0] grant_tag;
-  logic        grant_failed;
   logic        grant_wordline_last;
 
   always_comb begin
     grant_slot = '0;
-    grant_tag = '0;
-    grant_failed = 1'b0;
     grant_wordline_last = 1'b0;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       if (grant[lane]) begin
         grant_slot = grant_slot | drain_seq[lane*12 +: 2];
-        grant_tag = grant_tag | drain_tag[lane*16 +: 16];
-        grant_failed = grant_failed | drain_failed[lane];
         grant_wordline_last = grant_wordline_last | drain_wordline_last[lane];
       end
     end
@@ -144,8 +129,6 @@ module reorder_buffer #(
       end
       for (int slot = 0; slot < 4; slot++) begin
         slot_state[slot] <= SLOT_FREE;
-        slot_tag[slot] <= '0;
-        slot_failed[slot] <= 1'b0;
         slot_wordline_last[slot] <= 1'b0;
         slot_upper[slot] <= '0;
       end
@@ -160,8 +143,6 @@ module reorder_buffer #(
       lane_draining <= (lane_draining & ~lane_finished) | grant;
       if (|grant) begin
         slot_state[grant_slot] <= SLOT_RESERVED;
-        slot_tag[grant_slot] <= grant_tag;
-        slot_failed[grant_slot] <= grant_failed;
         slot_wordline_last[grant_slot] <= grant_wordline_last;
         pair_busy[grant_slot[0]] <= 1'b1;
         pair_lane[grant_slot[0]] <= grant;
@@ -178,10 +159,8 @@ module reorder_buffer #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       streamed_valid <= 1'b0;
-      streamed_tag <= '0;
     end else begin
       streamed_valid <= head_done;
-      streamed_tag <= head_tag;
     end
   end
 

@@ -18,7 +18,7 @@ module return_dispatch #(
   output logic                 load_valid,
   output logic [255:0]         load_data,
   output logic [6:0]           load_beat,
-  output logic [15:0]          load_tag,
+  output logic [8:0]           load_tag,
   output logic [11:0]          load_seq,
   output logic                 load_wordline_last,
   output logic                 load_end,
@@ -32,7 +32,7 @@ module return_dispatch #(
   input  logic [11:0]          query_seq,
   input  logic                 query_wordline_last,
   output logic                 load_done_valid,
-  output logic [15:0]          load_done_tag,
+  output logic [8:0]           load_done_tag,
   output logic                 load_done_error,
   output logic                 chan_reset_seen,
   output logic                 return_dropped,
@@ -173,14 +173,14 @@ module return_dispatch #(
       query_tag <= 16'd0;
       load_lane <= '0;
       load_beat <= 7'd0;
-      load_tag <= 16'd0;
+      load_tag <= 9'd0;
       load_seq <= 12'd0;
       load_wordline_last <= 1'b0;
       load_end <= 1'b0;
       load_error <= 1'b0;
       load_abort <= 1'b0;
       load_done_valid <= 1'b0;
-      load_done_tag <= 16'd0;
+      load_done_tag <= 9'd0;
       load_done_error <= 1'b0;
       return_dropped <= 1'b0;
       return_errored <= 1'b0;
@@ -223,7 +223,7 @@ module return_dispatch #(
           STEP_ANSWER: begin
             if (query_done) begin
               if (query_accept) begin
-                load_tag <= query_tag;
+                load_tag <= query_tag[8:0];
                 load_seq <= query_seq;
                 load_wordline_last <= query_wordline_last;
                 step <= STEP_LANE;

@@ -28,30 +28,25 @@ module tb_control;
   logic [11:0]           query_seq;
   logic                  query_wordline_last;
   logic                  load_done_valid;
-  logic [15:0]           load_done_tag;
+  logic [8:0]            load_done_tag;
   logic                  load_done_error;
   logic                  chan_reset_seen;
   logic [LANES-1:0]      done_valid;
-  logic [LANES*16-1:0]   done_tag;
+  logic [LANES*9-1:0]    done_tag;
   logic [LANES-1:0]      done_failed;
   logic                  streamed_valid;
-  logic [15:0]           streamed_tag;
   logic                  status_valid;
   logic [15:0]           status_id;
   logic [15:0]           status_failed;
   logic                  status_taken;
   logic [LANES-1:0]      drain_request;
   logic [LANES*12-1:0]   drain_seq;
-  logic [LANES*16-1:0]   drain_tag;
-  logic [LANES-1:0]      drain_failed;
   logic [LANES-1:0]      drain_wordline_last;
   logic [LANES-1:0]      drain_grant;
   logic [LANES-1:0]      drain_valid;
   logic [LANES*7-1:0]    drain_beat;
   logic [LANES*256-1:0]  drain_data;
   logic                  head_ready;
-  logic [15:0]           head_tag;
-  logic                  head_failed;
   logic                  head_wordline_last;
   logic                  head_read_valid;
   logic [6:0]            head_read_beat;
@@ -81,16 +76,16 @@ module tb_control;
     .request_valid, .request_data, .request_ready, .job_valid, .job_id, .job_pages, .job_pages_per_wordline, .job_ready,
     .query_valid, .query_tag, .query_done, .query_accept, .query_hold, .query_seq, .query_wordline_last,
     .load_done_valid, .load_done_tag, .load_done_error, .chan_reset_seen, .chan_reset_synced(1'b0), .done_valid, .done_tag, .done_failed,
-    .streamed_valid, .streamed_tag, .status_valid, .status_id, .status_failed, .status_taken);
+    .streamed_valid, .status_valid, .status_id, .status_failed, .status_taken);
 
   reorder_buffer #(.NUM_LANES(LANES)) u_reorder (.clk, .core_reset, .scan_enable(1'b0),
-    .drain_request, .drain_seq, .drain_tag, .drain_failed, .drain_wordline_last, .drain_grant,
-    .drain_valid, .drain_beat, .drain_data, .head_ready, .head_tag, .head_failed, .head_wordline_last,
-    .head_read_valid, .head_read_beat, .head_read_ready, .head_read_data, .head_done, .streamed_valid, .streamed_tag);
+    .drain_request, .drain_seq, .drain_wordline_last, .drain_grant,
+    .drain_valid, .drain_beat, .drain_data, .head_ready, .head_wordline_last,
+    .head_read_valid, .head_read_beat, .head_read_ready, .head_read_data, .head_done, .streamed_valid);
 
   egress u_egress (.clk, .core_reset, .scan_enable(1'b0),
     .program_valid, .program_data, .program_kind, .program_last, .program_credit,
-    .head_ready, .head_tag, .head_failed, .head_wordline_last,
+    .head_ready, .head_wordline_last,
     .head_read_valid, .head_read_beat, .head_read_ready, .head_read_data, .head_done,
     .status_valid, .status_id, .status_failed, .status_taken,
     .config_ratio, .config_reply_valid, .config_reply_id, .config_reply_fields, .config_reply_taken,
@@ -416,7 +411,7 @@ module tb_control;
             dispatch = D_IDLE;
           end else if (dispatch_timer == 0) begin
             load_done_valid <= 1'b1;
-            load_done_tag <= head_return.tag;
+            load_done_tag <= head_return.tag[8:0];
             load_done_error <= dispatch_error;
             if (dispatch_error) begin
               return_errored <= 1'b1;
@@ -446,7 +441,7 @@ module tb_control;
               slot_state[lane][slot] = DECODED;
               slot_failed[lane][slot] = $urandom_range(99) < 8;
               done_valid[lane] <= 1'b1;
-              done_tag[lane*16 +: 16] <= slot_tag[lane][slot];
+              done_tag[lane*9 +: 9] <= slot_tag[lane][slot][8:0];
               done_failed[lane] <= slot_failed[lane][slot];
               k = k_of(slot_tag[lane][slot]);
               if (slot_failed[lane][slot]) expected_failed[job_of(k)][k - job_base[job_of(k)]] = 1'b1;
@@ -493,8 +488,6 @@ module tb_control;
         drain_request[lane] <= best >= 0;
         if (best >= 0) begin
           drain_seq[lane*12 +: 12] <= 12'(slot_k[lane][best]);
-          drain_tag[lane*16 +: 16] <= slot_tag[lane][best];
-          drain_failed[lane] <= slot_failed[lane][best];
           drain_wordline_last[lane] <= slot_last[lane][best];
         end
       end

@@ -11,8 +11,6 @@ module tb_egress;
   logic         program_last;
   logic         program_credit;
   logic         head_ready;
-  logic [15:0]  head_tag;
-  logic         head_failed;
   logic         head_wordline_last;
   logic         head_read_valid;
   logic [6:0]   head_read_beat;
@@ -284,8 +282,6 @@ module tb_egress;
         fold_reads = 0;
       end
       head_ready <= fold_next < fold_total;
-      head_tag <= 16'(fold_next);
-      head_failed <= fold_next % 5 == 0;
       head_wordline_last <= wordlines && wordline_end(fold_next);
       head_read_ready <= $urandom_range(99) >= read_stall_percent;
 

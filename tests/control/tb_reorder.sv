@@ -10,16 +10,12 @@ module tb_reorder;
   logic                   core_reset;
   logic [LANES-1:0]       drain_request;
   logic [LANES*12-1:0]    drain_seq;
-  logic [LANES*16-1:0]    drain_tag;
-  logic [LANES-1:0]       drain_failed;
   logic [LANES-1:0]       drain_wordline_last;
   logic [LANES-1:0]       drain_grant;
   logic [LANES-1:0]       drain_valid;
   logic [LANES*7-1:0]     drain_beat;
   logic [LANES*256-1:0]   drain_data;
   logic                   head_ready;
-  logic [15:0]            head_tag;
-  logic                   head_failed;
   logic                   head_wordline_last;
   logic                   head_read_valid;
   logic [6:0]             head_read_beat;
@@ -27,7 +23,6 @@ module tb_reorder;
   logic [255:0]           head_read_data;
   logic                   head_done;
   logic                   streamed_valid;
-  logic [15:0]            streamed_tag;
 
   reorder_buffer #(.NUM_LANES(LANES)) dut (
     .scan_enable (1'b0),
@@ -49,10 +44,6 @@ module tb_reorder;
       value[word*32 +: 32] = 32'(k) * 32'h9E37_79B9 ^ 32'(beat) * 32'h0101_0007 ^ 32'(word) * 32'h1234_0000;
     end
     return value;
-  endfunction
-
-  function automatic logic [15:0] tag_for(input int k);
-    return 16'(k) ^ 16'hA5A5;
   endfunction
 
   // knobs
@@ -117,8 +108,6 @@ module tb_reorder;
     if (core_reset) begin
       drain_request <= '0;
       drain_seq <= '0;
-      drain_tag <= '0;
-      drain_failed <= '0;
       drain_wordline_last <= '0;
       drain_valid <= '0;
       drain_beat <= '0;
@@ -242,8 +231,6 @@ module tb_reorder;
           if (best >= 0) begin
             shown_k[lane] = best;
             drain_seq[lane*12 +: 12] <= 12'(best);
-            drain_tag[lane*16 +: 16] <= tag_for(best);
-            drain_failed[lane] <= best % 7 == 0;
             drain_wordline_last[lane] <= best % 12 == 11;
           end
         end
@@ -291,7 +278,7 @@ module tb_reorder;
       read_pipe_beat[0] = int'(head_read_beat);
 
       if (expect_streamed) begin
-        if (!streamed_valid || streamed_tag != tag_for(expect_streamed_k)) begin
+        if (!streamed_valid) begin
           fail($sformatf("streamed pulse for k %0d missing or wrong", expect_streamed_k));
         end
       end else if (streamed_valid) begin
@@ -310,9 +297,8 @@ module tb_reorder;
         streaming = 1;
         stream_k = streamed_count;
         read_next = 0;
-        if (head_tag != tag_for(stream_k) || head_failed != (stream_k % 7 == 0)
-            || head_wordline_last != (stream_k % 12 == 11)) begin
-          fail($sformatf("head for k %0d has tag %h", stream_k, head_tag));
+        if (head_wordline_last != (stream_k % 12 == 11)) begin
+          fail($sformatf("head for k %0d has the wrong wordline flag", stream_k));
         end
       end
 
@@ -335,8 +321,7 @@ module tb_reorder;
   always @(posedge clk) begin
     if (!core_reset) begin
       if ($isunknown({drain_grant, head_ready, head_read_ready, streamed_valid})) fail("unknown control output");
-      if (head_ready && $isunknown({head_tag, head_failed, head_wordline_last})) fail("unknown head");
-      if (streamed_valid && $isunknown(streamed_tag)) fail("unknown streamed tag");
+      if (head_ready && $isunknown(head_wordline_last)) fail("unknown head");
     end
   end
 

@@ -25,14 +25,13 @@ module tb_scoreboard;
   logic [11:0]           query_seq;
   logic                  query_wordline_last;
   logic                  load_done_valid;
-  logic [15:0]           load_done_tag;
+  logic [8:0]            load_done_tag;
   logic                  load_done_error;
   logic                  chan_reset_seen;
   logic [LANES-1:0]      done_valid;
-  logic [LANES*16-1:0]   done_tag;
+  logic [LANES*9-1:0]    done_tag;
   logic [LANES-1:0]      done_failed;
   logic                  streamed_valid;
-  logic [15:0]           streamed_tag;
   logic                  status_valid;
   logic [15:0]           status_id;
   logic [15:0]           status_failed;
@@ -233,7 +232,7 @@ module tb_scoreboard;
 
   task automatic load_done(input logic [6:0] gen, input int k, input logic error);
     load_done_valid = 1'b1;
-    load_done_tag = tag_of(gen, k);
+    load_done_tag = 9'(tag_of(gen, k));
     load_done_error = error;
     @(negedge clk);
     load_done_valid = 1'b0;
@@ -243,7 +242,7 @@ module tb_scoreboard;
   task automatic lanes_done(input logic [6:0] gen, input int k [LANES], input logic [LANES-1:0] failed);
     for (int lane = 0; lane < LANES; lane++) begin
       done_valid[lane] = k[lane] >= 0;
-      done_tag[lane*16 +: 16] = k[lane] >= 0 ? tag_of(gen, k[lane]) : 16'd0;
+      done_tag[lane*9 +: 9] = k[lane] >= 0 ? 9'(tag_of(gen, k[lane])) : 9'd0;
       done_failed[lane] = failed[lane];
     end
     @(negedge clk);
@@ -254,7 +253,6 @@ module tb_scoreboard;
 
   task automatic stream(input logic [6:0] gen, input int k);
     streamed_valid = 1'b1;
-    streamed_tag = tag_of(gen, k);
     @(negedge clk);
     streamed_valid = 1'b0;
     repeat (2) @(negedge clk);
@@ -323,7 +321,6 @@ module tb_scoreboard;
     done_tag = '0;
     done_failed = '0;
     streamed_valid = 1'b0;
-    streamed_tag = '0;
     status_taken = 1'b0;
 
     // acceptance and request order

@@ -91,7 +91,6 @@ module tb_host_ingress;
   logic [127:0] host_read_data;
   logic         host_unit_done = 1'b0;
   logic         host_bad_packet;
-  logic         host_reset_seen;
 
   host_ingress dut (
     .host_clk               (host_clk),
@@ -122,8 +121,7 @@ module tb_host_ingress;
     .host_read_valid        (host_read_valid),
     .host_read_data         (host_read_data),
     .host_unit_done         (host_unit_done),
-    .host_bad_packet        (host_bad_packet),
-    .host_reset_seen        (host_reset_seen)
+    .host_bad_packet        (host_bad_packet)
   );
 
   // bookkeeping per packet identifier
@@ -580,7 +578,7 @@ module tb_host_ingress;
   always @(posedge core_clk) begin
     if (resets_settled) begin
       if ($isunknown({job_valid, config_reply_valid, host_unit_ready, host_unit_beats,
-                      host_bad_packet, host_reset_seen, job_id, job_pages_per_wordline,
+                      host_bad_packet, job_id, job_pages_per_wordline,
                       config_iteration_limit, config_threshold_first, config_threshold_later,
                       config_ratio, config_reply_id, config_reply_fields})) begin
         report_error("unknown value on a core control output");
@@ -594,20 +592,6 @@ module tb_host_ingress;
     end
   end
 
-  // host_reset_seen covers the core side's hold after a host_clk reset
-  logic request_seen = 1'b0;
-
-  always @(posedge core_clk) begin
-    request_seen <= dut.request_core;
-    if (!core_reset && dut.u_parser.link == 2'b11 && dut.request_core && request_seen
-        && !host_reset_seen) begin
-      report_error("core side held by a host_clk reset without host_reset_seen");
-    end
-    if (resets_settled && host_reset_seen && !dut.u_parser.link[1]) begin
-      report_error("host_reset_seen while the core side runs");
-    end
-  end
-
   // every reset, however short, takes one side or the other out of its running state
   bit saw_stop = 1'b0;
   longint release_time;
@@ -617,21 +601,6 @@ module tb_host_ingress;
   always @(posedge host_clk) begin
     if (dut.u_write.link != 2'b00 || dut.u_parser.link != 2'b00) begin
       saw_stop = 1'b1;
-    end
-  end
-
-  // every host_rst_n assertion without a core_clk reset shows up as host_reset_seen
-  bit seen_owed = 1'b0;
-
-  always @(negedge host_rst_n) begin
-    if (core_rst_n && !core_reset) begin
-      seen_owed = 1'b1;
-    end
-  end
-
-  always @(posedge core_clk) begin
-    if (host_reset_seen || core_reset) begin
-      seen_owed = 1'b0;
     end
   end
 
@@ -708,9 +677,6 @@ module tb_host_ingress;
       @(posedge core_clk);
     end
     disturbed = 1'b0;
-    if (seen_owed) begin
-      report_error("a host_clk reset never raised host_reset_seen");
-    end
     while (!host_ready) begin
       @(posedge core_clk);
     end

@@ -77,6 +77,7 @@ module tb_return_ingress;
   logic                 load_valid;
   logic [255:0]         load_data;
   logic [6:0]           load_beat;
+  logic [8:0]           load_index;
   logic [15:0]          load_tag;
   logic [11:0]          load_seq;
   logic                 load_wordline_last;
@@ -91,6 +92,7 @@ module tb_return_ingress;
   logic [11:0]          query_seq = '0;
   logic                 query_wordline_last = 1'b0;
   logic                 load_done_valid;
+  logic [8:0]           load_done_index;
   logic [15:0]          load_done_tag;
   logic                 load_done_error;
   logic                 chan_reset_seen;
@@ -116,7 +118,7 @@ module tb_return_ingress;
     .load_valid          (load_valid),
     .load_data           (load_data),
     .load_beat           (load_beat),
-    .load_tag            (load_tag),
+    .load_tag            (load_index),
     .load_seq            (load_seq),
     .load_wordline_last  (load_wordline_last),
     .load_end            (load_end),
@@ -130,7 +132,7 @@ module tb_return_ingress;
     .query_seq           (query_seq),
     .query_wordline_last (query_wordline_last),
     .load_done_valid     (load_done_valid),
-    .load_done_tag       (load_done_tag),
+    .load_done_tag       (load_done_index),
     .load_done_error     (load_done_error),
     .chan_reset_seen     (chan_reset_seen),
     .return_dropped      (return_dropped),
@@ -280,6 +282,13 @@ module tb_return_ingress;
     end
   end
 
+  // The dispatcher passes on only the codeword bits of an accepted tag, so the
+  // bench restores the whole tag from its own answers.
+  int accepted_tag [512];
+
+  assign load_tag = 16'(accepted_tag[load_index]);
+  assign load_done_tag = 16'(accepted_tag[load_done_index]);
+
   // scoreboard model: answers one cycle after each query
   always @(posedge core_clk) begin
     query_done <= 1'b0;
@@ -299,12 +308,14 @@ module tb_return_ingress;
         query_accept <= 1'b0;
       end else if (plan[int'(query_tag)] == PLAN_ACCEPT) begin
         query_accept <= 1'b1;
+        accepted_tag[query_tag[8:0]] = int'(query_tag);
       end else if (plan[int'(query_tag)] == PLAN_HOLD) begin
         if (holds_left[int'(query_tag)] > 0) begin
           holds_left[int'(query_tag)]--;
           query_hold <= 1'b1;
         end else begin
           query_accept <= 1'b1;
+          accepted_tag[query_tag[8:0]] = int'(query_tag);
         end
       end
     end
@@ -528,8 +539,8 @@ module tb_return_ingress;
     if (resets_settled) begin
       if ($isunknown({load_lane, load_valid, load_end, load_error, load_abort, query_valid,
                       load_done_valid, load_done_error, chan_reset_seen, return_dropped,
-                      return_errored, load_beat, load_tag, load_seq, load_wordline_last,
-                      query_tag, load_done_tag})) begin
+                      return_errored, load_beat, load_index, load_seq, load_wordline_last,
+                      query_tag, load_done_index})) begin
         report_error("unknown value on a core control output");
       end
     end

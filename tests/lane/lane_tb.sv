@@ -14,7 +14,7 @@ module lane_tb;
   logic         load_valid = 1'b0;
   logic [255:0] load_data = '0;
   logic [6:0]   load_beat = '0;
-  logic [15:0]  load_tag = '0;
+  logic [8:0]   load_tag = '0;
   logic [11:0]  load_seq = '0;
   logic         load_wordline_last = 1'b0;
   logic         load_end = 1'b0;
@@ -22,12 +22,10 @@ module lane_tb;
   logic         load_abort = 1'b0;
   logic         idle;
   logic         done_valid;
-  logic [15:0]  done_tag;
+  logic [8:0]   done_tag;
   logic         done_failed;
   logic         drain_request;
   logic [11:0]  drain_seq;
-  logic [15:0]  drain_tag;
-  logic         drain_failed;
   logic         drain_wordline_last;
   logic         drain_grant = 1'b0;
   logic         drain_valid;
@@ -59,8 +57,6 @@ module lane_tb;
     .done_failed            (done_failed),
     .drain_request          (drain_request),
     .drain_seq              (drain_seq),
-    .drain_tag              (drain_tag),
-    .drain_failed           (drain_failed),
     .drain_wordline_last    (drain_wordline_last),
     .drain_grant            (drain_grant),
     .drain_valid            (drain_valid),
@@ -320,6 +316,12 @@ module lane_tb;
   int      end_cycle [64];
   int      next_tag = 1;
   int      next_seq = 0;
+  int      tag_of_seq [int];
+
+  // the lane requests a drain by number alone, so the bench finds the tag
+  function automatic int drain_tag();
+    return tag_of_seq.exists(int'(drain_seq)) ? tag_of_seq[int'(drain_seq)] : -1;
+  endfunction
 
   function automatic void expect_result(codeword word, int tag, int seq, bit wordline_last,
                                         int threshold_first, int threshold_later, int limit);
@@ -332,6 +334,7 @@ module lane_tb;
     expected[index].decode(threshold_first, threshold_later, limit, expected_iterations[index],
                            expected_failed[index]);
     expected_seq[index] = seq;
+    tag_of_seq[seq] = tag;
     expected_wordline_last[index] = wordline_last;
     expected_done[index] = 1'b0;
   endfunction
@@ -375,7 +378,7 @@ module lane_tb;
       end
       clear_load();
       load_select = 1'b1;
-      load_tag = 16'(tag);
+      load_tag = 9'(tag);
       load_seq = 12'(seq);
       load_wordline_last = wordline_last;
       if (beat == abort_after) begin
@@ -465,17 +468,17 @@ module lane_tb;
       allowed = grant_enable && (grant_only_seq < 0 || int'(drain_seq) == grant_only_seq);
       if (grant_on_done && done_valid === 1'b1) begin
         late_pending = 1'b1;
-        late_tag = int'(drain_tag);
+        late_tag = drain_tag();
         grant_on_done = 1'b0;
       end else if (allowed) begin
         if (grant_wait >= grant_delay) begin
           if (grant_late) begin
             late_pending = 1'b1;
-            late_tag = int'(drain_tag);
+            late_tag = drain_tag();
           end else begin
             drain_grant = 1'b1;
-            granted_tags.push_back(int'(drain_tag));
-            grant_order.push_back(int'(drain_tag));
+            granted_tags.push_back(drain_tag());
+            grant_order.push_back(drain_tag());
           end
           grant_wait = 0;
           grant_delay = $urandom_range(grant_delay_max);
@@ -494,13 +497,13 @@ module lane_tb;
   always @(negedge clk) begin
     if (!core_reset && drain_request === 1'b1) begin
       int index;
-      index = int'(drain_tag) % 64;
+      index = drain_tag() % 64;
       if (!expected_done[index]) begin
-        fail($sformatf("drain request for tag %0d before its done", drain_tag));
+        fail($sformatf("drain request for tag %0d before its done", drain_tag()));
       end
-      if (int'(drain_seq) != expected_seq[index] || drain_failed !== expected_failed[index]
+      if (int'(drain_seq) != expected_seq[index]
           || drain_wordline_last !== expected_wordline_last[index]) begin
-        fail($sformatf("drain request fields of tag %0d", drain_tag));
+        fail($sformatf("drain request fields of tag %0d", drain_tag()));
       end
     end
   end
@@ -569,7 +572,7 @@ module lane_tb;
   // control outputs stay defined after reset
   always @(negedge clk) begin
     if (!core_reset && $isunknown({idle, done_valid, drain_request, drain_valid, drain_beat,
-                                   done_tag, done_failed, drain_seq, drain_tag, drain_failed,
+                                   done_tag, done_failed, drain_seq,
                                    drain_wordline_last})) begin
       fail("unknown value on a control output");
     end
