@@ -11,8 +11,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # every clock mux selects scan_clk
 set_case_analysis 1 [get_ports test_mode]
-# scan flops shift and the clock gates stay open
-set_case_analysis 1 [get_ports scan_en]
+# The scan flops shift. The constant goes on their SE pins and not on the port,
+# because OpenSTA passes no rising edge through a clock gate whose test enable
+# is held at 1, which would leave every register behind a gate untimed. The
+# gates' test enable is timed from scan_en against scan_clk instead, with its
+# clock-gating check. Before scan insertion there are no scan flops to hold.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 # the functional clocks are held low in test, or the muxes would count them as gates on scan_clk
 set_case_analysis 0 [get_ports {core_clk chan_clk host_clk}]
 

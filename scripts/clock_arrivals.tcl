@@ -1,8 +1,7 @@
 # openroad -no_init -exit scripts/clock_arrivals.tcl, with FLOW_HOME, DEF,
-# SPEF, MODE, CORNER (SS, FF or TT) and OUT in the environment.
+# SPEF, MODE, CORNER (SS, FF or TT), SDC_DIR and OUT in the environment.
 # Writes one line a clock sink: tree, kind, pin, early and late arrival in ps.
-# Registers behind a clock gate whose test enable is held high get no edge in
-# OpenSTA, so in shift mode they are written as gated, without arrivals.
+# A sink that the timer gives no rising edge is written with the kind untimed.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set corner $::env(CORNER)
@@ -26,7 +25,7 @@ foreach macro $macros {
 }
 read_def $::env(DEF)
 set ::clock_tree_built 1
-read_sdc constraints/$::env(MODE).sdc
+read_sdc $::env(SDC_DIR)/$::env(MODE).sdc
 read_spef $::env(SPEF)
 
 set block [ord::get_db_block]
@@ -49,10 +48,10 @@ proc tree_sinks {port} {
             break
         }
     }
-    set todo [list [list $net 0]]
+    set todo [list $net]
     set sinks {}
     while {[llength $todo]} {
-        lassign [lindex $todo 0] net gated
+        set net [lindex $todo 0]
         set todo [lrange $todo 1 end]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
@@ -61,15 +60,15 @@ proc tree_sinks {port} {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             if {[$master isBlock]} {
-                lappend sinks [list macro $iterm $gated]
+                lappend sinks [list macro $iterm]
             } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-                lappend todo [list [[$inst findITerm Y] getNet] $gated]
+                lappend todo [[$inst findITerm Y] getNet]
             } elseif {[string match ICG* [$master getName]]} {
                 if {[[$iterm getMTerm] getName] eq "CLK"} {
-                    lappend todo [list [[$inst findITerm GCLK] getNet] 1]
+                    lappend todo [[$inst findITerm GCLK] getNet]
                 }
             } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
-                lappend sinks [list register $iterm $gated]
+                lappend sinks [list register $iterm]
             } else {
                 error "the tree of $port reaches [$inst getName] ([$master getName])"
             }
@@ -81,16 +80,14 @@ proc tree_sinks {port} {
 set out [open $::env(OUT) w]
 foreach port {core_clk chan_clk host_clk} {
     foreach sink [tree_sinks $port] {
-        lassign $sink kind iterm gated
+        lassign $sink kind iterm
         set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         sta::redirect_string_begin
         report_arrival -digits 3 [get_pins $name]
         set text [sta::redirect_string_end]
+        # a sink without a rising arrival is written as untimed, and the check fails on it
         if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-            if {!$gated || $::env(MODE) ne "shift"} {
-                error "no rising clock arrival at $name"
-            }
-            puts $out [join [list $port gated $name - -] \t]
+            puts $out [join [list $port untimed $name - -] \t]
             continue
         }
         puts $out [join [list $port $kind $name $early $late] \t]
