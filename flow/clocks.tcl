@@ -210,6 +210,66 @@ proc best_trial {trials} {
     lindex [lsort -real -index 1 [lmap {key miss} $trials { list $key [expr {abs($miss)}] }]] 0 0
 }
 
+# The buffers of a clock's register tree, each with its output's arrival
+# midway at the slow corner, from the mux down to the clock gates and leaves.
+proc tree_buffers {clock} {
+    set buffers {}
+    set todo [list [[[clock_mux $clock] findITerm Y] getNet]]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+                    || [regexp {^macro_clock_|_macro_root$} [$inst getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            lappend buffers [list $inst $output [midpoint [get_pins [$inst getName]/Y] slow]]
+            lappend todo $output
+        }
+    }
+    return $buffers
+}
+
+proc pin_location {load} {
+    set box [[[$::block findInst [lindex [split $load /] 0]] findITerm [lindex [split $load /] end]] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Placement estimates lack the routed chain's vias and detours, so a chain is
+# aimed early by CHAIN_ALLOWANCE ps for each 100 um from its source to its pin,
+# and the trim on the routed tree takes it the rest of the way.
+proc chain_target {net load target} {
+    lassign [location [[$net getFirstOutput] getInst]] x y
+    lassign [pin_location $load] pin_x pin_y
+    expr {$target - $::env(CHAIN_ALLOWANCE) * (abs($pin_x - $x) + abs($pin_y - $y)) / 100.0}
+}
+
+# A chain that cannot lead its registers by the schedule from the macro root
+# starts instead from the register tree's buffer nearest its pin among those
+# whose output leads the target by a chain's first stage (CHAIN_LEAD).
+proc tree_tap {clock load target} {
+    lassign [pin_location $load] pin_x pin_y
+    set best ""
+    foreach entry [tree_buffers $clock] {
+        lassign $entry inst net arrival
+        if {$arrival > $target - $::env(CHAIN_LEAD)} {
+            continue
+        }
+        lassign [location $inst] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance [$inst getName] $arrival]
+        }
+    }
+    if {$best eq ""} {
+        error "no buffer of the $clock tree leads $load's target of $target ps"
+    }
+    puts [format "macro clock %s taps %s (%.1f ps) at %.1f um" $load [lindex $best 2] [lindex $best 3] [lindex $best 1]]
+    return [lindex $best 0]
+}
+
 proc attach_macro_clocks {macro_pins schedule} {
     foreach clock $::clock_ports {
         dict set means $clock [mean_arrival $clock slow]
@@ -219,12 +279,25 @@ proc attach_macro_clocks {macro_pins schedule} {
     set index 0
     foreach entry $macro_pins {
         lassign $entry inst_name pin_name clock
-        set target [expr {[dict get $means $clock] - [scheduled_offset $schedule "$inst_name/$pin_name"]}]
-        set chain [tune_macro_clock $entry [dict get $roots $clock] $target $index]
-        set_dont_touch [lmap buffer $chain { $buffer getName }]
+        set load "$inst_name/$pin_name"
+        set target [expr {[dict get $means $clock] - [scheduled_offset $schedule $load]}]
+        set source [dict get $roots $clock]
+        set aim [chain_target $source $load $target]
+        set chain [tune_macro_clock $entry $source $aim $index]
         estimate_parasitics -placement
-        set miss [expr {[midpoint [get_pins "$inst_name/$pin_name"] slow] - $target}]
-        puts [format "macro clock %s/%s through %d buffers: %+.1f ps from schedule" $inst_name $pin_name [llength $chain] $miss]
+        set miss [expr {[midpoint [get_pins $load] slow] - $aim}]
+        if {$miss > $::env(CHAIN_LATE)} {
+            remove_chain $chain $load
+            estimate_parasitics -placement
+            set source [tree_tap $clock $load $target]
+            set aim [chain_target $source $load $target]
+            set chain [tune_macro_clock $entry $source $aim $index]
+            estimate_parasitics -placement
+            set miss [expr {[midpoint [get_pins $load] slow] - $aim}]
+        }
+        set_dont_touch [lmap buffer $chain { $buffer getName }]
+        puts [format "macro clock %s through %d buffers: %+.1f ps from its aim, %.1f ps ahead of schedule" \
+            $load [llength $chain] $miss [expr {$target - $aim}]]
         incr index
     }
     set_dont_touch [lmap clock $::clock_ports { format %s_macro_root $clock }]
@@ -265,6 +338,7 @@ proc trim_macro_clocks {macro_pins schedule} {
             lappend chain $buffer
         }
         set miss [expr {[midpoint [get_pins $load] slow] - $target}]
+        set before $miss
         set swaps 0
         while {abs($miss) > 2.0} {
             set best ""
@@ -293,7 +367,7 @@ proc trim_macro_clocks {macro_pins schedule} {
         foreach buffer $chain {
             $buffer setDoNotTouch 1
         }
-        puts [format "macro clock %s: %d swaps, %+.1f ps from schedule" $load $swaps $miss]
+        puts [format "macro clock %s: %+.1f ps from schedule, %d swaps, %+.1f ps" $load $before $swaps $miss]
         incr index
     }
 }

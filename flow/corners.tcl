@@ -33,6 +33,18 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# The technology LEF gives the cuts no resistance, so extraction would take
+# every via as a short, and the clock chain of lane 2's first bank read 20 ps
+# earlier at SS than in sign-off's extraction, which counts them. The cuts
+# take the kit's via values, in ohms.
+set wire_values [open $platform/setRC.tcl]
+foreach line [split [read $wire_values] \n] {
+    if {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> cut kilohms]} {
+        [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
+    }
+}
+close $wire_values
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* ICG*}
 
 # Both modes at every corner, the scenes named by the corners being those of

@@ -40,6 +40,9 @@ export CTS_MAX_SKEW := 30
 export CTS_MAX_SLEW := 50
 export CTS_FOREIGN_INSERTION := 250
 export HOLD_MARGIN := 5
+export CHAIN_ALLOWANCE := 10
+export CHAIN_LEAD := 35
+export CHAIN_LATE := 3
 
 # routing, with a smaller hold margin on extracted wires, a wider hold
 # uncertainty at the macros' clock pins, and a margin in percent on the slew
@@ -47,7 +50,8 @@ export HOLD_MARGIN := 5
 export ROUTE_HOLD_MARGIN := 4
 export MACRO_HOLD_UNCERTAINTY := 28
 export ROUTE_SLEW_MARGIN := 25
-CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_FOREIGN_INSERTION) $(HOLD_MARGIN)
+CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_FOREIGN_INSERTION) $(HOLD_MARGIN) \
+    $(CHAIN_ALLOWANCE) $(CHAIN_LEAD) $(CHAIN_LATE)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTE_HOLD_MARGIN) $(MACRO_HOLD_UNCERTAINTY) $(ROUTE_SLEW_MARGIN)
 
 RTL_FILES := rtl/fold_pkg.sv $(filter-out rtl/fold_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -116,7 +120,7 @@ $(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/cts.hash
 
 # global and detailed routing, fill, the netlist and the DEF for sign-off
 ROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb constraints/func.sdc constraints/shift.sdc flow/corners.tcl flow/clocks.tcl \
-    flow/clock_offsets.txt flow/route.tcl
+    flow/clock_offsets.txt flow/route.tcl $(FLOW_HOOKS)
 route: $(FLOW_BUILD)/final.def
 
 $(FLOW_BUILD)/route.hash: FORCE $(FLOW_BUILD)/4_cts.def

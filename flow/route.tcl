@@ -3,6 +3,7 @@ read_db $build/4_cts.odb
 set ::clock_tree_built 1
 source flow/corners.tcl
 source flow/clocks.tcl
+source $::env(FLOW_HOOKS)
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -12,7 +13,7 @@ set macro_pins [read_macro_pins $build/4_cts_macros.txt]
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # global route, which stops on overflow; estimates then foretell extraction
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 global_route -congestion_report_file $build/5_1_congestion.rpt
 estimate_parasitics -global_routing
 write_clock_report $build/5_1_grt_clocks.txt $macro_pins
@@ -25,14 +26,12 @@ write_clock_report $build/5_1_grt_clocks.txt $macro_pins
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 
-# scan_en is held in both modes, so the timer gives its buffer tree no slew
-# and repair would leave it slow. Its case analysis is lifted for one repair.
-foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports scan_en]
-}
+# scan_en is held in func mode, where the timer gives its buffer tree no
+# slew, so its case analysis is lifted there for one repair. The shift mode
+# times it.
 set_mode func
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 read_modes
 
 repair_timing -setup -skip_last_gasp
@@ -55,7 +54,7 @@ detailed_route \
 # The macros' clock chains are trimmed to schedule on extracted wires before
 # the repair, because the trim moves their arrivals at the fast corner too, and
 # hold into the macros' write pins was missed when it came after.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 trim_macro_clocks $macro_pins [read_offsets flow/clock_offsets.txt]
 
 # Sign-off's extraction puts the macros' clock chains later at the fast corner
@@ -74,9 +73,7 @@ set_mode func
 # repair on extracted wires
 set before [lmap inst [$block getInsts] { $inst getName }]
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN) \
-    -design_args [list -slew_margin $::env(ROUTE_SLEW_MARGIN)] \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_on_extracted_wires $::env(ROUTE_HOLD_MARGIN) $::env(ROUTE_SLEW_MARGIN) $platform/rcx_patterns.rules
 set_dont_use {HB*xp67_ASAP7_75t_*}
 name_hold_buffers $before
 
