@@ -31,13 +31,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline 1:2 with the long edges east and west, its width in steps of
-# 1.08 um so that the height holds whole rows and whole M4 and M6 pitches
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / 2.0) / 1.08) * 1.08}]
-set core_height [expr {2 * $core_width}]
-set margin 2.16
+# The outline is the plan's, fixed at RTL freeze: 1:2 with the long edges east
+# and west, its width in steps of 1.08 um so that the height holds whole rows
+# and whole M4 and M6 pitches.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set margin $::env(CORE_MARGIN)
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]

@@ -14,7 +14,11 @@ export FLOW_BUILD
 export FLOW_THREADS := $(THREADS)
 export SYNTH_NETLIST := $(SYNTH_BUILD)/fold_engine.v
 
-# floorplan
+# floorplan: the outline of the frozen RTL, and the specification's starting
+# utilization, which the floorplan check bounds
+export CORE_WIDTH := 151.20
+export CORE_HEIGHT := 302.40
+export CORE_MARGIN := 2.16
 export FLOORPLAN_UTILIZATION := 62
 export FLOORPLAN_CHANNEL := 15
 export MACRO_HALO := 2
@@ -55,7 +59,7 @@ CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_FOREIGN_INSERTION) $(HOLD_
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTE_HOLD_MARGIN) $(MACRO_HOLD_UNCERTAINTY) $(ROUTE_SLEW_MARGIN)
 
 RTL_FILES := rtl/fold_pkg.sv $(filter-out rtl/fold_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_SETTINGS := $(THREADS) $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_CHANNEL) $(MACRO_HALO) $(TAP_DISTANCE) \
+FLOW_SETTINGS := $(THREADS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_CHANNEL) $(MACRO_HALO) $(TAP_DISTANCE) \
     $(GRID_M6_WIDTH) $(GRID_M6_SPACING) $(GRID_M6_PITCH) $(GRID_M6_OFFSET) \
     $(GRID_M7_WIDTH) $(GRID_M7_SPACING) $(GRID_M7_PITCH) $(GRID_M7_OFFSET) $(MACRO_M5_WIDTH) $(MACRO_M5_PITCH)
 
