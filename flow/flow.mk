@@ -133,27 +133,95 @@ $(FLOW_BUILD)/route.hash: FORCE $(FLOW_BUILD)/4_cts.def
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/route.hash
 	$(call TIMED,route) $(PNR_RUN) flow/route.tcl > $(FLOW_BUILD)/5_route.log 2>&1
 
-# GDS, picture and hand-off views of the routed block. The fakeram macros
-# have no layout in the kit, so they stay empty cells, which sign-off takes
-# as black boxes with their LEF pins.
-FINAL_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/final.spef constraints/func.sdc constraints/shift.sdc \
-    flow/corners.tcl flow/final.tcl flow/views.tcl flow/merge_gds.py flow/picture.tcl
+# GDS and picture of the routed block. The fakeram macros have no layout in
+# the kit, so they stay empty cells, which sign-off takes as black boxes with
+# their LEF pins.
+FINAL_INPUTS := $(FLOW_BUILD)/final.def flow/merge_gds.py flow/picture.tcl
 final: $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/final.hash: FORCE $(FLOW_BUILD)/final.def
 	$(call content_hash,$(FINAL_INPUTS),$(FLOW_SETTINGS))
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.hash
-	@mkdir -p $(FLOW_BUILD)/views
 	$(call TIMED,gds) klayout -zz -r flow/merge_gds.py -rd def=$(FLOW_BUILD)/final.def -rd out=$(FLOW_BUILD)/final.new.gds \
 	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd 'empty=fake.*' > $(FLOW_BUILD)/6_gds.log 2>&1
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/6_picture.log 2>&1
-	$(call TIMED,views) $(PNR_RUN) flow/final.tcl > $(FLOW_BUILD)/6_views.log 2>&1
-	grep -v '^set_driving_cell' constraints/func.sdc > $(FLOW_BUILD)/views/undriven.sdc
-	VIEW_CORNER=slow $(call TIMED,view_slow) $(PNR_RUN) flow/views.tcl > $(FLOW_BUILD)/6_view_slow.log 2>&1
-	VIEW_CORNER=fast $(call TIMED,view_fast) $(PNR_RUN) flow/views.tcl > $(FLOW_BUILD)/6_view_fast.log 2>&1
-	cp $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/views/
 	mv $(FLOW_BUILD)/final.new.gds $@
+
+# Hand-off views of the routed block for the top level. The routed database
+# stands for final.def, which routing writes with it, so that a copy of a
+# layout can be given as FLOW_BUILD with `-o FLOW_BUILD/final.gds`.
+VIEWS_BUILD ?= build/views
+RUN ?= dev
+VIEW_CORNERS := slow typ fast
+VIEW_LAYOUT := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.v
+VIEW_TABLES = $(PYTHON) flow/view_tables.py
+VIEW_FILES := fold_engine.gds fold_engine.v fold_engine.lef fold_engine.spef \
+    $(foreach corner,$(VIEW_CORNERS),fold_engine_$(corner).lib) \
+    fold_engine.func.sdc fold_engine.shift.sdc fold_engine.undriven.sdc constraints.func.sdc constraints.shift.sdc \
+    port_budgets.txt pin_order.txt clock_offsets.txt
+.PHONY: views
+
+views: $(VIEWS_BUILD)/MANIFEST.txt
+
+$(VIEWS_BUILD)/fold_engine.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_BUILD)/fold_engine.v: $(FLOW_BUILD)/final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# One extraction serves every corner: the extraction rules hold a single model.
+$(VIEWS_BUILD)/fold_engine.spef: $(FLOW_BUILD)/final.spef
+	@mkdir -p $(dir $@)
+	test "$$(grep -c '^DensityModel' $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)" -eq 1
+	cp $< $@
+
+$(VIEWS_BUILD)/constraints.%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_BUILD)/fold_engine.undriven.sdc: constraints/func.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_BUILD)/fold_engine.lef: $(VIEW_LAYOUT) flow/final.tcl
+	@mkdir -p $(VIEWS_BUILD)/logs
+	VIEWS_BUILD=$(VIEWS_BUILD) $(PNR_RUN) flow/final.tcl > $(VIEWS_BUILD)/logs/abstract.log 2>&1
+
+# the constraints resolved by the open timer on the routed block, as sign-off reads them
+$(VIEWS_BUILD)/fold_engine.%.sdc: $(VIEW_LAYOUT) constraints/%.sdc flow/view_sdc.tcl
+	@mkdir -p $(VIEWS_BUILD)/logs
+	VIEWS_BUILD=$(VIEWS_BUILD) VIEW_MODE=$* openroad -no_init -exit flow/view_sdc.tcl > $(VIEWS_BUILD)/logs/sdc_$*.log 2>&1
+
+$(VIEWS_BUILD)/fold_engine_%.lib: $(VIEW_LAYOUT) flow/corners.tcl flow/views.tcl $(VIEWS_BUILD)/fold_engine.undriven.sdc
+	@mkdir -p $(VIEWS_BUILD)/logs
+	VIEWS_BUILD=$(VIEWS_BUILD) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_BUILD)/logs/model_$*.log 2>&1
+
+$(VIEWS_BUILD)/port_budgets.txt: $(VIEWS_BUILD)/fold_engine.func.sdc flow/view_tables.py
+	$(VIEW_TABLES) budgets --sdc $< --def $(FLOW_BUILD)/final.def --out $@
+
+$(VIEWS_BUILD)/pin_order.txt: $(FLOW_BUILD)/5_route.odb flow/view_tables.py
+	@mkdir -p $(dir $@)
+	$(VIEW_TABLES) pins --def $(FLOW_BUILD)/final.def --out $@
+
+# The clock check's tables of the routed arrivals. Its misses are its own
+# verdict and leave the tables whole, so only an unreadable layout stops here.
+VIEW_CLOCK_TABLES := $(foreach corner,SS FF,$(FLOW_BUILD)/clocks/func_$(corner).tsv)
+
+$(VIEW_CLOCK_TABLES) &: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/final.spef scripts/clock_report.py scripts/clock_arrivals.tcl
+	@mkdir -p $(FLOW_BUILD)/clocks
+	$(PYTHON) scripts/clock_report.py --build $(FLOW_BUILD) --tables $(FLOW_BUILD)/clocks > $(FLOW_BUILD)/clocks/report.txt; \
+	    test $$? -le 1
+
+$(VIEWS_BUILD)/clock_offsets.txt: flow/clock_offsets.txt $(FLOW_BUILD)/4_cts_macros.txt $(VIEW_CLOCK_TABLES) flow/view_tables.py
+	@mkdir -p $(dir $@)
+	$(VIEW_TABLES) offsets --schedule flow/clock_offsets.txt --macros $(FLOW_BUILD)/4_cts_macros.txt \
+	    --tables $(FLOW_BUILD)/clocks --out $@
+
+$(VIEWS_BUILD)/MANIFEST.txt: $(addprefix $(VIEWS_BUILD)/,$(VIEW_FILES)) flow/view_tables.py FORCE
+	$(VIEW_TABLES) manifest --views $(VIEWS_BUILD) --run $(RUN) --out $@ $(VIEW_FILES)
 
 # checks on the placed design
 check-floorplan: $(FLOW_BUILD)/3_place.def
