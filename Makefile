@@ -10,7 +10,7 @@ CONFIG := signoff/fold_engine.toml
 -include model/murphi/model.mk
 -include scripts/checks.mk
 
-.PHONY: help test model-test unit-test bench bench-mutants early check-floorplan ci signoff
+.PHONY: help test model-test unit-test bench bench-mutants early check-floorplan ci signoff check-views check-views-selftest
 
 help:
 	@echo "make test        model tests and unit tests"
@@ -19,6 +19,8 @@ help:
 	@echo "make place       synthesis, floorplan and placement at full size"
 	@echo "make early       sign-off's early checks on the placed design"
 	@echo "make signoff     the layout from what is committed, the whole sign-off and the own checks"
+	@echo "make views       hand-off views of the routed block, in build/views"
+	@echo "make check-views the views against the routed block"
 	@echo "make ci          everything that CI runs"
 
 # model and unit tests
@@ -59,7 +61,25 @@ ci: test xcheck
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-signoff: final
+signoff: views
 	$(MAKE) -k scan-check xcheck xcheck-netlist check-clocks check-area; own=$$?; \
 	    signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); whole=$$?; \
 	    echo "own checks exit $$own, sign-off exit $$whole"; test $$own -eq 0 -a $$whole -eq 0
+
+# hand-off views against the routed block: abstract pins and obstructions, the
+# timing models at SS and FF in a wrapper against flat timing, and the pin order
+VIEWS_CHECK_BUILD ?= $(VIEWS_BUILD)_check
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --views $(VIEWS_BUILD) --layout $(FLOW_BUILD)
+
+check-views: views
+	$(CHECK_VIEWS) --build $(VIEWS_CHECK_BUILD)
+
+# the check must fail on one moved pin in each of its three parts, and there alone
+check-views-selftest: views
+	@mkdir -p $(VIEWS_CHECK_BUILD)/selftest
+	$(CHECK_VIEWS) --build $(VIEWS_CHECK_BUILD) --break-pin 'program_data[7]' > $(VIEWS_CHECK_BUILD)/selftest/report.txt; \
+	    status=$$?; cat $(VIEWS_CHECK_BUILD)/selftest/report.txt; \
+	    test $$status -eq 1 \
+	    && for part in a b c; do grep -q "^FAIL: ($$part) .*program_data\[7\]" $(VIEWS_CHECK_BUILD)/selftest/report.txt || exit 1; done \
+	    && test $$(grep -c '^FAIL: ' $(VIEWS_CHECK_BUILD)/selftest/report.txt) -eq $$(grep -c '^FAIL: .*program_data\[7\]' $(VIEWS_CHECK_BUILD)/selftest/report.txt) \
+	    && echo "PASS: the views check fails on the moved pin alone"

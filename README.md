@@ -87,8 +87,10 @@ counts as signed off.
 | `make ci` | the test command: model and unit tests, the reset check, sign-off's function checks, the flow through routing, the floorplan check, sign-off's early, layout and timing checks, and equivalence |
 | `make test` | model tests and unit tests |
 | `make bench` | sign-off's lock, design and bench checks |
-| `make place`, `make route`, `make final` | synthesis, floorplan, scan, power grid and placement; clock trees and routing; GDS and views, in build/flow |
-| `make signoff` | the layout from what is committed, the whole sign-off, and the scan, reset, clock and area checks; `SIGNOFF_ARGS=--record` rewrites runs/signoff.csv |
+| `make place`, `make route`, `make final` | synthesis, floorplan, scan, power grid and placement; clock trees and routing; GDS and picture, in build/flow |
+| `make views` | hand-off views of the routed block for the top level in build/views, listed with their checksums in its MANIFEST.txt (`RUN=name` names the run) |
+| `make check-views`, `make check-views-selftest` | the abstract's pins, sides and obstructions, the timing models at SS and FF against flat timing, and the pin order table, against the routed block; the selftest moves one pin |
+| `make signoff` | the layout and its hand-off views from what is committed, the whole sign-off, and the scan, reset, clock and area checks; `SIGNOFF_ARGS=--record` rewrites runs/signoff.csv |
 | `make equiv` | proves the last netlist of the flow equal to the RTL |
 | `make early` | sign-off's early checks on the placed design |
 | `make scan-check`, `make xcheck`, `make xcheck-netlist` | scan shift simulation, four-state reset check of the RTL and of the netlist |
