@@ -136,7 +136,7 @@ $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/route.hash
 # GDS and picture of the routed block. The fakeram macros have no layout in
 # the kit, so they stay empty cells, which sign-off takes as black boxes with
 # their LEF pins.
-FINAL_INPUTS := $(FLOW_BUILD)/final.def flow/merge_gds.py flow/picture.tcl
+FINAL_INPUTS := $(FLOW_BUILD)/final.def flow/merge_gds.py flow/picture.py
 final: $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/final.hash: FORCE $(FLOW_BUILD)/final.def
@@ -145,7 +145,8 @@ $(FLOW_BUILD)/final.hash: FORCE $(FLOW_BUILD)/final.def
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.hash
 	$(call TIMED,gds) klayout -zz -r flow/merge_gds.py -rd def=$(FLOW_BUILD)/final.def -rd out=$(FLOW_BUILD)/final.new.gds \
 	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd 'empty=fake.*' > $(FLOW_BUILD)/6_gds.log 2>&1
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/6_picture.log 2>&1
+	klayout -zz -r flow/picture.py -rd def=$(FLOW_BUILD)/final.def -rd out=$(FLOW_BUILD)/layout.png \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(FLOW_BUILD)/6_picture.log 2>&1
 	mv $(FLOW_BUILD)/final.new.gds $@
 
 # Hand-off views of the routed block for the top level. The routed database
