@@ -10,16 +10,38 @@ SYNDROME_BITS = BLOCK_BITS * ROW_BLOCKS
 
 SHIFT_A = (27, 41, 100, 94)
 SHIFT_B = (125, 7, 120, 11)
-SHIFT_C = (40, 91, 109, 126)
+SHIFT_C = (40, 17, 17, 40)
+STEP_BLOCKS = 64
 
-PARITY_BLOCKS = (126, 127, 254, 255)
+# the law before the step every 64 blocks, kept for comparison
+OLD_SHIFT_C = (40, 91, 109, 126)
+OLD_STEP_BLOCKS = 128
+
+PARITY_BLOCKS = (190, 191, 254, 255)
 PARITY_BITS = np.concatenate([np.arange(BLOCK_BITS * j, BLOCK_BITS * (j + 1)) for j in PARITY_BLOCKS])
 MESSAGE_BITS = np.setdiff1d(np.arange(CODEWORD_BITS), PARITY_BITS)
 
 
-def shift_table(a=SHIFT_A, b=SHIFT_B, c=SHIFT_C):
+def shift_table(a=SHIFT_A, b=SHIFT_B, c=SHIFT_C, step_blocks=STEP_BLOCKS):
     block = np.arange(COLUMN_BLOCKS)[:, None]
-    return (np.array(a) * block + np.array(b) + np.array(c) * (block // 128)) % BLOCK_BITS
+    return (np.array(a) * block + np.array(b) + np.array(c) * (block // step_blocks)) % BLOCK_BITS
+
+
+def old_shift_table():
+    return shift_table(c=OLD_SHIFT_C, step_blocks=OLD_STEP_BLOCKS)
+
+
+def turn_amounts(a=SHIFT_A, c=SHIFT_C, step_blocks=STEP_BLOCKS):
+    """Syndrome turns per row block: one block, one block across a step, the wrap to
+    block 0, and the same for a beat of two blocks."""
+    steps = COLUMN_BLOCKS // step_blocks - 1
+    table = {}
+    for name, blocks, extra in (
+        ("STEP", 1, 0), ("STEP_UP", 1, 1), ("STEP_DOWN", 1, -steps),
+        ("PAIR", 2, 0), ("PAIR_UP", 2, 1), ("PAIR_DOWN", 2, -steps),
+    ):
+        table[name] = tuple((blocks * ar + extra * cr) % BLOCK_BITS for ar, cr in zip(a, c))
+    return table
 
 
 def check_rows(shifts):
@@ -43,6 +65,19 @@ def sharing_bit(bit, block, row_block):
     column = bit // BLOCK_BITS
     offset = SHIFTS[column, row_block] - SHIFTS[block, row_block]
     return BLOCK_BITS * block + int((bit % BLOCK_BITS + offset) % BLOCK_BITS)
+
+
+def sharing_blocks(shifts=SHIFTS):
+    """Block pairs j < k whose columns share two checks, with the two row blocks."""
+    found = []
+    for block in range(COLUMN_BLOCKS):
+        for other in range(block + 1, COLUMN_BLOCKS):
+            offsets = (shifts[block] - shifts[other]) % BLOCK_BITS
+            for first in range(ROW_BLOCKS):
+                for second in range(first + 1, ROW_BLOCKS):
+                    if offsets[first] == offsets[second]:
+                        found.append((block, other, (first, second)))
+    return found
 
 
 def parity_check_matrix(rows=CHECK_ROWS):
@@ -144,6 +179,9 @@ def main():
     print(f"code dimension: {CODEWORD_BITS - rank}")
     print(f"message bits carried by the encoder: {MESSAGE_BITS.size}")
     print(f"parity bits without a pivot (held at 0): {encoder().free_bits.tolist()}")
+    print(f"shift steps every {STEP_BLOCKS} blocks, turn amounts per row block:")
+    for name, amounts in turn_amounts().items():
+        print(f"  {name:10s} {amounts}")
 
 
 if __name__ == "__main__":

@@ -8,10 +8,13 @@ from model import code
 THRESHOLD_RANGE = range(1, 5)
 LIMIT_RANGE = range(1, 16)
 
-# check rows of block j as [j, r, i]
-BLOCK_ROWS = np.ascontiguousarray(
-    code.CHECK_ROWS.reshape(code.COLUMN_BLOCKS, code.BLOCK_BITS, code.ROW_BLOCKS).transpose(0, 2, 1)
-)
+
+def block_rows(rows):
+    # check rows of block j as [j, r, i]
+    return np.ascontiguousarray(rows.reshape(code.COLUMN_BLOCKS, code.BLOCK_BITS, code.ROW_BLOCKS).transpose(0, 2, 1))
+
+
+BLOCK_ROWS = block_rows(code.CHECK_ROWS)
 
 
 @dataclass
@@ -25,11 +28,12 @@ class Result:
         return not self.converged
 
 
-def decode(word, threshold_first=4, threshold_later=3, iteration_limit=8, lag=2):
+def decode(word, threshold_first=4, threshold_later=3, iteration_limit=8, lag=2, rows=None):
     """Bit-flipping decode in the lane's block order.
 
     lag counts blocks from a decision to the first decision that sees its flips. The
     lane has lag 2; other values exist only to show that the schedule is observable.
+    rows gives the check rows of another shift law, as code.check_rows returns them.
     """
     if threshold_first not in THRESHOLD_RANGE or threshold_later not in THRESHOLD_RANGE:
         raise ValueError("thresholds must be 1 to 4")
@@ -38,8 +42,13 @@ def decode(word, threshold_first=4, threshold_later=3, iteration_limit=8, lag=2)
     if lag < 1:
         raise ValueError("lag must be at least 1")
 
+    if rows is None:
+        rows, blocks = code.CHECK_ROWS, BLOCK_ROWS
+    else:
+        blocks = block_rows(rows)
+
     word = np.array(word, dtype=np.uint8).reshape(code.COLUMN_BLOCKS, code.BLOCK_BITS)
-    syndrome = code.syndrome(word.ravel())
+    syndrome = code.syndrome(word.ravel(), rows)
     if not syndrome.any():
         return Result(True, 0, word.ravel())
 
@@ -49,11 +58,11 @@ def decode(word, threshold_first=4, threshold_later=3, iteration_limit=8, lag=2)
         for block in range(code.COLUMN_BLOCKS):
             while pending and pending[0][0] <= block - lag:
                 syndrome[pending.popleft()[1]] ^= 1
-            rows = BLOCK_ROWS[block]
-            flips = syndrome[rows].sum(axis=0) >= threshold
+            checks = blocks[block]
+            flips = syndrome[checks].sum(axis=0) >= threshold
             if flips.any():
                 word[block] ^= flips
-                pending.append((block, rows[:, flips]))
+                pending.append((block, checks[:, flips]))
 
         # pipeline drains at the iteration end
         while pending:

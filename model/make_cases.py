@@ -16,6 +16,7 @@ HEADER = """\
 #   error_count errors... residual_count residuals...
 # bits are codeword bit indices 128 j + i, and output = codeword xor residual
 """
+LAW = f"# shift law: c {' '.join(map(str, code.SHIFT_C))} step {code.STEP_BLOCKS}\n"
 
 
 def outcome(errors, settings):
@@ -62,10 +63,20 @@ def miscorrected(errors, result, residual):
     return result.converged and residual.size > 0
 
 
-def shared_pair(block, bit, row_blocks):
-    # (j, i) and (j + 64, i) share row blocks 2 and 3, (j, i) and (j + 64, i + 64) share 0 and 1
-    partner = bit if row_blocks == (2, 3) else (bit + 64) % code.BLOCK_BITS
-    return [code.BLOCK_BITS * block + bit, code.BLOCK_BITS * (block + 64) + partner]
+def shared_pair(row_blocks, bit):
+    # first block pair whose columns share the checks of both row blocks
+    block, other, _ = next(found for found in code.sharing_blocks() if found[2] == row_blocks)
+    first = code.BLOCK_BITS * block + bit
+    return [first, code.sharing_bit(first, other, row_blocks[0])]
+
+
+def first_miscorrected_single(settings):
+    for block in range(code.COLUMN_BLOCKS):
+        errors = [code.BLOCK_BITS * block]
+        result, residual = outcome(errors, settings)
+        if miscorrected(errors, result, residual):
+            return errors
+    raise RuntimeError(f"no single error miscorrects at {settings}")
 
 
 class Cases:
@@ -182,18 +193,19 @@ def generate(cases):
 
     # both errors of a pair on a four-cycle have a count of 2, so neither flips
     cases.note("pairs on a four-cycle, then random patterns that fail")
-    cases.fixed("failing", shared_pair(3, 17, (2, 3)), DEFAULTS, failed)
-    cases.fixed("failing", shared_pair(140, 90, (0, 1)), DEFAULTS, failed)
+    cases.fixed("failing", shared_pair((2, 3), 17), DEFAULTS, failed)
+    cases.fixed("failing", shared_pair((0, 1), 90), DEFAULTS, failed)
     cases.search("failing", (4, 8, 12, 16, 24, 32), 1, failed)
     cases.note("patterns cut short by a low limit that converge at the default limit")
     cases.search("failing", (6, 8, 10, 12), 1, fails_but_converges_at(DEFAULTS), settings=(4, 3, 1))
     cases.search("failing", (14,), 1, fails_but_converges_at(DEFAULTS), settings=(4, 3, 2))
 
-    # at a threshold of 2 the four-cycle partners of a single error flip with it, and
-    # for 16000 they complete a weight-4 codeword, so the decode converges on wrong data
+    # at a threshold of 2 the four-cycle partners of a single error flip with it, and for
+    # some blocks the flips that follow reach another codeword, so the decode converges
+    # on wrong data
     cases.note("thresholds other than the defaults")
     cases.fixed("threshold", [32767], (2, 4, 8), failed)
-    cases.fixed("threshold", [16000], (2, 2, 8), miscorrected)
+    cases.fixed("threshold", first_miscorrected_single((2, 2, 8)), (2, 2, 8), miscorrected)
     cases.fixed("threshold", [100, 20000], (1, 1, 2), failed)
     cases.search("threshold", (8, 12), 1, differs_from(DEFAULTS), settings=(3, 2, 8))
     cases.search("threshold", (8,), 1, differs_from(DEFAULTS), settings=(3, 3, 8))
@@ -217,7 +229,7 @@ def main():
 
     cases = Cases()
     generate(cases)
-    text = HEADER + f"# seed {SEED}\n" + "\n".join(cases.lines) + "\n"
+    text = HEADER + LAW + f"# seed {SEED}\n" + "\n".join(cases.lines) + "\n"
     if arguments.check:
         if arguments.output.read_text() != text:
             sys.exit(f"{arguments.output} differs from a fresh run of the generator")

@@ -5,11 +5,12 @@ from pathlib import Path
 
 import numpy as np
 
-from model import code, decoder
+from model import code, decoder, distance
 from model import fold_model
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases" / "error_patterns.txt"
 CLASSES = ("single_edge", "two_iteration", "three_iteration", "failing", "threshold")
+OLD_ROWS = code.check_rows(code.old_shift_table())
 
 
 def raises(error, function, *arguments, **keywords):
@@ -37,7 +38,7 @@ def test_columns_distinct():
     assert code.columns_distinct()
 
 
-def test_columns_repeat_without_block_half_term():
+def test_columns_repeat_without_step_term():
     shifts = code.shift_table(c=(0, 0, 0, 0))
     assert not code.columns_distinct(code.check_rows(shifts))
 
@@ -52,7 +53,7 @@ def test_rank_and_message_length():
     assert code.encoder().rank == 508
     assert code.message_length() == 32260
     assert code.MESSAGE_BITS.size == 32256
-    assert len(code.encoder().free) == 4
+    assert code.encoder().free_bits.tolist() == [24575, 32639, 32766, 32767]
 
 
 def test_syndrome_matches_matrix():
@@ -80,11 +81,30 @@ def test_encoding():
     assert raises(ValueError, code.encode, np.zeros(100, np.uint8))
 
 
-def test_weight_four_codewords():
-    # (j, i), (j, i + 64), (j + 64, i), (j + 64, i + 64) within one half cancel in every row block
-    for block, bit in ((0, 0), (63, 63), (128, 20), (191, 40)):
-        low, high = 128 * block + bit, 128 * (block + 64) + bit
-        assert not code.syndrome(errors_word([low, low + 64, high, high + 64])).any()
+def test_no_weight_four_codewords():
+    assert distance.weight_four(code.SHIFTS) == []
+
+
+def test_old_law_weight_four_codewords():
+    words = distance.weight_four(code.old_shift_table())
+    assert len(words) == 40960
+    family = distance.half_block_family()
+    assert len(family) == 8192 and set(family) <= set(words)
+    for word in words[::997] + family[::1021]:
+        assert not code.syndrome(errors_word(word), OLD_ROWS).any()
+        assert code.syndrome(errors_word(word)).any()
+
+
+def test_turn_amounts_follow_shift_table():
+    turns = code.turn_amounts()
+    for block in range(code.COLUMN_BLOCKS):
+        following = (block + 1) % code.COLUMN_BLOCKS
+        name = "STEP_DOWN" if following == 0 else "STEP_UP" if following % code.STEP_BLOCKS == 0 else "STEP"
+        assert tuple((code.SHIFTS[following] - code.SHIFTS[block]) % 128) == turns[name], block
+    for beat in range(code.COLUMN_BLOCKS // 2):
+        following = 2 * (beat + 1) % code.COLUMN_BLOCKS
+        name = "PAIR_DOWN" if following == 0 else "PAIR_UP" if following % code.STEP_BLOCKS == 0 else "PAIR"
+        assert tuple((code.SHIFTS[following] - code.SHIFTS[2 * beat]) % 128) == turns[name], beat
 
 
 # decoder
@@ -107,8 +127,21 @@ def test_single_error_in_every_block():
         assert np.array_equal(result.word, word), block
 
 
+def shared_pair(index=0, bit=17):
+    block, other, row_blocks = code.sharing_blocks()[index]
+    first = 128 * block + bit
+    return [first, code.sharing_bit(first, other, row_blocks[0])]
+
+
+def test_shared_pairs_share_two_checks():
+    for index in range(0, 792, 37):
+        first, second = shared_pair(index)
+        assert np.intersect1d(code.CHECK_ROWS[first], code.CHECK_ROWS[second]).size == 2
+    assert len(code.sharing_blocks()) == 792
+
+
 def test_result_independent_of_codeword():
-    errors = [128 * 3 + 17, 9000, 128 * 67 + 17, 30000]
+    errors = sorted(shared_pair() + [9000, 30000])
     first, residual = decoder.residual(errors)
     assert first.failed and residual.size
     word = random_codeword(14)
@@ -146,17 +179,28 @@ def test_block_two_later_sees_flips():
 
 
 def test_four_cycle_pair_fails_unchanged():
-    pair = [128 * 3 + 17, 128 * 67 + 17]
-    result, residual = decoder.residual(pair)
-    assert result.failed and result.iterations == 8
-    assert residual.tolist() == pair
+    for index in (0, 5, 400):
+        pair = sorted(shared_pair(index))
+        result, residual = decoder.residual(pair)
+        assert result.failed and result.iterations == 8
+        assert residual.tolist() == pair
 
 
-def test_three_errors_of_weight_four_codeword_miscorrect():
+def test_old_law_three_errors_of_weight_four_codeword_miscorrect():
     quad = [128 * 5 + 9, 128 * 5 + 73, 128 * 69 + 9, 128 * 69 + 73]
-    result, residual = decoder.residual(quad[:3])
+    result, residual = decoder.residual(quad[:3], rows=OLD_ROWS)
     assert result.converged and result.iterations == 1
     assert residual.tolist() == quad
+    result, residual = decoder.residual(quad[:3])
+    assert result.converged and residual.size == 0
+
+
+def test_three_errors_of_weight_six_codeword_miscorrect():
+    six = [0, 1167, 11076, 13410, 23191, 24358]
+    assert not code.syndrome(errors_word(six)).any()
+    result, residual = decoder.residual([1167, 11076, 24358])
+    assert result.converged and result.iterations == 1
+    assert residual.tolist() == six
 
 
 def test_settings_out_of_range():
@@ -168,10 +212,21 @@ def test_settings_out_of_range():
 
 
 def read_cases(path=CASES):
+    """Cases and the check rows of the shift law they were made with.
+
+    A file without a shift-law line was made under the old law.
+    """
     cases = []
+    rows = OLD_ROWS
     lines = path.read_text().splitlines()
     assert lines[0].startswith("# generated by model/make_cases.py")
     for number, line in enumerate(lines, 1):
+        if line.startswith("# shift law:"):
+            fields = line.split()
+            law = (tuple(int(field) for field in fields[4:8]), int(fields[9]))
+            if law != (code.SHIFT_C, code.STEP_BLOCKS):
+                raise ValueError(f"line {number}: unknown shift law")
+            rows = code.CHECK_ROWS
         if line.startswith("#"):
             continue
         fields = line.split()
@@ -182,17 +237,17 @@ def read_cases(path=CASES):
         if len(residual) != values[6 + count]:
             raise ValueError(f"line {number}: residual count does not match")
         cases.append((fields[0], (first, later, limit), iterations, failed, errors, residual))
-    return cases
+    return cases, rows
 
 
 def test_error_patterns_match_decoder():
     assert CASES.stat().st_size < 1 << 20
-    cases = read_cases()
+    cases, rows = read_cases()
     counts = {name: 0 for name in CLASSES}
     for name, (first, later, limit), iterations, failed, errors, residual in cases:
         counts[name] += 1
         result, expected = decoder.residual(
-            errors, threshold_first=first, threshold_later=later, iteration_limit=limit
+            errors, threshold_first=first, threshold_later=later, iteration_limit=limit, rows=rows
         )
         assert (result.iterations, int(result.failed)) == (iterations, failed), errors
         assert expected.tolist() == residual, errors
@@ -209,6 +264,8 @@ def test_error_patterns_reader_rejects_bad_counts():
     with tempfile.TemporaryDirectory() as folder:
         path = Path(folder) / "patterns.txt"
         path.write_text("# generated by model/make_cases.py\ntwo_iteration 4 3 8 2 0 2 5 6 1\n")
+        assert raises(ValueError, read_cases, path)
+        path.write_text("# generated by model/make_cases.py\n# shift law: c 1 2 3 4 step 64\n")
         assert raises(ValueError, read_cases, path)
 
 
