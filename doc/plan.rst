@@ -29,7 +29,7 @@ The parity-check matrix ``H`` has 4 row blocks and 256 column blocks of 128 x 12
 circulant permutation matrices. Bit ``i`` of column block ``j`` checks row
 ``(i + s_r(j)) mod 128`` of row block ``r``, for each ``r`` from 0 to 3, with
 
-``s_r(j) = (a_r j + b_r + c_r floor(j / 128)) mod 128``
+``s_r(j) = (a_r j + b_r + c_r floor(j / 64)) mod 128``
 
 .. list-table::
    :header-rows: 1
@@ -45,28 +45,29 @@ circulant permutation matrices. Bit ``i`` of column block ``j`` checks row
    * - 1
      - 41
      - 7
-     - 91
+     - 17
    * - 2
      - 100
      - 120
-     - 109
+     - 17
    * - 3
      - 94
      - 11
-     - 126
+     - 40
 
 The syndrome is 512 bits, ``S_r[x]`` for row ``x`` of row block ``r``, and is the XOR
-of every codeword bit that checks that row.
+of every codeword bit that checks that row. The ``c_r`` term steps at column blocks 64,
+128 and 192. The code depends only on ``a_r`` and the differences of the ``c_r``,
+because ``b_r`` and a part common to all ``c_r`` renumber rows and bits within blocks.
 
 Distinct columns
   Columns ``(j, i)`` and ``(j', i')`` are equal exactly when the four differences
-  ``d_r = s_r(j) - s_r(j')`` are equal mod 128. Within one half (both blocks below 128,
-  or both at 128 and above) ``d_2 - d_0 = 73 (j - j')``, and 73 is odd, so it vanishes
-  only for ``j = j'``. Across the halves, with ``j`` below 128 and ``j'`` above,
-  ``d_r = a_r (j - j') - c_r``, and ``d_2 = d_0`` forces ``j - j' = 29 mod 128``. Then
-  ``d_1 - d_0 = 14 x 29 - 51 = 99 mod 128``, which is not 0. So all 32,768 columns are
-  distinct and a single error has a unique syndrome. Without the ``c_r`` term, blocks
-  ``j`` and ``j + 128`` would be equal.
+  ``d_r = s_r(j) - s_r(j')`` are equal mod 128. Because ``c_0 = c_3``,
+  ``d_3 - d_0 = 67 (j - j')``, and 67 is odd, so it vanishes only for ``j' = j`` and
+  ``j' = j + 128`` (or the reverse). There the ``a_r`` terms vanish and the step term
+  differs by 2, so ``d_1 - d_0 = 2 (c_0 - c_1) = 46`` up to sign, which is not 0 mod
+  128. So all 32,768 columns are distinct and a single error has a unique syndrome.
+  Without the ``c_r`` term, blocks ``j`` and ``j + 128`` would be equal.
 
 Rank and message length
   Every column has exactly one 1 in each row block, so the four row blocks have equal
@@ -77,22 +78,42 @@ Rank and message length
   model recomputes both figures.
 
 Minimum distance
-  Distinct columns give a minimum distance of at least 3, and the shift law gives
-  exactly 4. Because ``64 a_r mod 128`` is 0 or 64 for any ``a_r``, the bits ``(j, i)``,
-  ``(j, i + 64)``, ``(j + 64, i)`` and ``(j + 64, i + 64)`` form a codeword for every ``j``
-  in 0 to 63 or 128 to 191 and ``i`` in 0 to 63, 8,192 codewords of weight 4 in all. Two
-  errors on such a set are never corrected (each bit sees two unsatisfied checks), and
-  three can converge to the wrong codeword without a failed flag. The model found such
-  miscorrections in about 3 of 1,000 random patterns of 8 errors. The design review
-  lists this as open.
+  The minimum distance is 6. In every row block the bits of a codeword share their
+  checks in pairs, so every codeword has even weight, and distinct columns exclude
+  weight 2. A codeword of weight 4 consists of two pairs of bits that each share a check
+  in row block 0 and have the same XOR in the other three row blocks. The model forms
+  all 4,177,920 such pairs and finds no two with the same XOR. The same search finds
+  40,960 codewords of weight 4 under the earlier law, with the step at block 128 alone
+  and ``c_r`` of 40, 91, 109 and 126. Among them are the 8,192 sets ``(j, i)``,
+  ``(j, i + 64)``, ``(j + 64, i)``, ``(j + 64, i + 64)``, and the others lie in blocks
+  ``j``, ``j + 32``, ``j + 64`` and ``j + 96`` of one half. With those ``c_r``, a step
+  every 64 blocks still leaves 1,408.
+
+  The ``c_r`` were chosen with ``c_0 = c_3`` and ``c_1 = c_2``. Of the 64 odd values of
+  ``c_0 - c_1``, twelve leave no codeword of weight 4, and 23 (like -23) gives the
+  fewest codewords of weight 6 (332 classes, against 512 to 656 for the other ten) and,
+  at 792, the fewest block pairs whose columns share two checks.
+
+  Codewords of weight 6 are counted by an exhaustive search. The first pair of bits
+  sharing a check in row block 0 is placed at row 0, because turning every block by the
+  same amount maps codewords to codewords. The second pair holds the bit that shares the
+  first bit's check in the first row block where the first pair differs, and the third
+  pair is looked up by the XOR of the first two. The search finds 42,496 codewords of
+  weight 6 in 332 classes of 128 turns, and each is found once with each of its three
+  pairs first.
+
+  Three errors on a codeword of weight 6 can converge to it without a failed flag, so
+  miscorrection remains possible but needs a rarer pattern. In 20,000 random patterns
+  each of 8 and 16 errors at the default settings, the earlier law converged to a wrong
+  codeword 64 and 50 times, and this law never did.
 
 Encoding
-  Column blocks 126, 127, 254 and 255 carry the parity, and together they have rank
+  Column blocks 190, 191, 254 and 255 carry the parity, and together they have rank
   508. The other 252 blocks carry 32,256 message bits, in increasing bit order. To
   encode, the syndrome of the message blocks is computed, and the 512 x 512 system of
   the parity blocks is solved by Gaussian elimination, taking pivots in increasing
   codeword-bit order of the parity blocks and setting the four bits that get no pivot
-  (16383, 32639, 32766 and 32767) to 0. The testbench and the model both encode this
+  (24575, 32639, 32766 and 32767) to 0. The testbench and the model both encode this
   way.
 
 Decoder schedule
@@ -145,9 +166,11 @@ Decode
 
 Syndrome alignment
   Each row block's syndrome register is kept rotated so that bit ``i`` of the current
-  block reads register bit ``i``. Between blocks it turns by ``a_r``, with ``c_r`` more
-  at block 128 and ``c_r`` less at the wrap to block 0, so alignment is fixed wiring
-  and no barrel shifter sits in the loop.
+  block reads register bit ``i``. Between blocks it turns by ``a_r``, by ``a_r + c_r``
+  into blocks 64, 128 and 192, and by ``a_r - 3 c_r`` at the wrap to block 0. A load
+  beat of two blocks turns it by twice ``a_r``, with the same ``c_r`` and ``-3 c_r``
+  into beats 32, 64 and 96 and at the wrap. Alignment is therefore fixed wiring, and no
+  barrel shifter sits in the loop.
 
 Flip loop
   The syndrome flops feed the unsatisfied-check counts and threshold compare into the
