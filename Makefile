@@ -44,11 +44,19 @@ bench:
 bench-mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
-# CI: sources, then the flow at full size through routing, judged by sign-off's
-# layout and timing checks; what fails there must stand in signoff/pending
-ci: test xcheck
+# CI: the function checks on the sources run beside the flow at full size
+# through routing, which sign-off's layout and timing checks then judge; what
+# fails there must stand in signoff/pending. Thread counts are pinned (sign-off
+# 6 jobs, the flow 8 threads), so that results repeat.
+.PHONY: ci-function ci-layout
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function: test xcheck
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
-	$(MAKE) route
+
+ci-layout:
+	$(MAKE) route THREADS=8
 	$(MAKE) check-floorplan
 	signoff run $(CONFIG) --early build/flow/3_place.def --out build/signoff/ci_early -j 6
 	signoff run $(CONFIG) --only placement,macros,grid,routing,corners,parasitics,slack,constrained,sdc,exceptions --out build/signoff/ci_layout -j 6
@@ -57,12 +65,13 @@ ci: test xcheck
 # whole sign-off: the layout to GDS from what is committed (content hashes rebuild
 # every stage whose inputs changed), sign-off in both modes at SS, TT and FF, and the
 # project's own checks on the routed design: scan shift, four-state reset of the RTL
-# and of the netlist, clock trees, hold buffers, SLVT and utilization.
+# and of the netlist, clock trees, hold buffers, SLVT and utilization, and the
+# hand-off views against the block.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 signoff: views
-	$(MAKE) -k scan-check xcheck xcheck-netlist check-clocks check-area; own=$$?; \
+	$(MAKE) -k scan-check xcheck xcheck-netlist check-clocks check-area check-views; own=$$?; \
 	    signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); whole=$$?; \
 	    echo "own checks exit $$own, sign-off exit $$whole"; test $$own -eq 0 -a $$whole -eq 0
 

@@ -247,27 +247,28 @@ proc chain_target {net load target} {
 }
 
 # A chain that cannot lead its registers by the schedule from the macro root
-# starts instead from the register tree's buffer nearest its pin among those
-# whose output leads the target by a chain's first stage (CHAIN_LEAD).
-proc tree_tap {clock load target} {
+# starts instead from a buffer of the register tree nearer its pin. The tree's
+# buffers are ranked by the arrival that a chain from them would give, their
+# own plus CHAIN_LEAD for the first stage and CHAIN_DELAY for each um, against
+# the aim, and the first few that can lead it are tried.
+proc tree_taps {clock load target count} {
     lassign [pin_location $load] pin_x pin_y
-    set best ""
+    set ranked {}
     foreach entry [tree_buffers $clock] {
         lassign $entry inst net arrival
-        if {$arrival > $target - $::env(CHAIN_LEAD)} {
-            continue
-        }
+        set aim [chain_target $net $load $target]
         lassign [location $inst] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $net $distance [$inst getName] $arrival]
+        set guess [expr {$arrival + $::env(CHAIN_LEAD) + $::env(CHAIN_DELAY) * $distance}]
+        if {$arrival + $::env(CHAIN_LEAD) > $aim} {
+            continue
         }
+        lappend ranked [list $net [expr {abs($guess - $aim)}]]
     }
-    if {$best eq ""} {
+    if {![llength $ranked]} {
         error "no buffer of the $clock tree leads $load's target of $target ps"
     }
-    puts [format "macro clock %s taps %s (%.1f ps) at %.1f um" $load [lindex $best 2] [lindex $best 3] [lindex $best 1]]
-    return [lindex $best 0]
+    lmap entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$count - 1}]] { lindex $entry 0 }
 }
 
 proc attach_macro_clocks {macro_pins schedule} {
@@ -289,7 +290,22 @@ proc attach_macro_clocks {macro_pins schedule} {
         if {$miss > $::env(CHAIN_LATE)} {
             remove_chain $chain $load
             estimate_parasitics -placement
-            set source [tree_tap $clock $load $target]
+            set best ""
+            foreach tap [tree_taps $clock $load $target 3] {
+                estimate_parasitics -placement
+                set tap_aim [chain_target $tap $load $target]
+                set chain [tune_macro_clock $entry $tap $tap_aim $index]
+                estimate_parasitics -placement
+                set tap_miss [expr {[midpoint [get_pins $load] slow] - $tap_aim}]
+                remove_chain $chain $load
+                puts [format "macro clock %s from %s: %+.1f ps from its aim" $load \
+                    [[[$tap getFirstOutput] getInst] getName] $tap_miss]
+                if {$best eq "" || abs($tap_miss) < abs([lindex $best 1])} {
+                    set best [list $tap $tap_miss]
+                }
+            }
+            set source [lindex $best 0]
+            estimate_parasitics -placement
             set aim [chain_target $source $load $target]
             set chain [tune_macro_clock $entry $source $aim $index]
             estimate_parasitics -placement

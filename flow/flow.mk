@@ -42,10 +42,11 @@ export PLACE_DENSITY := 0.65
 # clock trees, with the macros' offsets scheduled in flow/clock_offsets.txt
 export CTS_MAX_SKEW := 30
 export CTS_MAX_SLEW := 50
-export CTS_FOREIGN_INSERTION := 250
+export CTS_FOREIGN_INSERTION := 280
 export HOLD_MARGIN := 5
-export CHAIN_ALLOWANCE := 10
-export CHAIN_LEAD := 35
+export CHAIN_ALLOWANCE := 0
+export CHAIN_LEAD := 25
+export CHAIN_DELAY := 0.4
 export CHAIN_LATE := 3
 
 # routing, with a smaller hold margin on extracted wires, a wider hold
@@ -55,7 +56,7 @@ export ROUTE_HOLD_MARGIN := 4
 export MACRO_HOLD_UNCERTAINTY := 28
 export ROUTE_SLEW_MARGIN := 25
 CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_FOREIGN_INSERTION) $(HOLD_MARGIN) \
-    $(CHAIN_ALLOWANCE) $(CHAIN_LEAD) $(CHAIN_LATE)
+    $(CHAIN_ALLOWANCE) $(CHAIN_LEAD) $(CHAIN_DELAY) $(CHAIN_LATE)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTE_HOLD_MARGIN) $(MACRO_HOLD_UNCERTAINTY) $(ROUTE_SLEW_MARGIN)
 
 RTL_FILES := rtl/fold_pkg.sv $(filter-out rtl/fold_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -231,7 +232,7 @@ check-floorplan: $(FLOW_BUILD)/3_place.def
 # checks on the routed design: clock trees at every mode and corner, hold
 # buffers and threshold voltages
 check-clocks: $(FLOW_BUILD)/final.def
-	python3 scripts/clock_report.py --build $(FLOW_BUILD) --tables $(FLOW_BUILD)/clocks
+	python3 scripts/clock_report.py --build $(FLOW_BUILD) --tables $(FLOW_BUILD)/clocks --table $(FLOW_BUILD)/clocks/offset_table.rst
 
 check-area: $(FLOW_BUILD)/final.def
 	python3 scripts/area_report.py $(FLOW_BUILD)/final.def
