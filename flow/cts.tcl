@@ -34,6 +34,17 @@ foreach port {core_clk chan_clk host_clk scan_clk} {
 }
 detailed_placement
 
+# Each clock gate drives a whole bank of registers behind it, and the RTL's
+# wrapper names the smallest gate (ICGx1, regular threshold), which left the
+# gated branches the latest of the tree. The gates take the strongest
+# super-low-threshold gate before the tree is built.
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+    }
+}
+detailed_placement
+
 # The macros' clock pins leave the net while the tree is built, because the
 # builder would give them a macro tree of their own, clocked far from their
 # registers. They come back after it, with their scheduled offsets.
