@@ -82,7 +82,7 @@ Ports
 ``test_mode`` and ``scan_en`` are low in functional operation, and ``scan_out`` is low
 while ``scan_en`` is low. With ``test_mode``
 high, every register is clocked by ``scan_clk`` and ``scan_en`` selects shift. The
-port timing budgets are in the plan, under clocking.
+port timing budgets are in the plan, under the timing budget.
 
 Codewords and tags
 ------------------

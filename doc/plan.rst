@@ -447,6 +447,57 @@ registered on both sides. The core_clk tree is built from the south pin with wir
 on M5 and large buffers, to at most 380 ps insertion and 60 ps skew. Scheduled offsets
 are listed in the offset table, each at most 150 ps.
 
+The ports' budgets are the time that the logic outside the block takes, counted from
+the mean clock arrival at the block's registers of the port's clock. Every input is
+driven by a BUFx2_ASAP7_75t_R and every output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - edge
+     - budget (ps)
+   * - return_valid, return_data, return_tag, return_last (in)
+     - chan_clk
+     - west
+     - 500 input delay
+   * - return_ready (out)
+     - chan_clk
+     - west
+     - 500 output delay
+   * - host_valid, host_data, host_last (in)
+     - host_clk
+     - west
+     - 450 input delay
+   * - host_ready (out)
+     - host_clk
+     - west
+     - 450 output delay
+   * - request_valid, request_data (out)
+     - core_clk
+     - west
+     - 300 output delay
+   * - request_ready (in)
+     - core_clk
+     - west
+     - 300 input delay
+   * - program_valid, program_data, program_kind, program_last (out)
+     - core_clk
+     - east
+     - 320 output delay
+   * - program_credit (in)
+     - core_clk
+     - east
+     - 280 input delay
+   * - every port except the clocks, in shift mode
+     - scan_clk
+     - all
+     - 2,000 input and output delay
+
+The hold budget of every port is 0 ps. The resets are asynchronous: each is bounded at
+its own clock's period (at the scan period in shift mode) and has no hold relation.
+
 Throughput
 ----------
 
