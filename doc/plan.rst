@@ -91,8 +91,9 @@ Minimum distance
 
   The ``c_r`` were chosen with ``c_0 = c_3`` and ``c_1 = c_2``. Of the 64 odd values of
   ``c_0 - c_1``, twelve leave no codeword of weight 4, and 23 (like -23) gives the
-  fewest codewords of weight 6 (332 classes, against 512 to 656 for the other ten) and,
-  at 792, the fewest block pairs whose columns share two checks.
+  fewest codewords of weight 6 (332 classes, against 512 to 656 for the other ten) and
+  the fewest block pairs whose columns share two checks (664, or 792 counted by pair
+  and offset, since each pair ``j``, ``j + 128`` shares two checks at two offsets).
 
   Codewords of weight 6 are counted by an exhaustive search. The first pair of bits
   sharing a check in row block 0 is placed at row 0, because turning every block by the
@@ -167,10 +168,31 @@ Decode
 Syndrome alignment
   Each row block's syndrome register is kept rotated so that bit ``i`` of the current
   block reads register bit ``i``. Between blocks it turns by ``a_r``, by ``a_r + c_r``
-  into blocks 64, 128 and 192, and by ``a_r - 3 c_r`` at the wrap to block 0. A load
-  beat of two blocks turns it by twice ``a_r``, with the same ``c_r`` and ``-3 c_r``
-  into beats 32, 64 and 96 and at the wrap. Alignment is therefore fixed wiring, and no
-  barrel shifter sits in the loop.
+  into blocks 64, 128 and 192, and by ``a_r - 3 c_r`` into block 0, in the cycle of
+  block 255's decision. It holds in the two cycles that end an iteration. A load beat
+  of two blocks turns it by ``2 a_r``, by ``2 a_r + c_r`` into beats 32, 64 and 96, and
+  by ``2 a_r - 3 c_r`` after the last beat. The beat's even block enters with the
+  beat's turn and its odd block with ``a_r`` less.
+
+  A block's flips enter one cycle after its decision, when the register has moved on,
+  so they take a turn of their own:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - flips of block
+       - turn
+     * - 62, 63, 126, 127, 190 and 191
+       - ``2 a_r + c_r``
+     * - 254
+       - ``2 a_r - 3 c_r``
+     * - 255
+       - ``a_r - 3 c_r``
+     * - every other block
+       - ``2 a_r``
+
+  Alignment is therefore a selection among fixed turns (seven for the register, four
+  for the flips), and no barrel shifter sits in the loop.
 
 Flip loop
   The syndrome flops feed the unsatisfied-check counts and threshold compare into the
@@ -502,9 +524,13 @@ Throughput
 ----------
 
 A lane spends per codeword about 226 cycles loading at the 800 MHz return rate (181 at
-1000 ps), 2 x 256 decode cycles at two iterations, and a few cycles of pipeline fill at
-each iteration end. Draining overlaps the next load. Four lanes then give about
-``(226 + 512 + 20) / 4 = 190`` cycles per codeword, under the required 225. The
+1000 ps) and 2 x 258 decode cycles at two iterations. The banks take one access a
+cycle and a load writes both on every beat, so a drain of 128 rows fits only partly
+into the load's free cycles (about 98 of 226, or 53 of 181 at 1000 ps), and the rest
+waits for the decode. A lane's cycle is then about 256 + 516 = 772, and four lanes give
+about 193 cycles per codeword, under the required 225. If the reorder slot comes only
+after the load, the whole drain waits, and four lanes give about
+``(226 + 516 + 128) / 4 = 217``. The
 read-return stream at 800 MHz delivers at most one codeword per 225.7 core cycles, so
 the throughput run clocks chan_clk at 1000 ps to keep the lanes saturated.
 
