@@ -161,14 +161,18 @@ Found later, by the reference model:
    * - P1
      - Because ``64 a_r mod 128`` is 0 or 64, the bits ``(j, i)``, ``(j, i + 64)``,
        ``(j + 64, i)`` and ``(j + 64, i + 64)`` form a codeword, so the minimum distance
-       is 4. Three errors on such a set converge to the wrong codeword with no failed
-       flag (about 3 in 1,000 random patterns of 8 errors).
+       is 4. A later exhaustive search found 40,960 codewords of weight 4 in all, these
+       8,192 among them. Three errors on such a set converge to the wrong codeword with
+       no failed flag (64 of 20,000 random patterns of 8 errors).
      - serious
-     - Open. The shift law is the plan's. An extra shift step every 64 blocks breaks
-       this set but changes the lane's alignment wiring, and needs its own review and a
-       search for other low-weight codewords before the lane changes.
-     - model tests (the weight-4 set is a codeword); the two-error pairs in the
-       ``failing`` cases of ``test=errors``
+     - Fixed. The ``c_r`` step comes every 64 column blocks, with ``c_r`` of 40, 17, 17
+       and 40, and the parity moves to blocks 190, 191, 254 and 255. An exhaustive
+       search finds no codeword of weight 4 and 42,496 of weight 6. The lane keeps its
+       fixed turns, with new amounts and three more span edges. Reviewed as an
+       architecture change (L1 to L3 below).
+     - model tests (no codeword of weight 4, and the search fails on the earlier law);
+       ``test=errors`` with the regenerated patterns; single errors in every column
+       block in the bench
 
 Found later, by reading the RTL against the plan:
 
@@ -193,6 +197,49 @@ Found later, by reading the RTL against the plan:
        was open for 3 cycles in 16 chan_clk resets).
      - ``test=reset_chan`` (a transfer request without a new page sense after a
        chan_clk reset fails it)
+
+Review of the shift-law change, by a reviewer who had no part in it and had only the
+statement of work and the changed plan. The reviewer recomputed distinct columns, the
+rank of 508, the parity blocks' rank and the bits without a pivot, and encoded random
+messages; searched for weight-4 codewords by another method than the plan's (none,
+and 40,960 under the earlier law); counted weight-6 codewords by an own exhaustive
+search (42,496 in 332 classes); and ran the load and decode alignment cycle by cycle
+against the decoder schedule, wraps included. The syndrome loop's timing was judged by
+reasoning only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - L1
+     - The plan gave only the register's turns. A lane that enters every block's flips
+       with one turn of ``2 a_r`` puts block 62's flips ``c_r`` rows off, and departs
+       from the schedule at block 88 of the first iteration (errors in blocks 62, 63,
+       127, 191, 254 and 255).
+     - serious
+     - The plan now lists the flips' turns (``2 a_r + c_r`` for blocks 62, 63, 126,
+       127, 190 and 191, ``2 a_r - 3 c_r`` for 254, ``a_r - 3 c_r`` for 255) and the
+       cycle of the wrap turn. The RTL selects these four turns.
+     - lane unit test and ``test=errors``: single errors in every column block
+   * - L2
+     - The plan counted 792 block pairs whose columns share two checks. Each pair
+       ``j``, ``j + 128`` shares two checks at two offsets and was counted twice, so
+       there are 664.
+     - minor
+     - Worded as 664 pairs, or 792 by pair and offset.
+     - none (text)
+   * - L3
+     - The drain does not fully overlap the next load, because the load writes both
+       banks on every beat. The plan's 190 cycles per codeword become about 193, and
+       about 217 if the reorder slot comes only after the load.
+     - minor
+     - The throughput section gives both figures. Both meet 225.
+     - ``test=throughput``
 
 Not changed, with the reason:
 
