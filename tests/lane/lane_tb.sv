@@ -6,7 +6,14 @@ module lane_tb;
   localparam int TIMEOUT_CYCLES = 20000;
   localparam int ITERATION_CYCLES = 258;
   localparam int DONE_AFTER_END = 3;
-  localparam int PARITY_BLOCKS [4] = '{126, 127, 254, 255};
+  localparam int PARITY_BLOCKS [4] = '{190, 191, 254, 255};
+  localparam int FREE_BITS [4] = '{24575, 32639, 32766, 32767};
+
+  // the shift law, kept apart from fold_pkg so that the bench can check it
+  localparam int LAW_A [4] = '{27, 41, 100, 94};
+  localparam int LAW_B [4] = '{125, 7, 120, 11};
+  localparam int LAW_C [4] = '{40, 17, 17, 40};
+  localparam int LAW_SPAN = 64;
 
   logic         clk = 1'b0;
   logic         core_reset = 1'b1;
@@ -92,6 +99,7 @@ module lane_tb;
   class codeword;
     bit [127:0] block [COLUMN_BLOCKS];
     bit [127:0] check [ROW_BLOCKS];
+    int         free_bits [$];
 
     function new();
       clear();
@@ -203,12 +211,13 @@ module lane_tb;
       end
     endfunction
 
-    // parity in blocks 126, 127, 254, 255, pivots in increasing bit order, free bits 0
+    // parity in blocks 190, 191, 254, 255, pivots in increasing bit order, free bits 0
     function int encode();
       bit [511:0] equations [512];
       bit         right_side [512];
       int         pivot_column [512];
       int         rank;
+      int         pivot;
       bit [511:0] solution;
       for (int m = 0; m < 4; m++) begin
         block[PARITY_BLOCKS[m]] = '0;
@@ -257,6 +266,15 @@ module lane_tb;
       solution = '0;
       for (int k = 0; k < rank; k++) begin
         solution[pivot_column[k]] = right_side[k];
+      end
+      free_bits.delete();
+      pivot = 0;
+      for (int q = 0; q < 512; q++) begin
+        if (pivot < rank && pivot_column[pivot] == q) begin
+          pivot++;
+        end else begin
+          free_bits.push_back(128 * PARITY_BLOCKS[q / 128] + q % 128);
+        end
       end
       for (int m = 0; m < 4; m++) begin
         block[PARITY_BLOCKS[m]] = solution[128 * m +: 128];
@@ -609,6 +627,8 @@ module lane_tb;
     int      first_tag;
     int      drained_before;
     int      rank;
+    int      law_misses;
+    string   free_list;
 
     word = new();
     clear_load();
@@ -616,6 +636,15 @@ module lane_tb;
     core_reset = 1'b0;
     @(negedge clk);
     check(idle === 1'b1, "idle after reset");
+
+    // shift law of the design package
+    law_misses = 0;
+    for (int r = 0; r < ROW_BLOCKS; r++) begin
+      for (int j = 0; j < COLUMN_BLOCKS; j++) begin
+        law_misses += shift(r, j) != (LAW_A[r] * j + LAW_B[r] + LAW_C[r] * (j / LAW_SPAN)) % 128;
+      end
+    end
+    check(law_misses == 0, $sformatf("fold_pkg shift() differs from the law in %0d places", law_misses));
 
     // single errors in every column block, grants at once
     grant_enable = 1'b1;
@@ -638,6 +667,14 @@ module lane_tb;
       word.random_message();
       rank = word.encode();
       check(rank == 508, $sformatf("parity blocks have rank %0d", rank));
+      free_list = "";
+      foreach (word.free_bits[n]) begin
+        free_list = $sformatf("%s %0d", free_list, word.free_bits[n]);
+      end
+      check(word.free_bits.size() == 4 && word.free_bits[0] == FREE_BITS[0]
+            && word.free_bits[1] == FREE_BITS[1] && word.free_bits[2] == FREE_BITS[2]
+            && word.free_bits[3] == FREE_BITS[3],
+            $sformatf("parity bits without a pivot:%s", free_list));
       word.compute_syndrome();
       check(word.syndrome_zero(), "encoded word has a zero syndrome");
       for (int e = 0; e < k; e++) begin
