@@ -49,9 +49,9 @@ module decode_lane
   } phase_t;
 
   localparam logic [7:0] LAST_BLOCK = 8'(COLUMN_BLOCKS - 1);
-  localparam logic [7:0] HALF_BLOCK = 8'(COLUMN_BLOCKS / 2);
   localparam logic [6:0] LAST_BEAT = 7'(BEATS - 1);
-  localparam logic [6:0] HALF_BEAT = 7'(BEATS / 2 - 1);
+  localparam logic [7:0] SPAN_MASK = 8'(SHIFT_SPAN - 1);
+  localparam logic [6:0] SPAN_BEAT_MASK = 7'(SHIFT_SPAN / 2 - 1);
 
   // syndrome select positions, see lane_syndrome
   localparam int TURN_KEEP = 0;
@@ -117,6 +117,9 @@ module decode_lane
   logic [6:0]   turn_select_next;
   logic [3:0]   flip_select;
   logic [3:0]   flip_select_next;
+  logic         load_beat_span_end;
+  logic         span_end;
+  logic         span_start;
   logic [2:0]   absorb_select;
   logic [2:0]   absorb_select_next;
   logic         syndrome_busy;
@@ -254,13 +257,18 @@ module decode_lane
 
   assign threshold_value = iteration == '0 ? threshold_first : threshold_later;
 
+  // span edges, where the turn takes c_r more
+  assign load_beat_span_end = (load_beat & SPAN_BEAT_MASK) == SPAN_BEAT_MASK && load_beat != LAST_BEAT;
+  assign span_end = (block_next & SPAN_MASK) == SPAN_MASK && block_next != LAST_BLOCK;
+  assign span_start = (block_next & SPAN_MASK) == '0 && block_next != '0;
+
   // syndrome selects for the next cycle
   always_comb begin
     turn_select_next = '0;
     flip_select_next = '0;
     absorb_select_next = '0;
     if (beat_write) begin
-      if (load_beat == HALF_BEAT) begin
+      if (load_beat_span_end) begin
         turn_select_next[TURN_PAIR_UP] = 1'b1;
         absorb_select_next[ABSORB_PAIR_UP] = 1'b1;
       end else if (load_beat == LAST_BEAT) begin
@@ -271,14 +279,14 @@ module decode_lane
         absorb_select_next[ABSORB_PAIR] = 1'b1;
       end
     end else if (phase_next == PHASE_RUN) begin
-      if (block_next == HALF_BLOCK - 8'd1) begin
+      if (span_end) begin
         turn_select_next[TURN_STEP_UP] = 1'b1;
       end else if (block_next == LAST_BLOCK) begin
         turn_select_next[TURN_STEP_DOWN] = 1'b1;
       end else begin
         turn_select_next[TURN_STEP] = 1'b1;
       end
-      if (block_next == HALF_BLOCK - 8'd1 || block_next == HALF_BLOCK) begin
+      if (span_end || span_start) begin
         flip_select_next[FLIP_PAIR_UP] = 1'b1;
       end else if (block_next == LAST_BLOCK) begin
         flip_select_next[FLIP_PAIR_DOWN] = 1'b1;

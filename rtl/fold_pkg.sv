@@ -8,7 +8,11 @@ package fold_pkg;
 
   localparam int SHIFT_A [ROW_BLOCKS] = '{27, 41, 100, 94};
   localparam int SHIFT_B [ROW_BLOCKS] = '{125, 7, 120, 11};
-  localparam int SHIFT_C [ROW_BLOCKS] = '{40, 91, 109, 126};
+  localparam int SHIFT_C [ROW_BLOCKS] = '{40, 17, 17, 40};
+
+  // c_r steps once every SHIFT_SPAN column blocks
+  localparam int SHIFT_SPAN = 64;
+  localparam int SHIFT_STEPS = COLUMN_BLOCKS / SHIFT_SPAN;
 
   // tags and codeword numbers
   localparam int TAG_WIDTH = 16;
@@ -34,7 +38,7 @@ package fold_pkg;
 
   function automatic int shift(input int row_block, input int column_block);
     return (SHIFT_A[row_block] * column_block + SHIFT_B[row_block]
-            + SHIFT_C[row_block] * (column_block / 128)) % 128;
+            + SHIFT_C[row_block] * (column_block / SHIFT_SPAN)) % 128;
   endfunction
 
 endpackage

@@ -41,10 +41,11 @@ module lane_syndrome
     localparam int C = SHIFT_C[r];
     localparam int STEP = A % BLOCK_BITS;
     localparam int STEP_UP = (A + C) % BLOCK_BITS;
-    localparam int STEP_DOWN = (A - C + BLOCK_BITS) % BLOCK_BITS;
+    localparam int BACK = (SHIFT_STEPS - 1) * C;
+    localparam int STEP_DOWN = (A - BACK + SHIFT_STEPS * BLOCK_BITS) % BLOCK_BITS;
     localparam int PAIR = (2 * A) % BLOCK_BITS;
     localparam int PAIR_UP = (2 * A + C) % BLOCK_BITS;
-    localparam int PAIR_DOWN = (2 * A - C + 2 * BLOCK_BITS) % BLOCK_BITS;
+    localparam int PAIR_DOWN = (2 * A - BACK + SHIFT_STEPS * BLOCK_BITS) % BLOCK_BITS;
 
     logic [127:0] held;
     logic [127:0] even;
