@@ -65,11 +65,24 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
-# foreign trees delayed, then the macros hung on with their offsets
+# Every tree is delayed at its root, so that the chains of its farthest
+# macros can lead its registers by their offsets; the macros then hang on
+# ahead of the delay.
+delay_tree core_clk $::env(CTS_CORE_MEAN)
 foreach clock {chan_clk host_clk} {
     delay_tree $clock $::env(CTS_FOREIGN_INSERTION)
 }
 attach_macro_clocks $macro_pins [read_offsets flow/clock_offsets.txt]
+
+# The trees stay as built. Repair would otherwise spend the skew limit on the
+# register trees, and a run that did so moved their mean 30 ps later than the
+# one that the macros' offsets were set against.
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf|_clk_delay_[0-9]+$|_clk_port[0-9]*$} [$inst getName]]
+            || [string match ICG* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 

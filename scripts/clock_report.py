@@ -22,11 +22,11 @@ class Unreadable(Exception):
     pass
 
 
-def measure(build, mode, corner, tables, sdc_dir):
+def measure(build, mode, corner, tables, sdc_dir, spef=None):
     path = tables / f"{mode}_{corner}.tsv"
     if build is not None:
         tables.mkdir(parents=True, exist_ok=True)
-        env = dict(os.environ, DEF=str(build / "final.def"), SPEF=str(build / "final.spef"),
+        env = dict(os.environ, DEF=str(build / "final.def"), SPEF=str(spef or build / "final.spef"),
                    MODE=mode, CORNER=corner, OUT=str(path), SDC_DIR=str(sdc_dir.resolve()))
         env.setdefault("FLOW_HOME", "/opt/orfs/flow")
         run = subprocess.run(["openroad", "-no_init", "-exit", str(ROOT / "scripts" / "clock_arrivals.tcl")],
@@ -114,6 +114,22 @@ def write_table(path, offsets, schedule_path):
     path.write_text("\n".join(lines) + "\n")
 
 
+def compare(tables, against):
+    """Macro clock pins at FF in func mode: arrival here less arrival in the other tables."""
+    arrivals = []
+    for folder in (tables, against):
+        rows, untimed = measure(None, "func", "FF", folder, None)
+        arrivals.append({pin: (early + late) / 2 for _, kind, pin, early, late in rows if kind == "macro"})
+    if set(arrivals[0]) != set(arrivals[1]) or not arrivals[0]:
+        raise Unreadable(f"{tables} and {against} do not hold the same macro clock pins")
+    print(f"{'macro clock pin at FF, func':70} {'here':>8} {'other':>8} {'later':>7}")
+    for pin in sorted(arrivals[0]):
+        here, other = arrivals[0][pin], arrivals[1][pin]
+        print(f"{pin.replace(chr(92), ''):70} {here:8.1f} {other:8.1f} {here - other:+7.1f}")
+    worst = max(arrivals[0][pin] - arrivals[1][pin] for pin in arrivals[0])
+    print(f"largest: {worst:+.1f} ps later here than in the other tables")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=Path, help="folder with final.def and final.spef; timed afresh")
@@ -123,6 +139,10 @@ def main():
     parser.add_argument("--sdc-dir", type=Path, default=ROOT / "constraints",
                         help="folder of the mode constraints, MODE.sdc")
     parser.add_argument("--table", type=Path, help="write the offset table of the func mode here")
+    parser.add_argument("--spef", type=Path, help="parasitics to time with, in place of the layout's final.spef")
+    parser.add_argument("--against", type=Path,
+                        help="arrival tables of the same layout with the flow's parasitics: print how much "
+                             "later each macro clock pin is here at FF in func mode")
     args = parser.parse_args()
 
     misses = []
@@ -136,7 +156,7 @@ def main():
               f"{'offsets':>15} {'worst miss':>10}")
         for mode in MODES:
             for corner in CORNERS:
-                rows, untimed = measure(args.build, mode, corner, args.tables, args.sdc_dir)
+                rows, untimed = measure(args.build, mode, corner, args.tables, args.sdc_dir, args.spef)
                 if untimed:
                     misses.append(f"{mode} {corner}: {len(untimed)} clock sinks get no rising edge in the timer, "
                                   f"the first {untimed[0]}")
@@ -168,6 +188,8 @@ def main():
                             if abs(offset - plan) > OFFSET_TOLERANCE:
                                 misses.append(f"{mode} {corner}: {pin} is {offset:.1f} ps early, "
                                               f"scheduled {plan:.0f} +- {OFFSET_TOLERANCE:.0f}")
+        if args.against:
+            compare(args.tables, args.against)
         if args.table:
             write_table(args.table, func_offsets, args.offsets.resolve().relative_to(ROOT)
                         if args.offsets.resolve().is_relative_to(ROOT) else args.offsets)
