@@ -54,7 +54,7 @@ export CHAIN_LATE := 3
 # uncertainty at the macros' clock pins, and a margin in percent on the slew
 # limits
 export ROUTE_HOLD_MARGIN := 4
-export MACRO_HOLD_UNCERTAINTY := 28
+export MACRO_HOLD_UNCERTAINTY := 12
 export ROUTE_SLEW_MARGIN := 25
 CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CORE_MEAN) $(CTS_FOREIGN_INSERTION) $(HOLD_MARGIN) \
     $(CHAIN_ALLOWANCE) $(CHAIN_LEAD) $(CHAIN_DELAY) $(CHAIN_LATE)

@@ -57,10 +57,10 @@ detailed_route \
 extract_for_timing $platform/rcx_patterns.rules
 trim_macro_clocks $macro_pins [read_offsets flow/clock_offsets.txt]
 
-# Sign-off's extraction puts the macros' clock chains later at the fast corner
-# than the router's own extraction does (17 ps on a lane bank's write pins), so
-# hold into the macros is repaired against a wider uncertainty at their clock
-# pins. The SDC's own 8 ps still hold everywhere else.
+# Hold into the macros is repaired against a wider uncertainty at their clock
+# pins: the SDC's 8 ps and a margin for the largest difference between
+# sign-off's extraction and the flow's at a macro clock pin at FF, measured on
+# the routed block (doc/clocking.rst). The SDC's 8 ps hold everywhere else.
 foreach mode {func shift} {
     set_mode $mode
     foreach entry $macro_pins {
