@@ -314,9 +314,10 @@ All signals below are in core_clk. ``L`` is ``NUM_LANES``.
      - meaning
    * - return_ingress, lanes
      - ``load_lane[L]``, ``load_valid``, ``load_data[256]``, ``load_beat[7]``,
-       ``load_tag[16]``, ``load_seq[12]``, ``load_wordline_last``
-     - one beat of the codeword being loaded into the one-hot selected lane; tag,
-       number and last-of-wordline flag hold for the whole codeword
+       ``load_tag[9]``, ``load_seq[12]``, ``load_wordline_last``
+     - one beat of the codeword being loaded into the one-hot selected lane; tag
+       (wordline entry, page and codeword, without the generation), number and
+       last-of-wordline flag hold for the whole codeword
    * - return_ingress, lanes
      - ``load_end``, ``load_error``, ``load_abort``
      - the codeword's end, with its error flag; ``load_abort`` drops a partly loaded
@@ -333,18 +334,17 @@ All signals below are in core_clk. ``L`` is ``NUM_LANES``.
      - one cycle later: accept (the codeword moves to loading), hold (``k >= e + W``,
        ask again) or neither (drop)
    * - return_ingress, fold_scoreboard
-     - ``load_done_valid``, ``load_done_tag[16]``, ``load_done_error``
+     - ``load_done_valid``, ``load_done_tag[9]``, ``load_done_error``
      - a loaded codeword is complete (to decoding) or errored (to idle)
    * - return_ingress, fold_scoreboard
      - ``chan_reset_seen``
      - high while the core side is held in reset by chan_rst_n; loading and requested
        codewords go to idle and their sense flags clear
    * - lanes, fold_scoreboard
-     - ``done_valid[L]``, ``done_tag[L][16]``, ``done_failed[L]``
+     - ``done_valid[L]``, ``done_tag[L][9]``, ``done_failed[L]``
      - decode finished; the codeword is decoded or failed
    * - lanes, reorder_buffer
-     - ``drain_request[L]``, ``drain_seq[L][12]``, ``drain_tag[L][16]``,
-       ``drain_failed[L]``, ``drain_wordline_last[L]``
+     - ``drain_request[L]``, ``drain_seq[L][12]``, ``drain_wordline_last[L]``
      - a decoded codeword waits for its slot
    * - reorder_buffer, lanes
      - ``drain_grant[L]``
@@ -353,14 +353,14 @@ All signals below are in core_clk. ``L`` is ``NUM_LANES``.
      - ``drain_valid[L]``, ``drain_beat[L][7]``, ``drain_data[L][256]``
      - one drained row; a drain write has priority over an egress read of the same pair
    * - reorder_buffer, egress
-     - ``head_ready``, ``head_tag[16]``, ``head_failed``, ``head_wordline_last``
+     - ``head_ready``, ``head_wordline_last``
      - slot ``e mod 4`` holds a whole codeword
    * - egress, reorder_buffer
      - ``head_read_valid``, ``head_read_beat[7]``; back ``head_read_ready`` in the same
        cycle and ``head_read_data[256]`` two cycles after an accepted read; ``head_done``
      - streaming of the head codeword; ``head_done`` frees the slot and advances ``e``
    * - reorder_buffer, fold_scoreboard
-     - ``streamed_valid``, ``streamed_tag[16]``
+     - ``streamed_valid``
      - codeword ``e`` has left
    * - fold_scoreboard, egress
      - ``status_valid``, ``status_id[16]``, ``status_failed[16]``; back ``status_taken``
