@@ -1,9 +1,9 @@
 FORMAL_BUILD ?= build/formal
 DISPATCH_MUTATION ?= s/recent_lane <= '0;/recent_lane <= 4'b0100;/
 
-.PHONY: formal formal-dispatch
+.PHONY: formal formal-dispatch formal-write-link
 
-formal: formal-dispatch
+formal: formal-dispatch formal-write-link
 
 # the mutant copy is made from the current source, and the edit must hit exactly one line.
 # sby parses MAKEFLAGS, where a quoted mutation given on the command line breaks it.
@@ -15,3 +15,11 @@ formal-dispatch:
 	cp rtl/return_dispatch.sv tests/formal/dispatch_reset_lane.sv tests/formal/dispatch_reset_lane.sby \
 	    $(FORMAL_BUILD)/dispatch/
 	cd $(FORMAL_BUILD)/dispatch && MAKEFLAGS= sby -f dispatch_reset_lane.sby
+
+# the proof, a 2.5 ns reset that must reach the condition, and a cover that the port
+# opens again after a chan_clk reset; up to ten minutes in all
+formal-write-link:
+	@mkdir -p $(FORMAL_BUILD)/write_link
+	cp rtl/reset_sync.sv rtl/sync_cell.sv rtl/cdc_ram_128x64.sv rtl/return_write.sv rtl/return_dispatch.sv \
+	    rtl/return_ingress.sv tests/formal/write_link.sv tests/formal/write_link.sby $(FORMAL_BUILD)/write_link/
+	cd $(FORMAL_BUILD)/write_link && MAKEFLAGS= sby -f write_link.sby
