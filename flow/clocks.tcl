@@ -212,6 +212,8 @@ proc best_trial {trials} {
 
 # The buffers of a clock's register tree, each with its output's arrival
 # midway at the slow corner, from the mux down to the clock gates and leaves.
+# The delay buffers at the root are passed through but never tapped, since a
+# chain's load there would move the whole tree.
 proc tree_buffers {clock} {
     set buffers {}
     set todo [list [[[clock_mux $clock] findITerm Y] getNet]]
@@ -225,7 +227,9 @@ proc tree_buffers {clock} {
                 continue
             }
             set output [[$inst findITerm Y] getNet]
-            lappend buffers [list $inst $output [midpoint [get_pins [$inst getName]/Y] slow]]
+            if {[string match clkbuf* [$inst getName]]} {
+                lappend buffers [list $inst $output [midpoint [get_pins [$inst getName]/Y] slow]]
+            }
             lappend todo $output
         }
     }
@@ -237,33 +241,25 @@ proc pin_location {load} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-# Placement estimates lack the routed chain's vias and detours, so a chain is
-# aimed early by CHAIN_ALLOWANCE ps for each 100 um from its source to its pin,
-# and the trim on the routed tree takes it the rest of the way.
-proc chain_target {net load target} {
-    lassign [location [[$net getFirstOutput] getInst]] x y
-    lassign [pin_location $load] pin_x pin_y
-    expr {$target - $::env(CHAIN_ALLOWANCE) * (abs($pin_x - $x) + abs($pin_y - $y)) / 100.0}
 }
 
 # A chain that cannot lead its registers by the schedule from the macro root
 # starts instead from a buffer of the register tree nearer its pin. The tree's
 # buffers are ranked by the arrival that a chain from them would give, their
 # own plus CHAIN_LEAD for the first stage and CHAIN_DELAY for each um, against
-# the aim, and the first few that can lead it are tried.
+# the target, and the first few that can lead it are tried.
 proc tree_taps {clock load target count} {
     lassign [pin_location $load] pin_x pin_y
     set ranked {}
     foreach entry [tree_buffers $clock] {
         lassign $entry inst net arrival
-        set aim [chain_target $net $load $target]
         lassign [location $inst] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         set guess [expr {$arrival + $::env(CHAIN_LEAD) + $::env(CHAIN_DELAY) * $distance}]
-        if {$arrival + $::env(CHAIN_LEAD) > $aim} {
+        if {$arrival + $::env(CHAIN_LEAD) > $target} {
             continue
         }
-        lappend ranked [list $net [expr {abs($guess - $aim)}]]
+        lappend ranked [list $net [expr {abs($guess - $target)}]]
     }
     if {![llength $ranked]} {
         error "no buffer of the $clock tree leads $load's target of $target ps"
@@ -271,50 +267,84 @@ proc tree_taps {clock load target count} {
     lmap entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$count - 1}]] { lindex $entry 0 }
 }
 
-proc attach_macro_clocks {macro_pins schedule} {
+proc clock_means {} {
+    estimate_parasitics -placement
+    set means {}
     foreach clock $::clock_ports {
         dict set means $clock [mean_arrival $clock slow]
+    }
+    return $means
+}
+
+proc attach_macro_clock {entry roots means schedule index} {
+    lassign $entry inst_name pin_name clock
+    set load "$inst_name/$pin_name"
+    set target [expr {[dict get $means $clock] - [scheduled_offset $schedule $load]}]
+    set source [dict get $roots $clock]
+    set chain [tune_macro_clock $entry $source $target $index]
+    estimate_parasitics -placement
+    set miss [expr {[midpoint [get_pins $load] slow] - $target}]
+    if {$miss > $::env(CHAIN_LATE)} {
+        remove_chain $chain $load
+        estimate_parasitics -placement
+        set best ""
+        foreach tap [tree_taps $clock $load $target 3] {
+            estimate_parasitics -placement
+            set chain [tune_macro_clock $entry $tap $target $index]
+            estimate_parasitics -placement
+            set tap_miss [expr {[midpoint [get_pins $load] slow] - $target}]
+            remove_chain $chain $load
+            puts [format "macro clock %s from %s: %+.1f ps from its target" $load \
+                [[[$tap getFirstOutput] getInst] getName] $tap_miss]
+            if {$best eq "" || abs($tap_miss) < abs([lindex $best 1])} {
+                set best [list $tap $tap_miss]
+            }
+        }
+        set source [lindex $best 0]
+        estimate_parasitics -placement
+        set chain [tune_macro_clock $entry $source $target $index]
+    }
+    return $chain
+}
+
+# The chains load the trees that they tap and the muxes, which moves the
+# registers' mean. When it moved by more than 3 ps, the chains are built once
+# more against the mean that they left.
+proc attach_macro_clocks {macro_pins schedule} {
+    foreach clock $::clock_ports {
         dict set roots $clock [macro_root $clock]
     }
+    set means [clock_means]
+    for {set pass 1} {1} {incr pass} {
+        set chains {}
+        set index 0
+        foreach entry $macro_pins {
+            lappend chains [attach_macro_clock $entry $roots $means $schedule $index]
+            incr index
+        }
+        set moved [clock_means]
+        set shift 0.0
+        foreach clock $::clock_ports {
+            set shift [expr {max($shift, abs([dict get $moved $clock] - [dict get $means $clock]))}]
+        }
+        puts [format "macro clocks, pass %d: the registers' means moved by up to %.1f ps" $pass $shift]
+        if {$shift <= 3.0 || $pass == 2} {
+            break
+        }
+        foreach entry $macro_pins chain $chains {
+            lassign $entry inst_name pin_name clock
+            remove_chain $chain "$inst_name/$pin_name"
+        }
+        set means $moved
+    }
     estimate_parasitics -placement
-    set index 0
-    foreach entry $macro_pins {
+    foreach entry $macro_pins chain $chains {
         lassign $entry inst_name pin_name clock
         set load "$inst_name/$pin_name"
-        set target [expr {[dict get $means $clock] - [scheduled_offset $schedule $load]}]
-        set source [dict get $roots $clock]
-        set aim [chain_target $source $load $target]
-        set chain [tune_macro_clock $entry $source $aim $index]
-        estimate_parasitics -placement
-        set miss [expr {[midpoint [get_pins $load] slow] - $aim}]
-        if {$miss > $::env(CHAIN_LATE)} {
-            remove_chain $chain $load
-            estimate_parasitics -placement
-            set best ""
-            foreach tap [tree_taps $clock $load $target 3] {
-                estimate_parasitics -placement
-                set tap_aim [chain_target $tap $load $target]
-                set chain [tune_macro_clock $entry $tap $tap_aim $index]
-                estimate_parasitics -placement
-                set tap_miss [expr {[midpoint [get_pins $load] slow] - $tap_aim}]
-                remove_chain $chain $load
-                puts [format "macro clock %s from %s: %+.1f ps from its aim" $load \
-                    [[[$tap getFirstOutput] getInst] getName] $tap_miss]
-                if {$best eq "" || abs($tap_miss) < abs([lindex $best 1])} {
-                    set best [list $tap $tap_miss]
-                }
-            }
-            set source [lindex $best 0]
-            estimate_parasitics -placement
-            set aim [chain_target $source $load $target]
-            set chain [tune_macro_clock $entry $source $aim $index]
-            estimate_parasitics -placement
-            set miss [expr {[midpoint [get_pins $load] slow] - $aim}]
-        }
+        set target [expr {[dict get $moved $clock] - [scheduled_offset $schedule $load]}]
         set_dont_touch [lmap buffer $chain { $buffer getName }]
-        puts [format "macro clock %s through %d buffers: %+.1f ps from its aim, %.1f ps ahead of schedule" \
-            $load [llength $chain] $miss [expr {$target - $aim}]]
-        incr index
+        puts [format "macro clock %s through %d buffers: %+.1f ps from schedule" \
+            $load [llength $chain] [expr {[midpoint [get_pins $load] slow] - $target}]]
     }
     set_dont_touch [lmap clock $::clock_ports { format %s_macro_root $clock }]
 }
