@@ -241,7 +241,6 @@ proc pin_location {load} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-}
 
 # A chain that cannot lead its registers by the schedule from the macro root
 # starts instead from a buffer of the register tree nearer its pin. The tree's
