@@ -9,6 +9,7 @@ CONFIG := signoff/fold_engine.toml
 -include flow/equiv.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
+-include tests/formal/formal.mk
 
 .PHONY: help test model-test unit-test bench bench-mutants early check-floorplan ci signoff check-views check-views-selftest
 
@@ -16,6 +17,7 @@ help:
 	@echo "make test        model tests and unit tests"
 	@echo "make bench       sign-off's lock, design and bench checks"
 	@echo "make model       the Murphi models (not in CI)"
+	@echo "make formal      the proofs behind the equivalent mutants (not in CI)"
 	@echo "make place       synthesis, floorplan and placement at full size"
 	@echo "make early       sign-off's early checks on the placed design"
 	@echo "make signoff     the layout from what is committed, the whole sign-off and the own checks"

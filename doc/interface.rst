@@ -323,7 +323,9 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously to its clock inside
 the block. Each must be held low for at least 20 ns (16 cycles of chan_clk at 800 MHz)
-with all three functional clocks running, and may be asserted at any time.
+with all three functional clocks running, and may be asserted at any time. With
+``test_mode`` high every domain runs on ``scan_clk``, and each reset must then be held
+low for at least 16 cycles of ``scan_clk``.
 
 .. list-table::
    :header-rows: 1
