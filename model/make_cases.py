@@ -55,6 +55,12 @@ def residual_differs_from(reference, largest=400):
     return accept
 
 
+def converges_in(low, high):
+    def accept(errors, result, residual):
+        return result.converged and low <= result.iterations <= high and residual.size == 0
+    return accept
+
+
 def failed(errors, result, residual):
     return result.failed
 
@@ -219,6 +225,9 @@ def generate(cases):
     cases.note("failures at a later threshold of 2 whose output at limit 15 differs from limit 8")
     cases.search("threshold", (6, 8), 1, residual_differs_from((3, 2, 8)), settings=(3, 2, 15))
     cases.search("threshold", (6, 8), 1, residual_differs_from((4, 2, 8)), settings=(4, 2, 15))
+    # a short decode that reaches the later threshold of 2, for the bench's mix of long
+    # and short threshold-2 decodes; drawn last, so that the draws above stay as they were
+    cases.search("threshold", (8,), 1, converges_in(2, 3), settings=(3, 2, 8))
 
 
 def main():
