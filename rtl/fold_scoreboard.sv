@@ -260,7 +260,7 @@ module fold_scoreboard
   logic        memory_enable;
   logic        memory_write;
   logic [6:0]  memory_address;
-  logic [63:0] memory_write_data;
+  logic [31:0] memory_write_data;
   logic [63:0] memory_read_data;
 
   sram_128x64 u_pages (
@@ -268,7 +268,7 @@ module fold_scoreboard
     .enable     (memory_enable),
     .write      (memory_write),
     .address    (memory_address),
-    .write_data (memory_write_data),
+    .write_data ({32'd0, memory_write_data}),
     .read_data  (memory_read_data)
   );
 
@@ -586,7 +586,7 @@ module fold_scoreboard
       memory_enable <= 1'b1;
       memory_write <= 1'b1;
       memory_address <= {tail_entry[4:0], write_row};
-      memory_write_data <= {32'd0, job_pages_held[write_row*32 +: 32]};
+      memory_write_data <= job_pages_held[write_row*32 +: 32];
     end else if (sense_go || transfer_go) begin
       memory_enable <= 1'b1;
       memory_write <= 1'b0;
