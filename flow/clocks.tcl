@@ -210,62 +210,6 @@ proc best_trial {trials} {
     lindex [lsort -real -index 1 [lmap {key miss} $trials { list $key [expr {abs($miss)}] }]] 0 0
 }
 
-# The buffers of a clock's register tree, each with its output's arrival
-# midway at the slow corner, from the mux down to the clock gates and leaves.
-# The delay buffers at the root are passed through but never tapped, since a
-# chain's load there would move the whole tree.
-proc tree_buffers {clock} {
-    set buffers {}
-    set todo [list [[[clock_mux $clock] findITerm Y] getNet]]
-    while {[llength $todo]} {
-        set net [lindex $todo 0]
-        set todo [lrange $todo 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-                    || [regexp {^macro_clock_|_macro_root$} [$inst getName]]} {
-                continue
-            }
-            set output [[$inst findITerm Y] getNet]
-            if {[string match clkbuf* [$inst getName]]} {
-                lappend buffers [list $inst $output [midpoint [get_pins [$inst getName]/Y] slow]]
-            }
-            lappend todo $output
-        }
-    }
-    return $buffers
-}
-
-proc pin_location {load} {
-    set box [[[$::block findInst [lindex [split $load /] 0]] findITerm [lindex [split $load /] end]] getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
-
-# A chain that cannot lead its registers by the schedule from the macro root
-# starts instead from a buffer of the register tree nearer its pin. The tree's
-# buffers are ranked by the arrival that a chain from them would give, their
-# own plus CHAIN_LEAD for the first stage and CHAIN_DELAY for each um, against
-# the target, and the first few that can lead it are tried.
-proc tree_taps {clock load target count} {
-    lassign [pin_location $load] pin_x pin_y
-    set ranked {}
-    foreach entry [tree_buffers $clock] {
-        lassign $entry inst net arrival
-        lassign [location $inst] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        set guess [expr {$arrival + $::env(CHAIN_LEAD) + $::env(CHAIN_DELAY) * $distance}]
-        if {$arrival + $::env(CHAIN_LEAD) > $target} {
-            continue
-        }
-        lappend ranked [list $net [expr {abs($guess - $target)}]]
-    }
-    if {![llength $ranked]} {
-        error "no buffer of the $clock tree leads $load's target of $target ps"
-    }
-    lmap entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$count - 1}]] { lindex $entry 0 }
-}
-
 proc clock_means {} {
     estimate_parasitics -placement
     set means {}
@@ -277,41 +221,16 @@ proc clock_means {} {
 
 proc attach_macro_clock {entry roots means schedule index} {
     lassign $entry inst_name pin_name clock
-    set load "$inst_name/$pin_name"
-    set target [expr {[dict get $means $clock] - [scheduled_offset $schedule $load]}]
-    set source [dict get $roots $clock]
-    set chain [tune_macro_clock $entry $source $target $index]
-    estimate_parasitics -placement
-    set miss [expr {[midpoint [get_pins $load] slow] - $target}]
-    if {$miss > $::env(CHAIN_LATE)} {
-        remove_chain $chain $load
-        estimate_parasitics -placement
-        set best ""
-        foreach tap [tree_taps $clock $load $target 3] {
-            estimate_parasitics -placement
-            set chain [tune_macro_clock $entry $tap $target $index]
-            estimate_parasitics -placement
-            set tap_miss [expr {[midpoint [get_pins $load] slow] - $target}]
-            remove_chain $chain $load
-            puts [format "macro clock %s from %s: %+.1f ps from its target" $load \
-                [[[$tap getFirstOutput] getInst] getName] $tap_miss]
-            if {$best eq "" || abs($tap_miss) < abs([lindex $best 1])} {
-                set best [list $tap $tap_miss]
-            }
-        }
-        set source [lindex $best 0]
-        estimate_parasitics -placement
-        set chain [tune_macro_clock $entry $source $target $index]
-    }
-    return $chain
+    set target [expr {[dict get $means $clock] - [scheduled_offset $schedule "$inst_name/$pin_name"]}]
+    tune_macro_clock $entry [dict get $roots $clock] $target $index
 }
 
-# The chains load the trees that they tap and the muxes, which moves the
-# registers' mean. When it moved by more than 3 ps, the chains are built once
-# more against the mean that they left.
+# The macro roots stand from before the trees' delay, so that their load on
+# the muxes is in the mean that the chains aim at. Should the chains still move
+# the registers' mean by more than 3 ps, they are built once more against it.
 proc attach_macro_clocks {macro_pins schedule} {
     foreach clock $::clock_ports {
-        dict set roots $clock [macro_root $clock]
+        dict set roots $clock [[[$::block findInst ${clock}_macro_root] findITerm Y] getNet]
     }
     set means [clock_means]
     for {set pass 1} {1} {incr pass} {
@@ -348,15 +267,21 @@ proc attach_macro_clocks {macro_pins schedule} {
     set_dont_touch [lmap clock $::clock_ports { format %s_macro_root $clock }]
 }
 
-# The registers of a foreign clock are delayed at the root of their tree to
-# a mean arrival that leaves their macros room for the scheduled offset,
-# since the two-clock macros lie far from the clock pins.
+# The registers of a clock are delayed at the root of their tree to a mean
+# arrival that leaves the farthest macros room for their scheduled offsets.
+# The delay goes between the mux and the tree, behind the macro root.
 proc delay_tree {clock goal} {
     set mux [clock_mux $clock]
     set index 0
     while {[mean_arrival $clock slow] < $goal - 8.0} {
-        set net [[$mux findITerm Y] getNet]
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] -location [location $mux] \
+        set loads {}
+        foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[$iterm isInputSignal] && $name ne "${clock}_macro_root"} {
+                lappend loads "$name/[[$iterm getMTerm] getName]"
+            }
+        }
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $loads] -location [location $mux] \
             -buffer_name ${clock}_delay_$index -net_name ${clock}_delay_net_$index
         estimate_parasitics -placement
         incr index

@@ -66,8 +66,11 @@ read_modes
 estimate_parasitics -placement
 
 # Every tree is delayed at its root, so that the chains of its farthest
-# macros can lead its registers by their offsets; the macros then hang on
-# ahead of the delay.
+# macros can lead its registers by their offsets. The macros hang on a macro
+# root beside each mux, ahead of the delay.
+foreach clock {core_clk chan_clk host_clk} {
+    macro_root $clock
+}
 delay_tree core_clk $::env(CTS_CORE_MEAN)
 foreach clock {chan_clk host_clk} {
     delay_tree $clock $::env(CTS_FOREIGN_INSERTION)

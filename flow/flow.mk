@@ -42,12 +42,9 @@ export PLACE_DENSITY := 0.65
 # clock trees, with the macros' offsets scheduled in flow/clock_offsets.txt
 export CTS_MAX_SKEW := 30
 export CTS_MAX_SLEW := 50
-export CTS_CORE_MEAN := 330
+export CTS_CORE_MEAN := 320
 export CTS_FOREIGN_INSERTION := 300
 export HOLD_MARGIN := 5
-export CHAIN_LEAD := 25
-export CHAIN_DELAY := 0.4
-export CHAIN_LATE := 3
 
 # routing, with a smaller hold margin on extracted wires, a wider hold
 # uncertainty at the macros' clock pins, and a margin in percent on the slew
@@ -55,8 +52,7 @@ export CHAIN_LATE := 3
 export ROUTE_HOLD_MARGIN := 4
 export MACRO_HOLD_UNCERTAINTY := 12
 export ROUTE_SLEW_MARGIN := 25
-CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CORE_MEAN) $(CTS_FOREIGN_INSERTION) $(HOLD_MARGIN) \
-    $(CHAIN_LEAD) $(CHAIN_DELAY) $(CHAIN_LATE)
+CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CORE_MEAN) $(CTS_FOREIGN_INSERTION) $(HOLD_MARGIN)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTE_HOLD_MARGIN) $(MACRO_HOLD_UNCERTAINTY) $(ROUTE_SLEW_MARGIN)
 
 RTL_FILES := rtl/fold_pkg.sv $(filter-out rtl/fold_pkg.sv,$(sort $(wildcard rtl/*.sv)))
