@@ -226,43 +226,44 @@ proc attach_macro_clock {entry roots means schedule index} {
 }
 
 # The macro roots stand from before the trees' delay, so that their load on
-# the muxes is in the mean that the chains aim at. Should the chains still move
-# the registers' mean by more than 3 ps, they are built once more against it.
+# the muxes is in the mean that the chains aim at. Each chain is tuned while
+# the chains before it hang on its root, and each later chain loads the root
+# further, which left the first ones 15 to 25 ps late. A second pass therefore
+# tunes again, with all the others in place, every chain more than 3 ps off.
 proc attach_macro_clocks {macro_pins schedule} {
     foreach clock $::clock_ports {
         dict set roots $clock [[[$::block findInst ${clock}_macro_root] findITerm Y] getNet]
     }
     set means [clock_means]
-    for {set pass 1} {1} {incr pass} {
-        set chains {}
-        set index 0
-        foreach entry $macro_pins {
-            lappend chains [attach_macro_clock $entry $roots $means $schedule $index]
-            incr index
-        }
-        set moved [clock_means]
-        set shift 0.0
-        foreach clock $::clock_ports {
-            set shift [expr {max($shift, abs([dict get $moved $clock] - [dict get $means $clock]))}]
-        }
-        puts [format "macro clocks, pass %d: the registers' means moved by up to %.1f ps" $pass $shift]
-        if {$shift <= 3.0 || $pass == 2} {
-            break
-        }
-        foreach entry $macro_pins chain $chains {
-            lassign $entry inst_name pin_name clock
-            remove_chain $chain "$inst_name/$pin_name"
-        }
-        set means $moved
+    set chains {}
+    set index 0
+    foreach entry $macro_pins {
+        lappend chains [attach_macro_clock $entry $roots $means $schedule $index]
+        incr index
     }
     estimate_parasitics -placement
+    set index 0
+    foreach entry $macro_pins chain $chains {
+        lassign $entry inst_name pin_name clock
+        set load "$inst_name/$pin_name"
+        set target [expr {[dict get $means $clock] - [scheduled_offset $schedule $load]}]
+        if {abs([midpoint [get_pins $load] slow] - $target) > 3.0} {
+            remove_chain $chain $load
+            estimate_parasitics -placement
+            lset chains $index [attach_macro_clock $entry $roots $means $schedule $index]
+            estimate_parasitics -placement
+        }
+        incr index
+    }
+    set moved [clock_means]
     foreach entry $macro_pins chain $chains {
         lassign $entry inst_name pin_name clock
         set load "$inst_name/$pin_name"
         set target [expr {[dict get $moved $clock] - [scheduled_offset $schedule $load]}]
         set_dont_touch [lmap buffer $chain { $buffer getName }]
-        puts [format "macro clock %s through %d buffers: %+.1f ps from schedule" \
-            $load [llength $chain] [expr {[midpoint [get_pins $load] slow] - $target}]]
+        puts [format "macro clock %s through %d buffers: %+.1f ps from schedule, mean moved %+.1f ps" \
+            $load [llength $chain] [expr {[midpoint [get_pins $load] slow] - $target}] \
+            [expr {[dict get $moved $clock] - [dict get $means $clock]}]]
     }
     set_dont_touch [lmap clock $::clock_ports { format %s_macro_root $clock }]
 }
