@@ -537,18 +537,20 @@ the throughput run clocks chan_clk at 1000 ps to keep the lanes saturated.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen from the commit that declares it in the README. The last two
-changes before the freeze packed the scoreboard's codeword states, without any change
-of logic, so that the RTL reads as a netlist of reasonable size, and stopped transfer
-requests on the synchronized chan_clk reset (R16 in the design review). From the
-freeze on, a change in rtl/ needs a new entry in the design review and a new run of
-the whole flow and sign-off.
+The RTL is frozen from commit 8f7d68e, which the README declares. It was first frozen
+at df2685e and reopened for three changes that the design review and the closure
+work list: the shift law with a step every 64 column blocks (P1, reviewed as L1 to
+L3), the removal of 268 register bits that nothing read, and of 32 scoreboard flops
+that always held 0. From the freeze on, a change in rtl/ needs a new entry in the
+design review and a new run of the whole flow and sign-off.
 
-The die outline for the frozen RTL, to be locked as a goal:
+The die outline is a fixed figure of this plan, locked as a goal, and the floorplan
+takes it as given rather than sizing it from the netlist:
 
 - core 151.20 x 302.40 um (45,723 um2), 1:2 with the long edges east and west,
-  sized for 62% and rounded to whole rows and pitches, which gives 61.6% starting
-  utilization of the frozen RTL's cells and macros (run r8);
+  sized for 62% at the first freeze and rounded to whole rows and pitches;
 - die 155.52 x 306.72 um, that is **47,701 um2**, with 2.16 um between core and die
   on every side.
 
+The frozen RTL fills the core to 62.3% at the start of placement (run r11), which the
+floorplan check holds within 1.5 points of the specification's 62%.
