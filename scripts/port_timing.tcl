@@ -43,10 +43,31 @@ if {$flat} {
     read_sdc $::env(WRAPPER_SDC)
 }
 
+# The worst slack of a port over the paths of the clocks' own groups. Paths
+# under the resets' max-delay bounds form a group of their own, which the
+# timing models leave out, so they are not compared.
+proc clocked_slack {port delay} {
+    set worst ""
+    set side [expr {[get_property [get_ports $port] direction] eq "input" ? "-from" : "-to"}]
+    foreach clock [all_clocks] {
+        foreach path [find_timing_paths $side [get_ports $port] -path_delay $delay \
+                -path_group [get_name $clock]] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    if {$worst eq ""} {
+        set worst [get_property [get_ports $port] [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+    }
+    return $worst
+}
+
 set out [open $::env(OUT) w]
 foreach port [lsort [lmap object [concat [all_inputs] [all_outputs]] { get_full_name $object }]] {
-    set setup [get_property [get_ports $port] slack_max]
-    set hold [get_property [get_ports $port] slack_min]
+    set setup [clocked_slack $port max]
+    set hold [clocked_slack $port min]
     puts $out [join [list port $port $setup $hold] \t]
 }
 
