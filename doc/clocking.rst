@@ -16,55 +16,41 @@ core_clk pin lies under lane 0's second bank, so its mux stands in the channel w
 that bank, and the chan_clk and host_clk muxes stand just east of the scoreboard
 macro. The nets from the ports to the muxes get one buffer each and no tree.
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - sinks
-     - root
-     - levels
-     - notes
-   * - core_clk
-     - 10,293 registers, 20 clock gates
-     - BUFx16f (SLVT) after the mux
-     - up to 8
-     - gated branches balanced with the rest
-   * - chan_clk
-     - 349 registers
-     - BUFx16f (SLVT), behind 4 delay buffers
-     - up to 4
-     - delayed to a mean arrival near 250 ps at SS
-   * - host_clk
-     - 341 registers
-     - BUFx16f (SLVT), behind 2 delay buffers
-     - up to 5
-     - delayed to a mean arrival near 250 ps at SS
+The 20 clock gates take ICGx4 in SLVT before the tree is built. The RTL's wrapper names
+ICGx1 in RVT, and each gate drives up to 640 registers (a lane's syndrome and flips),
+so with the small gate the gated branches were the latest of the tree and the tree
+builder padded every other branch to them: on one placement the core_clk tree had 11
+levels and 345 ps of latency with ICGx1, and 9 levels and 305 ps with ICGx4.
 
 The tree builder uses BUFx12f and BUFx16f in SLVT, is bounded at 30 ps of skew and
 aims at 50 ps of slew at the register pins at SS. Its wires are estimated with the RC
 of M5, and every tree net that drives no register or macro pin routes on M5 to M7. The
-nets that reach the clock pins route on M2 to M7 with the signals. The three trees
-hold 387 buffers.
+nets that reach the clock pins route on M2 to M7 with the signals.
 
-The chan_clk and host_clk trees are delayed at their roots with BUFx4f (LVT)
-buffers. Their two-clock macros lie 60 to 300 um from the mux, and without the delay
-no chain could clock them early enough to meet their offset. The delay also brings
-the foreign trees near core_clk, which shortens the hold fixes on the crossings in
-shift mode, where all three trees run on scan_clk.
+Each tree is then delayed at its root, between the mux and the tree, by BUFx4f (LVT)
+buffers, to a mean arrival at its registers of 320 ps (core_clk) or 300 ps (chan_clk
+and host_clk) at SS. The delay leaves room for the macros' offsets: a macro clock
+chain from the south edge reaches the north row about 250 ps after the clock enters,
+and the offsets count back from the registers' mean. For core_clk the delay is bounded
+by the insertion limit of 380 ps. After the tree, the tree's buffers, the delay
+buffers and the clock gates are kept from repair. One run without that had its
+clock buffers swapped to LVT by the setup repair, which moved the registers' mean
+30 ps later than the mean that the offsets were set against.
 
 Macro clocks
 ------------
 
 The tree builder puts macro clock pins on a tree of their own, clocked far from their
 registers, so the pins are taken off the clock nets before the tree is built. Each
-clock then gets a macro root, a BUFx16f beside its mux, and each macro clock pin gets
-a chain of BUFx12f buffers from that root, spread evenly on the straight way to the
-pin, the last one beside the pin. After the tree the chain's length and the size of
-its last buffer are chosen so that the pin's arrival at SS lands on the registers'
-mean arrival less its offset. The chains are built in LVT. Once routed and extracted,
-each chain is trimmed to its schedule by swapping the threshold voltage of its buffers
-one step (SLVT, LVT or RVT), which changes neither footprint nor wires. The chains hold
-102 buffers for the 25 macro clock pins.
+clock has a macro root, a BUFx16f on its mux's output ahead of the delay, and each
+macro clock pin gets a chain of BUFx12f buffers from that root, spread evenly on the
+straight way to the pin, the last one beside the pin. The chain's length and the size
+of its last buffer are chosen so that the pin's arrival at SS lands on the registers'
+mean arrival less its offset. Every chain added loads its root, so the chains are
+tuned a second time, with all the others in place, wherever one is more than 3 ps
+off. The chains are built in LVT. Once routed and extracted, each chain is trimmed to
+its schedule by swapping the threshold voltage of its buffers one step (SLVT, LVT or
+RVT), which changes neither footprint nor wires.
 
 The tree builder ignores clock latency set on pins, and the macros need their early
 clock in the layout, which is why the chains are built by script.
@@ -92,7 +78,8 @@ delays of the tree.
    * - lane 3 banks
      - 65
      - As above. Lane 3 lies in the north-east corner, the farthest from the core_clk
-       root, and even an SLVT chain reaches it only about 65 ps before the mean.
+       root, and its chains reach it about 65 ps before the mean without a longer
+       delay of the whole tree, which the insertion limit does not leave.
    * - rclk of the host buffer
      - 60
      - As above. The host buffer lies in the north-west corner, the farthest in the
@@ -102,15 +89,20 @@ delays of the tree.
      - The same hold on the write side, at the longer periods of chan_clk and
        host_clk.
 
-A macro pin on the routed tree must land within 15 ps of its schedule at SS.
+A macro pin on the routed tree must land within 15 ps of its schedule at SS. The
+clock check (``make check-clocks``) writes the routed offset of every macro clock pin,
+and the table below is its output for the final run.
+
+.. include:: offset_table.rst
 
 Measurements
 ------------
 
-The figures below are from run r8, measured by ``make check-clocks`` on the
-extracted parasitics, at SS and FF in both modes. Insertion is the latest arrival at a
-register, OCV derates included. Skew is the spread of the registers' arrivals, each
-taken midway between early and late, and leaves the macros out.
+The figures below are from run r11, measured by ``make check-clocks`` on the flow's
+extracted parasitics, at SS and FF in both modes, with every register behind a clock
+gate counted. Insertion is the latest arrival at a register, OCV derates included.
+Skew is the spread of the registers' arrivals, each taken midway between early and
+late, and leaves the macros out. In shift mode each tree carries scan_clk.
 
 .. list-table::
    :header-rows: 1
@@ -123,59 +115,109 @@ taken midway between early and late, and leaves the macros out.
      - macro offsets (ps)
    * - func, SS
      - core_clk
-     - 355.5
-     - 315.0
-     - 21.9
-     - 57.5 to 82.5
+     - 363.5
+     - 321.9
+     - 22.5
+     - 58.9 to 82.7
    * - func, SS
      - chan_clk
-     - 272.6
-     - 250.3
-     - 2.2
-     - 55.2 to 56.4
+     - 316.3
+     - 290.4
+     - 3.1
+     - 53.2 to 57.3
    * - func, SS
      - host_clk
-     - 277.6
-     - 254.9
-     - 4.9
-     - 51.1 to 54.0
+     - 304.5
+     - 279.0
+     - 3.3
+     - 54.8 to 56.2
    * - func, FF
      - core_clk
-     - 237.9
-     - 209.0
-     - 20.0
-     - 33.6 to 66.9
+     - 237.2
+     - 211.1
+     - 16.2
+     - 40.1 to 64.3
    * - func, FF
      - chan_clk
-     - 172.3
-     - 158.2
-     - 3.0
-     - 32.3 to 42.6
+     - 195.9
+     - 179.9
+     - 4.4
+     - 35.0 to 39.8
    * - func, FF
      - host_clk
-     - 181.6
-     - 167.3
-     - 4.7
-     - 27.6 to 32.2
+     - 198.9
+     - 183.0
+     - 3.1
+     - 38.8 to 42.9
    * - shift, SS
      - core_clk
-     - 357.0
-     - 316.6
-     - 20.2
-     - 55.6 to 80.6
+     - 368.1
+     - 325.6
+     - 22.5
+     - 58.9 to 82.7
+   * - shift, SS
+     - chan_clk
+     - 314.2
+     - 287.7
+     - 3.1
+     - 53.2 to 57.3
+   * - shift, SS
+     - host_clk
+     - 305.2
+     - 279.0
+     - 3.3
+     - 54.8 to 56.2
+   * - shift, FF
+     - core_clk
+     - 241.0
+     - 214.1
+     - 16.2
+     - 40.1 to 64.3
+   * - shift, FF
+     - chan_clk
+     - 195.3
+     - 178.8
+     - 4.4
+     - 35.0 to 39.8
+   * - shift, FF
+     - host_clk
+     - 199.2
+     - 182.8
+     - 3.1
+     - 38.8 to 42.9
 
-In shift mode the registers behind clock gates get no edge in the timer, because the
-gates' test enable holds them open (4,612 registers), and are left out of that mode's
-figures. The worst miss against the schedule at SS is 15.4 ps, on the clock pin of
-lane 2's first bank (scheduled 80 ps, measured 64.6 ps), which is 0.4 ps outside the
-tolerance and stays open. The chains are trimmed before the hold repair, so that the
-repair sees the final clocks, and the repair's moves change that chain's wires
-afterwards.
+Every macro clock pin lands within 3.9 ps of its schedule at SS, and the check
+reports no miss. The offset table above is that check's output for run r11.
 
-Sign-off's extraction puts the chains' long wires later at FF than the router's own
-extraction, by 17 ps on that bank's write pins. The hold repair after routing
-therefore holds the macros' clock pins to 28 ps of hold uncertainty, against the
-SDC's 8 ps.
+Timing of gated registers
+-------------------------
+
+OpenSTA passes no rising clock edge through an integrated clock gate whose enable or
+test enable is held at 1 by case analysis, so every register behind such a gate is
+left untimed, without a warning. The shift mode therefore holds the scan flops' SE
+pins at 1, found by query, and times ``scan_en`` into the gates' test enable as an
+input against scan_clk, with the gates' own clocking check. In func mode no gate's
+enable is constant. The clock check fails on any clock sink that has no rising
+arrival in any mode and corner.
+
+Extraction
+----------
+
+The technology LEF gives the cuts no resistance, so the flow's extraction took every
+via as a short until the cuts were given the kit's via values, as sign-off's
+extraction gives them. On run r8, timed with sign-off's parasitics, the chain of
+lane 2's first bank arrived 20 ps later at SS than with the flow's, and that pin's
+offset was 49.8 ps, not the 64.6 ps that the flow had read.
+
+Even with the via values the two extractions differ. Timed on sign-off's own
+parasitics of run r11 (its ``parasitics/FF.spef``), against the flow's, the macro
+clock pins arrive later at FF by -0.1 to +13.7 ps, the most on lane 2's second bank
+(+13.7 ps) and the host buffer's second write clock (+13.3 ps), the long chains to
+the north row. The repair after routing holds the macros' clock pins to 18 ps of
+hold uncertainty: the SDC's 8 ps and 10 ps, the largest difference measured on run
+r9. Derived from r11's 13.7 ps the margin would be 22 ps; run r11 was built with 18.
+On sign-off's parasitics the clock check of run r11 also passes: core_clk insertion
+373.6 ps at SS, skew 23.2 ps, and every macro pin within 12.6 ps of its schedule.
 
 The SDC sets no ``set_max_transition -clock_path``, so clock-pin slew is judged by
 sign-off alone (60 ps at TT on ASAP7).
