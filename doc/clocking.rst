@@ -28,8 +28,10 @@ of M5, and every tree net that drives no register or macro pin routes on M5 to M
 nets that reach the clock pins route on M2 to M7 with the signals.
 
 Each tree is then delayed at its root, between the mux and the tree, by BUFx4f (LVT)
-buffers, to a mean arrival at its registers of 320 ps (core_clk) or 300 ps (chan_clk
-and host_clk) at SS. The delay leaves room for the macros' offsets: a macro clock
+buffers, to a mean arrival at its registers of 320 ps at SS. The foreign trees meet
+core_clk's mean, because in shift mode scan_clk clocks the registers of all three
+trees, which must then lie within the 60 ps of skew: with the foreign trees 30 to
+40 ps earlier, run r11 read 62.8 ps over all of scan_clk's registers at SS. The delay leaves room for the macros' offsets: a macro clock
 chain from the south edge reaches the north row about 250 ps after the clock enters,
 and the offsets count back from the registers' mean. For core_clk the delay is bounded
 by the insertion limit of 380 ps. After the tree, the tree's buffers, the delay

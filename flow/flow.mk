@@ -43,7 +43,7 @@ export PLACE_DENSITY := 0.65
 export CTS_MAX_SKEW := 30
 export CTS_MAX_SLEW := 50
 export CTS_CORE_MEAN := 320
-export CTS_FOREIGN_INSERTION := 300
+export CTS_FOREIGN_INSERTION := 320
 export HOLD_MARGIN := 5
 
 # routing, with a smaller hold margin on extracted wires, a wider hold

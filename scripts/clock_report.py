@@ -188,6 +188,15 @@ def main():
                             if abs(offset - plan) > OFFSET_TOLERANCE:
                                 misses.append(f"{mode} {corner}: {pin} is {offset:.1f} ps early, "
                                               f"scheduled {plan:.0f} +- {OFFSET_TOLERANCE:.0f}")
+                if mode == "shift":
+                    # scan_clk reaches the registers of all three trees
+                    middles = [(early + late) / 2 for _, kind, _, early, late in rows if kind == "register"]
+                    skew = max(middles) - min(middles)
+                    insertion = max(late for _, kind, _, _, late in rows if kind == "register")
+                    print(f"{mode:6} {corner:6} {'scan_clk':9} {len(middles):6} {insertion:9.1f} "
+                          f"{statistics.fmean(middles):7.1f} {skew:6.1f} {'all trees':>15}")
+                    if skew > SKEW_LIMIT:
+                        misses.append(f"{mode} {corner}: scan_clk skew over all trees {skew:.1f} ps is over {SKEW_LIMIT:.0f}")
         if args.against:
             compare(args.tables, args.against)
         if args.table:
