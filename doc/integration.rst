@@ -6,11 +6,13 @@ The fold engine is integrated as one hard block, ``fold_engine``, with an outlin
 host packets enter on the west edge, read requests leave west, program data leaves
 east, and the clocks, resets and scan access sit on the south edge. The block holds
 its 19 SRAM macros, its clock trees and its supply grid up to M9, and the top reaches
-it only through its signal pins and its M8 and M9 supply straps. The streams, packets
-and the behaviour at the ports are in the interface manual.
+it only through its signal pins and its M8 and M9 supply straps. The outline is a fixed
+figure of the plan, so a later netlist will not resize it. The streams, packets and the
+behaviour at the ports are in the interface manual.
 
-Figures measured on the layout come from run r8b, which signed off the layout of run
-r8 a second time without change. Each table of such figures names its run.
+Figures measured on the layout come from run r11, the release layout, which was built
+from a clean checkout of commit f7428a7 with the RTL frozen at 8f7d68e. Each table of
+such figures names its run.
 
 Placement
 ---------
@@ -37,7 +39,7 @@ The pins lie on the kit's tracks counted from the block's origin (M4 and M5 at a
 pitch of 0.048 um, M6 at 0.064 um). The origin is therefore placed on a multiple of
 0.048 um in x and of 0.192 um in y, so that the pins stay on the top's tracks.
 
-.. list-table:: Pins by edge, run r8b
+.. list-table:: Pins by edge, run r11
    :header-rows: 1
 
    * - edge
@@ -98,7 +100,7 @@ M8 and M9. Every pitch of 21.6 um on either layer holds a VSS strap and a VDD st
 each 1.6 um wide, 1.6 um apart. All the straps of both layers are pins of VDD and VSS
 in the LEF abstract.
 
-.. list-table:: Supply pins, run r8b
+.. list-table:: Supply pins, run r11
    :header-rows: 1
 
    * - layer
@@ -130,7 +132,7 @@ The block's share of the static drop budget is 3% of the supply on each rail. In
 hierarchy the drops of the levels add, so the drop of the top's grid up to the
 block's straps and the block's own drop must together fit in the chip's budget.
 
-.. list-table:: Static drop, run r8b (estimate)
+.. list-table:: Static drop, run r11 (estimate)
    :header-rows: 1
 
    * - rail
@@ -139,19 +141,19 @@ block's straps and the block's own drop must together fit in the chip's budget.
      - limit
      - worst point
    * - VDD
-     - 18.1 mV
-     - 2.59%
+     - 18.3 mV
+     - 2.61%
      - 3%
      - host buffer macro ``u_host_ingress.g_buffer[1].u_ram.u_macro``, at
        (6.34, 287.90) um
    * - VSS
-     - 15.8 mV
-     - 2.25%
+     - 15.9 mV
+     - 2.27%
      - 3%
      - the same macro, at (6.34, 287.52) um
 
-The drop is static, on the power of the workload run at TT, 144.6 mW or about 207 mA
-on each rail (run r8b). Of that power 115.0 mW is in the macros, whose power views are
+The drop is static, on the power of the workload run at TT, 144.2 mW or about 206 mA
+on each rail (run r11). Of that power 114.9 mW is in the macros, whose power views are
 typical only (see Macro views), so the power and the drop are estimates. The worst
 point lies in the north-west corner, where the host buffer draws the most current per
 area.
@@ -195,7 +197,7 @@ mean arrival below ahead of it. A difference between the top's
 registers and that mean comes out of the top's side of the budget. The block's own
 port registers lie close to the mean, as the last column shows.
 
-.. list-table:: Mean clock arrival at the registers (ps), run r8b
+.. list-table:: Mean clock arrival at the registers (ps), run r11
    :header-rows: 1
 
    * - clock, mode
@@ -204,36 +206,41 @@ port registers lie close to the mean, as the last column shows.
      - FF
      - farthest port register from the mean, at SS, TT and FF
    * - core_clk, func
-     - 320.7
-     - 251.5
-     - 215.0
-     - 10.1, 10.8, 11.6
+     - 332.0
+     - 259.6
+     - 221.1
+     - 7.8, 7.3, 7.3
    * - chan_clk, func
-     - 251.3
-     - 192.2
-     - 159.8
-     - 1.1, 1.3, 1.8
+     - 296.4
+     - 225.0
+     - 185.6
+     - 1.7, 2.2, 2.7
    * - host_clk, func
-     - 262.4
-     - 204.3
-     - 173.4
-     - 1.3, 1.2, 1.3
+     - 291.0
+     - 227.8
+     - 193.2
+     - 1.4, 1.6, 1.8
    * - scan_clk, shift
-     - 321.0
-     - 251.9
-     - 215.5
-     - 72.3, 62.0, 58.2
+     - 333.9
+     - 261.2
+     - 222.6
+     - 45.0, 39.6, 40.5
 
 These are sign-off's figures, on its own extraction, against which the budgets were
 signed off. The clocking manual (Measurements) gives the insertion, skew and macro
 offsets of each tree from the project's clock check, which uses the flow's
-extraction, and its means lie up to 7.5 ps below these. The Liberty models carry the
-insertion of each clock as a clock tree path, which a tree builder at the top can
-read.
+extraction, and its means at SS and FF lie 6 to 12 ps below these. The Liberty models
+carry the insertion of each clock as a clock tree path, which a tree builder at the
+top can read.
+
+Each tree is delayed at its root, so that the macros' early clocks have room ahead of
+the registers. The flow aims the mean at SS at 320 ps for core_clk and at 300 ps for
+chan_clk and host_clk on its own extraction, which makes these latencies larger than
+the trees alone would need (clocking manual, Trees).
 
 In shift mode the three trees all run on scan_clk, and the mean is dominated by the
 core_clk registers. The chan_clk and host_clk registers, among them the return and
-host port registers, are then clocked up to 72.3 ps earlier at SS, which the 2 ns
+host port registers, are then clocked up to 45.0 ps earlier at SS, which the 2 ns
 shift budgets absorb.
 
 Macro clock offsets
@@ -264,7 +271,7 @@ models and its port budgets, and the top has nothing to do for them beyond the
 latency above. A flat timing run at the top reads the block's clock network as
 routed, with its SPEF, and sets no latency of its own on the block's inner pins. The
 offset table among the hand-off views gives the routed arrival of each of the 25
-pins.
+pins. In run r11 every pin lands within 3.9 ps of its schedule at SS.
 
 Port timing
 -----------
@@ -326,15 +333,17 @@ Resets
 Each domain has its own active-low reset. It is asserted asynchronously and released
 inside the block through the domain's reset synchronizer, two edges after the pin
 rises. Every reset must be held low for at least 20 ns with all three functional
-clocks running, because the buffers' reset handshakes pass between the domains. A
-reset may be asserted at any time, independently of the others.
+clocks running, because the buffers' reset handshakes pass between the domains. With
+``test_mode`` high every domain runs on scan_clk, and each reset must then be held low
+for at least 16 scan_clk cycles. A reset may be asserted at any time, independently of
+the others.
 
-At power-on the three resets are asserted together, so that the tag generation starts
-at 0. The generation has no reset of its own and clears only when core_clk sees all
-three resets at once, and after that each assertion of ``core_rst_n`` or
-``chan_rst_n`` advances it by one. The read path must not deliver a return that was
-requested before the three resets were last asserted together, and must deliver or
-drop each return within 127 generation advances of its request.
+The top must assert the three resets together at power-on. The tag generation has no
+reset of its own and clears only when core_clk sees all three resets at once, so this
+first common reset is what starts it at 0. After that each assertion of
+``core_rst_n`` or ``chan_rst_n`` advances it by one. The read path must not deliver a
+return that was requested before the three resets were last asserted together, and
+must deliver or drop each return within 127 generation advances of its request.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -384,21 +393,21 @@ reset synchronizers. Each chain stays within one clock domain, and chain n runs 
 ``scan_in[n]`` to ``scan_out[n]``. On the south edge ``scan_in[0]`` to ``scan_in[15]``
 lie in that order from west to east, and so do ``scan_out[0]`` to ``scan_out[15]``.
 
-.. list-table:: Scan chains, run r8b
+.. list-table:: Scan chains, run r11
    :header-rows: 1
 
    * - chains
      - clock
      - scan flops
      - at ``scan_out``
-   * - 0 to 12
+   * - 0, 4 and 9
      - core_clk
-     - 735 each
-     - inverted
-   * - 13
-     - core_clk
-     - 736
+     - 732 each
      - true
+   * - 1 to 3, 5 to 8 and 10 to 13
+     - core_clk
+     - 733 each
+     - inverted
    * - 14
      - host_clk
      - 339
@@ -408,20 +417,22 @@ lie in that order from west to east, and so do ``scan_out[0]`` to ``scan_out[15]
      - 347
      - inverted
 
-The chains hold 10,977 scan flops, and a full load takes 736 shifts. A scan flop
+The chains hold 10,945 scan flops, and a full load takes 733 shifts. A scan flop
 passes the inverse of its input on to the next, so a chain with an odd number of
 inverting stages on its path, flops included, presents the complement of each bit
 shifted in.
 
-In functional operation ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are
-held low, and the func constraints take all four as constant 0. ``scan_out`` is low
-while ``scan_en`` is low.
+In functional operation the top must hold ``test_mode``, ``scan_en``, ``scan_clk`` and
+``scan_in`` low. The interface manual requires this of ``test_mode`` and ``scan_en``,
+and the func constraints take all four as constant 0. ``scan_out`` is low while
+``scan_en`` is low.
 
 To shift, ``test_mode`` and ``scan_en`` are driven high and the tester clocks
 ``scan_clk`` at 10 ns. The three test clock muxes then select scan_clk for every
-register, and ``core_clk``, ``chan_clk`` and ``host_clk`` are held low, as the shift
-mode was timed. The muxes are plain multiplexers, so ``test_mode`` may change only
-while all four clock inputs are low, to avoid a clipped clock pulse.
+register. While ``test_mode`` is high the top must hold ``core_clk``, ``chan_clk`` and
+``host_clk`` low, as the shift mode was timed. It must change ``test_mode`` only while
+all four clock inputs are low, because the muxes are plain multiplexers and would
+otherwise clip a clock pulse.
 
 .. list-table:: Port budgets, shift mode
    :header-rows: 1
@@ -518,16 +529,18 @@ them from the routed netlist, the SPEF and the SDC of each mode.
 Open items
 ----------
 
-The status list in the README is the current one. When this manual was written it
-held these open items:
+The status list in the README is the current one. For run r11 these items are open:
 
-- The plan's shift law gives the code a minimum distance of 4, so a few patterns of
-  eight errors converge to a wrong codeword without a failed flag (design review,
-  P1).
-- The project's clock check finds the clock pin of lane 2's first bank 15.4 ps off
-  its 80 ps schedule at SS, against 15 ps allowed (run r8b). Sign-off's setup and
-  hold pass at every corner with it.
-- Eight mutants survive although the bars are met. Seven were traced and cannot be
-  seen at the ports in any specified behaviour, and one was not traced.
-- 268 register bits that nothing reads (tags kept for debug) are removed by synthesis
-  and were left in the RTL.
+- No bench run measures the sustained rate with chan_clk at 1250 ps. The throughput
+  runs clock chan_clk at 1000 ps, and at 1250 ps the return port bounds the rate at
+  one codeword per 225.7 core cycles.
+- The route repair holds the macros' clock pins to 18 ps of hold uncertainty, which
+  was derived from the 10 ps by which sign-off's extraction read a macro clock pin
+  later than the flow's on run r9. Run r11 measured 13.7 ps, which would give 22 ps
+  (clocking manual, Extraction).
+- Eight mutants survive the draw on the frozen RTL (2, 24, 27, 31, 92, 94, 105 and
+  106). Mutant 2 is proved equivalent. The other seven are argued equivalent (four)
+  or free (three) from probes inside the design, without a test that sees them at
+  the ports (Tests, section Mutants).
+- The sign-off DRC deck runs on 100 of the die's 496 windows per draw, and run r11
+  checked a single draw.
