@@ -10,9 +10,11 @@ it only through its signal pins and its M8 and M9 supply straps. The outline is 
 figure of the plan, so a later netlist will not resize it. The streams, packets and the
 behaviour at the ports are in the interface manual.
 
-Figures measured on the layout come from run r11, the release layout, which was built
-from a clean checkout of commit f7428a7 with the RTL frozen at 8f7d68e. Each table of
-such figures names its run.
+Figures measured on the layout come from run r12, the release layout, which was built
+from the files of commit af75138 with the RTL frozen at 8f7d68e. The manifest of its
+views names commit 04eabb2 and a modified tree. That commit changes documents only, and
+the RTL, constraints and macro models that sign-off read are those of af75138. Each
+table of such figures names its run.
 
 Placement
 ---------
@@ -39,7 +41,7 @@ The pins lie on the kit's tracks counted from the block's origin (M4 and M5 at a
 pitch of 0.048 um, M6 at 0.064 um). The origin is therefore placed on a multiple of
 0.048 um in x and of 0.192 um in y, so that the pins stay on the top's tracks.
 
-.. list-table:: Pins by edge, run r11
+.. list-table:: Pins by edge, run r12
    :header-rows: 1
 
    * - edge
@@ -100,7 +102,7 @@ M8 and M9. Every pitch of 21.6 um on either layer holds a VSS strap and a VDD st
 each 1.6 um wide, 1.6 um apart. All the straps of both layers are pins of VDD and VSS
 in the LEF abstract.
 
-.. list-table:: Supply pins, run r11
+.. list-table:: Supply pins, run r12
    :header-rows: 1
 
    * - layer
@@ -132,7 +134,7 @@ The block's share of the static drop budget is 3% of the supply on each rail. In
 hierarchy the drops of the levels add, so the drop of the top's grid up to the
 block's straps and the block's own drop must together fit in the chip's budget.
 
-.. list-table:: Static drop, run r11 (estimate)
+.. list-table:: Static drop, run r12 (estimate)
    :header-rows: 1
 
    * - rail
@@ -152,8 +154,8 @@ block's straps and the block's own drop must together fit in the chip's budget.
      - 3%
      - the same macro, at (6.34, 287.52) um
 
-The drop is static, on the power of the workload run at TT, 144.2 mW or about 206 mA
-on each rail (run r11). Of that power 114.9 mW is in the macros, whose power views are
+The drop is static, on the power of the workload run at TT, 144.3 mW or about 206 mA
+on each rail (run r12). Of that power 114.9 mW is in the macros, whose power views are
 typical only (see Macro views), so the power and the drop are estimates. The worst
 point lies in the north-west corner, where the host buffer draws the most current per
 area.
@@ -197,7 +199,7 @@ mean arrival below ahead of it. A difference between the top's
 registers and that mean comes out of the top's side of the budget. The block's own
 port registers lie close to the mean, as the last column shows.
 
-.. list-table:: Mean clock arrival at the registers (ps), run r11
+.. list-table:: Mean clock arrival at the registers (ps), run r12
    :header-rows: 1
 
    * - clock, mode
@@ -206,42 +208,42 @@ port registers lie close to the mean, as the last column shows.
      - FF
      - farthest port register from the mean, at SS, TT and FF
    * - core_clk, func
-     - 332.0
-     - 259.6
-     - 221.1
-     - 7.8, 7.3, 7.3
+     - 330.2
+     - 257.7
+     - 219.2
+     - 7.2, 6.8, 6.9
    * - chan_clk, func
-     - 296.4
-     - 225.0
-     - 185.6
-     - 1.7, 2.2, 2.7
+     - 310.9
+     - 235.4
+     - 193.5
+     - 1.8, 2.2, 2.6
    * - host_clk, func
-     - 291.0
-     - 227.8
-     - 193.2
-     - 1.4, 1.6, 1.8
+     - 328.0
+     - 255.7
+     - 215.8
+     - 1.6, 1.8, 2.0
    * - scan_clk, shift
-     - 333.9
-     - 261.2
-     - 222.6
-     - 45.0, 39.6, 40.5
+     - 333.7
+     - 260.5
+     - 221.6
+     - 25.6, 28.0, 31.4
 
 These are sign-off's figures, on its own extraction, against which the budgets were
 signed off. The clocking manual (Measurements) gives the insertion, skew and macro
 offsets of each tree from the project's clock check, which uses the flow's
-extraction, and its means at SS and FF lie 6 to 12 ps below these. The Liberty models
-carry the insertion of each clock as a clock tree path, which a tree builder at the
-top can read.
+extraction, and its means at SS and FF lie 5 to 16 ps below these, the most for
+host_clk. The Liberty models carry the insertion of each clock as a clock tree path,
+which a tree builder at the top can read.
 
 Each tree is delayed at its root, so that the macros' early clocks have room ahead of
-the registers. The flow aims the mean at SS at 320 ps for core_clk and at 300 ps for
-chan_clk and host_clk on its own extraction, which makes these latencies larger than
-the trees alone would need (clocking manual, Trees).
+the registers. The flow aims the mean at SS at 320 ps for all three clocks on its own
+extraction, which makes these latencies larger than the trees alone would need
+(clocking manual, Trees).
 
 In shift mode the three trees all run on scan_clk, and the mean is dominated by the
-core_clk registers. The chan_clk and host_clk registers, among them the return and
-host port registers, are then clocked up to 45.0 ps earlier at SS, which the 2 ns
-shift budgets absorb.
+core_clk registers. The chan_clk registers, among them the return port registers, are
+then clocked up to 25.6 ps earlier at SS and the host_clk registers up to 8.6 ps
+earlier, which the 2 ns shift budgets absorb.
 
 Macro clock offsets
 ~~~~~~~~~~~~~~~~~~~
@@ -271,7 +273,7 @@ models and its port budgets, and the top has nothing to do for them beyond the
 latency above. A flat timing run at the top reads the block's clock network as
 routed, with its SPEF, and sets no latency of its own on the block's inner pins. The
 offset table among the hand-off views gives the routed arrival of each of the 25
-pins. In run r11 every pin lands within 3.9 ps of its schedule at SS.
+pins. In run r12 every pin lands within 4.0 ps of its schedule at SS.
 
 Port timing
 -----------
@@ -393,7 +395,7 @@ reset synchronizers. Each chain stays within one clock domain, and chain n runs 
 ``scan_in[n]`` to ``scan_out[n]``. On the south edge ``scan_in[0]`` to ``scan_in[15]``
 lie in that order from west to east, and so do ``scan_out[0]`` to ``scan_out[15]``.
 
-.. list-table:: Scan chains, run r11
+.. list-table:: Scan chains, run r12
    :header-rows: 1
 
    * - chains
@@ -529,7 +531,7 @@ them from the routed netlist, the SPEF and the SDC of each mode.
 Open items
 ----------
 
-The status list in the README is the current one. For run r11 these items are open:
+The status list in the README is the current one. For run r12 these items are open:
 
 - No bench run measures the sustained rate with chan_clk at 1250 ps. The throughput
   runs clock chan_clk at 1000 ps, and at 1250 ps the return port bounds the rate at
@@ -537,10 +539,11 @@ The status list in the README is the current one. For run r11 these items are op
 - The route repair holds the macros' clock pins to 18 ps of hold uncertainty, which
   was derived from the 10 ps by which sign-off's extraction read a macro clock pin
   later than the flow's on run r9. Run r11 measured 13.7 ps, which would give 22 ps
-  (clocking manual, Extraction).
+  (clocking manual, Extraction). Run r12 was built with 18 ps, and its own difference
+  has not been measured.
 - Eight mutants survive the draw on the frozen RTL (2, 24, 27, 31, 92, 94, 105 and
   106). Mutant 2 is proved equivalent. The other seven are argued equivalent (four)
   or free (three) from probes inside the design, without a test that sees them at
   the ports (Tests, section Mutants).
-- The sign-off DRC deck runs on 100 of the die's 496 windows per draw, and run r11
+- The sign-off DRC deck runs on 100 of the die's 496 windows per draw, and run r12
   checked a single draw.
