@@ -28,16 +28,19 @@ of M5, and every tree net that drives no register or macro pin routes on M5 to M
 nets that reach the clock pins route on M2 to M7 with the signals.
 
 Each tree is then delayed at its root, between the mux and the tree, by BUFx4f (LVT)
-buffers, to a mean arrival at its registers of 320 ps at SS. The foreign trees meet
-core_clk's mean, because in shift mode scan_clk clocks the registers of all three
-trees, which must then lie within the 60 ps of skew: with the foreign trees 30 to
-40 ps earlier, run r11 read 62.8 ps over all of scan_clk's registers at SS. The delay leaves room for the macros' offsets: a macro clock
-chain from the south edge reaches the north row about 250 ps after the clock enters,
-and the offsets count back from the registers' mean. For core_clk the delay is bounded
-by the insertion limit of 380 ps. After the tree, the tree's buffers, the delay
-buffers and the clock gates are kept from repair. One run without that had its
-clock buffers swapped to LVT by the setup repair, which moved the registers' mean
-30 ps later than the mean that the offsets were set against.
+buffers, to a mean arrival at its registers of 320 ps at SS. The delay leaves room
+for the macros' offsets: a macro clock chain from the south edge reaches the north
+row about 250 ps after the clock enters, and the offsets count back from the
+registers' mean. For core_clk the delay is bounded by the insertion limit of 380 ps.
+The foreign trees meet core_clk's mean, because in shift mode scan_clk clocks the
+registers of all three trees, which must then lie within the 60 ps of skew. With
+the foreign trees 30 to 40 ps earlier, run r11 read 62.8 ps over all of scan_clk's
+registers at SS.
+
+After the tree, the tree's buffers, the delay buffers and the clock gates are kept
+from repair. One run without that had its clock buffers swapped to LVT by the setup
+repair, which moved the registers' mean 30 ps later than the mean that the offsets
+were set against.
 
 Macro clocks
 ------------
@@ -93,18 +96,19 @@ delays of the tree.
 
 A macro pin on the routed tree must land within 15 ps of its schedule at SS. The
 clock check (``make check-clocks``) writes the routed offset of every macro clock pin,
-and the table below is its output for the final run.
+and the table below is its output for run r12.
 
 .. include:: offset_table.rst
 
 Measurements
 ------------
 
-The figures below are from run r11, measured by ``make check-clocks`` on the flow's
+The figures below are from run r12, measured by ``make check-clocks`` on the flow's
 extracted parasitics, at SS and FF in both modes, with every register behind a clock
 gate counted. Insertion is the latest arrival at a register, OCV derates included.
 Skew is the spread of the registers' arrivals, each taken midway between early and
-late, and leaves the macros out. In shift mode each tree carries scan_clk.
+late, and leaves the macros out. In shift mode each tree carries scan_clk, and the
+rows for scan_clk take the registers of all three trees together.
 
 .. list-table::
    :header-rows: 1
@@ -117,79 +121,91 @@ late, and leaves the macros out. In shift mode each tree carries scan_clk.
      - macro offsets (ps)
    * - func, SS
      - core_clk
-     - 363.5
-     - 321.9
-     - 22.5
-     - 58.9 to 82.7
+     - 362.2
+     - 323.1
+     - 19.5
+     - 59.9 to 82.3
    * - func, SS
      - chan_clk
-     - 316.3
-     - 290.4
-     - 3.1
-     - 53.2 to 57.3
+     - 333.0
+     - 306.2
+     - 2.8
+     - 54.5 to 57.3
    * - func, SS
      - host_clk
-     - 304.5
-     - 279.0
-     - 3.3
-     - 54.8 to 56.2
+     - 339.3
+     - 311.9
+     - 2.8
+     - 53.9
    * - func, FF
      - core_clk
-     - 237.2
-     - 211.1
-     - 16.2
-     - 40.1 to 64.3
+     - 239.0
+     - 212.2
+     - 15.9
+     - 39.4 to 65.5
    * - func, FF
      - chan_clk
-     - 195.9
-     - 179.9
-     - 4.4
-     - 35.0 to 39.8
+     - 205.1
+     - 188.9
+     - 4.0
+     - 33.0 to 35.9
    * - func, FF
      - host_clk
-     - 198.9
-     - 183.0
+     - 218.4
+     - 201.7
      - 3.1
-     - 38.8 to 42.9
+     - 40.1 to 41.3
    * - shift, SS
      - core_clk
-     - 368.1
-     - 325.6
-     - 22.5
-     - 58.9 to 82.7
+     - 366.8
+     - 326.7
+     - 19.5
+     - 59.9 to 82.3
    * - shift, SS
      - chan_clk
-     - 314.2
-     - 287.7
-     - 3.1
-     - 53.2 to 57.3
+     - 331.7
+     - 304.3
+     - 2.8
+     - 54.5 to 57.3
    * - shift, SS
      - host_clk
-     - 305.2
-     - 279.0
-     - 3.3
-     - 54.8 to 56.2
+     - 339.6
+     - 311.6
+     - 2.8
+     - 53.9
+   * - shift, SS
+     - scan_clk, all trees
+     - 366.8
+     - 325.5
+     - 35.8
+     - none
    * - shift, FF
      - core_clk
-     - 241.0
-     - 214.1
-     - 16.2
-     - 40.1 to 64.3
+     - 242.7
+     - 215.1
+     - 15.9
+     - 39.4 to 65.5
    * - shift, FF
      - chan_clk
-     - 195.3
-     - 178.8
-     - 4.4
-     - 35.0 to 39.8
+     - 204.6
+     - 187.9
+     - 4.0
+     - 33.0 to 35.9
    * - shift, FF
      - host_clk
-     - 199.2
-     - 182.8
+     - 218.6
+     - 201.4
      - 3.1
-     - 38.8 to 42.9
+     - 40.1 to 41.3
+   * - shift, FF
+     - scan_clk, all trees
+     - 242.7
+     - 213.8
+     - 39.1
+     - none
 
-Every macro clock pin lands within 3.9 ps of its schedule at SS, and the check
-reports no miss. The offset table above is that check's output for run r11.
+Every macro clock pin lands within 4.0 ps of its schedule at SS, and the check
+reports no miss. The offset table above is that check's output for run r12.
 
 Timing of gated registers
 -------------------------
@@ -212,14 +228,16 @@ lane 2's first bank arrived 20 ps later at SS than with the flow's, and that pin
 offset was 49.8 ps, not the 64.6 ps that the flow had read.
 
 Even with the via values the two extractions differ. Timed on sign-off's own
-parasitics of run r11 (its ``parasitics/FF.spef``), against the flow's, the macro
-clock pins arrive later at FF by -0.1 to +13.7 ps, the most on lane 2's second bank
-(+13.7 ps) and the host buffer's second write clock (+13.3 ps), the long chains to
-the north row. The repair after routing holds the macros' clock pins to 18 ps of
-hold uncertainty: the SDC's 8 ps and 10 ps, the largest difference measured on run
-r9. Derived from r11's 13.7 ps the margin would be 22 ps; run r11 was built with 18.
-On sign-off's parasitics the clock check of run r11 also passes: core_clk insertion
-373.6 ps at SS, skew 23.2 ps, and every macro pin within 12.6 ps of its schedule.
+parasitics of run r12 (its ``parasitics/FF.spef``), against the flow's, the macro
+clock pins arrive later at FF by up to 16.0 ps, the most on lane 2's second bank, at
+the end of the longest chain to the north row (run r11: 13.7 ps). The repair after
+routing holds the macros' clock pins to 18 ps of hold uncertainty: the SDC's 8 ps and
+10 ps, the largest difference measured on run r9. Derived from r12's 16.0 ps the
+margin would be 24 ps; r12 was built with 18, and hold at FF passed in sign-off with
++5.4 ps, on scan links and not at a macro. On sign-off's parasitics the clock check
+of run r12 also passes: core_clk insertion 371.7 ps (func) and 377.3 ps (shift) at
+SS, skew 22.5 ps, 40.6 ps over all of scan_clk's registers, and every macro pin
+within 12.9 ps of its schedule.
 
 The SDC sets no ``set_max_transition -clock_path``, so clock-pin slew is judged by
 sign-off alone (60 ps at TT on ASAP7).

@@ -71,6 +71,33 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - 0
      - 0 router, 0 deck markers
      - 30,045 (11,145 cells)
+   * - r9
+     - e40ef85 (RTL), 684d96d (stages)
+     - routed, flow's checks only
+     - +7.8 (flow)
+     - 0
+     - +4.2 (FF, flow)
+     - 0
+     - 0 router, deck not run
+     - not recorded
+   * - r10
+     - 8f7d68e (RTL), 0a3a409 (stages)
+     - routed, GDS, flow's checks only
+     - +9.6 (flow)
+     - 0
+     - +4.4 (FF, flow)
+     - 0
+     - 0 router, deck not run
+     - not recorded
+   * - r11
+     - 8f7d68e (RTL), f7428a7 (stages), clean checkout
+     - routed, GDS, whole sign-off
+     - +20.8
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 router, 0 deck markers
+     - 30,220 (11,319 cells)
 
 Records:
 
@@ -81,3 +108,6 @@ Records:
 - r3-r8-closing.rst: the power grid, the RTL read, the port buffers, the router's
   bottom layer and hold into the macros, from the first failing whole run to the
   last.
+- r9-r12-closure.rst: shift-mode timing of the gated registers, the clock trees and
+  chains that match the offset table, the extraction's via resistance, the new code
+  and the release run r11 with its worst paths.
