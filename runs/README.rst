@@ -98,6 +98,15 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - 0
      - 0 router, 0 deck markers
      - 30,220 (11,319 cells)
+   * - r12
+     - 8f7d68e (RTL), af75138 (stages)
+     - routed, GDS, views, whole sign-off, release run
+     - +12.6
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 router, 0 deck markers
+     - 30,228 (11,327 cells)
 
 Records:
 
