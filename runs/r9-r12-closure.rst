@@ -216,7 +216,39 @@ rebuilt by their content hashes):
    SIGNOFF PASS fold_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    own checks exit 0, sign-off exit 0
 
-RELEASE_RUNS
+The release run and a run with another draw, both on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/fold_engine.toml --release
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fold_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/fold_engine.toml --seed 2
+   FAIL  mutants   all: 60 % (at least 85), 18 of 30 caught (0 others proved equivalent)
+                   control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   PASS  drc       ran 258 rules on another 100 of 496 windows; 0 judged markers
+   SIGNOFF FAIL fold_engine (not signed off): 28 passed; failed: mutants
+
+The second draw's survivors, by their place in the RTL:
+
+.. code-block:: text
+
+   0, 22, 29   fold_scoreboard.sv:76-79   compares with STATE_REQUESTED
+   21, 23      fold_scoreboard.sv:77      compares with STATE_FAILED
+   19          fold_scoreboard.sv:645     next state after an errored load
+   24          fold_scoreboard.sv:657     the idle state's encoding
+   25          fold_scoreboard.sv:640     loading codewords at a chan_clk reset
+   93          fold_scoreboard.sv:373     the page's sensed flag
+   100         fold_scoreboard.sv:632     a transfer request's state move
+   105         fold_scoreboard.sv:415     the sense decision
+   1           return_write.sv:42         a read-pointer bit
+   4           host_write.sv:185          the held link's synchronized flag
+   2           lane_syndrome.sv:102       the unsatisfied-check count
+   5           decode_lane.sv:485         the drain row after a drain ends
+
+They were not traced in this session. The main draw's survivors are traced in the
+tests' README; these are the next work.
 
 Worst paths of r12, from sign-off's timing tables (slack in ps, start to end):
 

@@ -5,45 +5,55 @@ reads SLC codewords back from the 16 flash channels, corrects them in four
 hard-decision bit-flipping LDPC decode lanes, puts them back in wordline order and
 streams one-shot program data east, interleaved with host SLC writes. It is one flat
 ASAP7 block with a 709 ps core clock, chan_clk (1250 ps) and host_clk (1000 ps)
-crossings through two-clock macros, 19 SRAM macros and about 80,700 placed cells.
+crossings through two-clock macros, 19 SRAM macros and 82,515 placed cells.
 
-![layout](runs/layout.png)
+![floorplan of run r12](runs/layout.png)
 
-The design is **signed off**: the whole sign-off of run r8b, on the layout of commit
-14a8c42 with the RTL of df2685e, in both modes at SS, TT and FF, ends in SIGNOFF PASS
-with nothing pending. One of the project's own clock checks is still open (Status).
+The design is **signed off** as release 1.0: run r12, on the layout of commit
+af75138 with the RTL of 8f7d68e, ends in SIGNOFF PASS in both modes at SS, TT and FF
+with signoff/pending empty, the release run on the same build passes with sign-off's
+release bars, and every one of the project's own checks passes. A further run with
+another draw of mutants fails on mutants alone (18 of 30 caught), which shows the
+bench's checks of the scoreboard's codeword states to be weaker than the main draw
+did (Status).
 
-The RTL is frozen from commit df2685e, the last change to rtl/. The die outline for
-it is 155.52 x 306.72 um (47,701 um2), with a 151.20 x 302.40 um core at 61.6%
-starting utilization, 1:2 with the long edges east and west (doc/plan.rst, RTL freeze
-and outline).
+The RTL is frozen from commit 8f7d68e, the last change to rtl/. The die outline is
+the plan's fixed figure of 155.52 x 306.72 um (47,701 um2), with a 151.20 x 302.40 um
+core at 62.3% starting utilization, 1:2 with the long edges east and west (doc/plan.rst,
+RTL freeze and outline).
 
 ## Targets and results
 
-Figures of run r8 come from commit 14a8c42 (stages) with the RTL of df2685e, built
-by `make signoff` and judged by the whole sign-off in both modes at SS, TT and FF.
-Figures that rest on the macros' typical-only timing and power views are estimates.
+Every figure below comes from run r12: the layout of commit af75138 (RTL of 8f7d68e),
+built by `make signoff` from committed files and judged by the whole sign-off in both
+modes at SS, TT and FF, unless the row names another source. Figures that rest
+on the macros' typical-only timing and power views are estimates.
 
-| target | specification | result | run |
+| target | specification | result | source |
 |---|---|---|---|
-| decode throughput (two iterations) | at most 225 core cycles per codeword | 195 | r8, bench run `test=throughput` |
-| throughput with three-iteration codewords | not specified | 229 | r8, bench run `test=throughput_mixed` |
-| core_clk setup at SS, placed, ideal clocks | WNS no worse than -35 ps | +33.9 ps | r1, 4996f6a |
-| placed cells | about 82,000 | 80,677 (NUM_LANES = 4) | r8 |
-| starting utilization | 62% | 61.6% | r8 |
-| setup at SS with OCV, routed, extracted | met | +15.7 ps (func), +5.3 ns (shift) (estimate) | r8 |
-| hold at SS, TT and FF | met | +4.9 ps at FF (estimate) | r8 |
-| core_clk insertion at SS | at most 380 ps | 355.5 ps | r8, `make check-clocks` |
-| skew at the registers | at most 60 ps | 21.9 ps (core_clk, SS) | r8, `make check-clocks` |
-| macro clock offsets | at most 150 ps, each within 15 ps of schedule at SS | 80 ps largest; one pin 15.4 ps off (open) | r8, `make check-clocks` |
-| hold buffers | under 7% of cell area | 0.86% | r8, `make check-area` |
-| SLVT share of cells | at most 35% | 7.8% | r8, `make check-area` |
-| router violations, deck markers | 0 | 0, 0 | r8 |
-| static IR drop | at most 3% per rail | 2.59% on VDD, 2.25% on VSS (estimate) | r8 |
-| power on the workload at TT | not specified | 144.6 mW, 115.0 mW of it in the macros (estimate) | r8 |
-| line and branch coverage | at least 90% | 98.3% of lines, 96.1% of branches | r8 |
-| mutants caught | sign-off's bars | 26 of 30 (2 equivalent), 16 of 20 | r8 |
-| sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS | r8b |
+| decode throughput, two iterations, chan_clk at 1000 ps | at most 225 core cycles per codeword | 195 | bench run `test=throughput`, FIGURE codeword_cycles |
+| sustained rate at the specified chan_clk of 1250 ps | at most 225 | 225.7 bound by the return port (128 beats of 1250 ps), not measured by a bench run | interface |
+| throughput with three-iteration codewords | not specified | 229 | bench run `test=throughput_mixed` |
+| east output latency, buffer read to beat | at most 5 core cycles | 3 | unit test tb_egress (`make test`), RTL 8f7d68e |
+| placed cells | about 82,000 | 82,515 (NUM_LANES = 4) | sign-off |
+| outline | 1:2, long edges east and west | 155.52 x 306.72 um = 47,701 um2 (goal 47,700 to 47,702) | sign-off goals |
+| starting utilization | 62% | 62.3% | floorplan check |
+| setup at SS with OCV | met | +12.6 ps (func), +5.35 ns (shift) (estimate) | sign-off |
+| hold at SS, TT and FF | met | +19.8 ps at SS, +11.7 at TT, +5.4 at FF, in both modes (estimate) | sign-off |
+| timed endpoints, shift mode | every register timed | 25,009 of 25,009 (4,612 behind clock gates were untimed before) | r8 layout, runs/r9-r12-closure.rst |
+| core_clk insertion at SS | at most 380 ps | 362.2 ps func, 366.8 ps shift (371.7 and 377.3 ps on sign-off's parasitics) | `make check-clocks` |
+| skew at the registers, both modes | at most 60 ps | 19.5 ps (core_clk, SS), 35.8 ps (scan_clk over all three trees, SS) | `make check-clocks` |
+| macro clock offsets | at most 150 ps, each routed within 15 ps of schedule at SS | 80 ps largest scheduled; every pin within 4.0 ps (12.9 ps on sign-off's parasitics), doc/offset_table.rst | `make check-clocks` |
+| hold buffers | under 7% of cell area | 0.77% | `make check-area` |
+| SLVT share of cells | at most 35% | 7.01% | `make check-area` |
+| signal layers | M1 to M7, M8 and M9 power | M2 to M7 routed, M8 and M9 power only | sign-off routing |
+| router violations, deck markers | 0 | 0, 0 (100 of 496 windows in this draw) | sign-off |
+| static IR drop | at most 3% per rail | 2.61% on VDD, 2.27% on VSS (estimate) | sign-off |
+| power on the workload at TT | not specified | 144.3 mW, 114.9 mW of it in the macros (estimate) | sign-off |
+| line and branch coverage | sign-off's bars | 98.3% of lines, 96.1% of branches | sign-off |
+| mutants caught | sign-off's bars | 26 of 30 (2 proved equivalent), 16 of 20; another draw (`--seed 2`): 18 of 30, 17 of 20 (fails) | sign-off |
+| code's minimum distance | not specified | 6 (no codeword of weight 4; 42,496 of weight 6) | model tests, `python3 -m model.distance --six` |
+| sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (r12), and SIGNOFF PASS of the release run on the same build | sign-off |
 
 The block is one level, so flat timing across levels does not apply to it: sign-off's
 levels check has no hardened block to join.
@@ -51,29 +61,88 @@ levels check has no hardened block to join.
 ## Status
 
 Closed:
-- Specification (doc/plan.rst, doc/interface.rst, doc/clocking.rst) and the design
-  review table (doc/design_review.rst, R1 to R16, S1 to S6).
-- Reference model (model/) and the Murphi models of messages and the scoreboard.
-- Full RTL with unit tests, and a self-checking bench of twelve runs.
-- Constraints for both modes; synthesis, floorplan, scan, power grid, placement,
-  clock trees, routing, GDS and hand-off views (flow/), each stage rerun when the
-  content of its inputs changes.
-- Scan shift simulation through all 16 chains, four-state reset checks of the RTL and
-  the netlist, equivalence of the routed netlist with the RTL.
-- Whole sign-off in both modes at SS, TT and FF: SIGNOFF PASS (r8b), its figures
-  in runs/signoff.csv and its story in runs/r3-r8-closing.rst.
-- RTL freeze, with the outline's area.
+- Specification (doc/plan.rst, doc/interface.rst, doc/clocking.rst), the design
+  review (doc/design_review.rst: R1 to R16, S1 to S6, P1, and L1 to L3 from the review
+  of the new shift law) and the integration notes (doc/integration.rst).
+- The code: the shift law steps every 64 column blocks, so no codeword of weight 4
+  exists (exhaustive search in the model tests) and the minimum distance is 6; in
+  20,000 random patterns each of 8 and 16 errors the old law converged to a wrong
+  codeword 64 and 50 times, the new one never (model/README.rst).
+- RTL frozen at 8f7d68e, with the 268 register bits that nothing read and 32
+  scoreboard flops that always held 0 removed; equivalence proved the earlier
+  netlists equal to the RTL without the 268 bits.
+- Shift mode times every register: the case analysis holds only the scan flops' SE
+  pins, so the 4,612 registers behind clock gates, untimed before, get their edge,
+  and the clock check fails on any clock sink without one.
+- Clock trees and the offset table: clock gates sized up, trees delayed at the root,
+  chains tuned twice; every macro clock pin within 4.0 ps of its schedule at SS
+  (doc/offset_table.rst, written by the clock check), and scan_clk's registers over
+  all three trees within 35.8 ps.
+- The flow's extraction counts the vias as sign-off's does; the router's own
+  commands stand in tools/pnr_hooks.tcl behind neutral names.
+- Hand-off views (`make views`) and their check, which fails on a moved pin.
+- Whole sign-off and every own check pass on run r12 (runs/r9-r12-closure.rst).
 
-Open:
-- P1 in the design review: the plan's shift law gives the code a minimum distance of
-  4, so a few patterns of eight errors converge to a wrong codeword without a failed
-  flag.
-- The project's clock check finds one macro clock pin (lane 2, first bank) 15.4 ps
-  off its schedule at SS, against 15 ps allowed (runs/r3-r8-closing.rst).
-- Eight mutants survive although the bars are met; seven of them were traced and
-  cannot be seen at the ports in any specified behaviour, one was not traced.
-- 268 register bits that nothing reads (tags kept for debug) are removed by
-  synthesis and were left in the RTL.
+Open, each with its reason:
+- No bench run measures the sustained rate at the specified chan_clk of 1250 ps,
+  where the return port bounds it at 225.7 core cycles per codeword. The 225-cycle
+  figure is read for the lanes with chan_clk at 1000 ps. The twelve runs take 38.3 to
+  38.8 s of the bench's 40 s, which leaves no room for a thirteenth.
+- The route repair holds the macros' clock pins to 18 ps of hold uncertainty,
+  derived from the 10 ps by which sign-off's extraction read a macro clock pin later
+  at FF on run r9. On runs r11 and r12 that difference reached 13.7 and 16.0 ps, which
+  would give 24 ps; hold at FF passed in sign-off (doc/clocking.rst).
+- Another draw of mutants (`--seed 2`) on the same RTL catches only 18 of 30 (bar
+  85%). Eight of its twelve survivors there, and all three in control logic, change
+  the scoreboard's codeword-state and sense logic (state compares, the next state
+  after an errored load, the return to idle at a chan_clk reset); the others touch the
+  read-return and host buffers' pointer and handshake, the syndrome's
+  unsatisfied-check count and the lane's drain row. The bench's checks of the scoreboard's states
+  are weaker than the main draw showed; better tests for these survivors are the next
+  work (runs/r9-r12-closure.rst).
+- Eight mutants survive in the main draw, above the bars. Mutants 2 and 7 are proved equivalent (SBY);
+  24, 27, 31 and 94 are argued equivalent, backed by bench probes that never fire,
+  without a proof; 92, 105 and 106 change only what the interface manual leaves free
+  (tests/README.rst).
+- CI now runs the function checks beside the flow. Its time in this order was not
+  measured here; the last landing's CI, in the serial order, took 2,735 s.
+- Sign-off's DRC deck runs on 100 of the die's 496 windows in a draw; the run with
+  another seed draws others (Release 1.0).
+- The placer puts the logic of lanes 0 and 1 in the middle row, away from their banks
+  in the south row (layout picture). Timing is met, and it was left as it is.
+- The equivalence self-test (one gate changed in a copy of the netlist) ends
+  undecided, at 600 s and at 1,200 s, as it did before the RTL changes.
+
+## Release 1.0
+
+Release 1.0 is the block of run r12: the layout of commit af75138 with the RTL of
+8f7d68e, and the documents of commit RELCOMMIT. doc/release.rst lists what it
+contains, its figures and its known weaknesses. Three whole sign-off runs were made
+on the r12 build:
+
+| run | command | result |
+|---|---|---|
+| r12 | `make signoff RUN=r12 SIGNOFF_ARGS=--record` | SIGNOFF PASS, 28 items; own checks pass; runs/signoff.csv |
+| r12, release | `signoff run signoff/fold_engine.toml --release` | SIGNOFF PASS with the release bars, 29 items (the record compared) |
+| r12, seed 2 | `signoff run signoff/fold_engine.toml --seed 2` | SIGNOFF FAIL on mutants alone: 18 of 30 caught in the draw over all modules (bar 85%), 17 of 20 in control logic (1 equivalent); every other check passes, DRC on another 100 windows with 0 judged markers |
+
+`make views` builds the hand-off views into build/views from the committed files, and
+`make signoff` builds and checks them too:
+
+| view | file |
+|---|---|
+| GDS, merged with the macros' layouts as sign-off reads it | fold_engine.gds |
+| routed netlist without physical cells, as equivalence proved it | fold_engine.v |
+| LEF abstract with pins, obstructions and the M8 and M9 supply pins | fold_engine.lef |
+| Liberty timing models of the func mode at SS, TT and FF | fold_engine_slow.lib, fold_engine_typ.lib, fold_engine_fast.lib |
+| parasitics (one extraction serves SS, TT and FF) | fold_engine.spef |
+| constraints of both modes, as sign-off read them and as written from the layout | constraints.func.sdc, constraints.shift.sdc, fold_engine.func.sdc, fold_engine.shift.sdc |
+| the top-level budget of each port | port_budgets.txt |
+| pin order of each edge | pin_order.txt |
+| offset table with the routed arrival of every macro clock pin | clock_offsets.txt |
+| every file with its checksum, the commit and the run | MANIFEST.txt |
+
+doc/integration.rst is the integration manual for the top-level team.
 
 ## Using it
 
@@ -84,18 +153,18 @@ counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and unit tests, the reset check, sign-off's function checks, the flow through routing, the floorplan check, sign-off's early, layout and timing checks, and equivalence |
+| `make ci` | the test command: model and unit tests, the reset check and sign-off's function checks, beside the flow through routing, the floorplan check, sign-off's early, layout and timing checks, and equivalence |
 | `make test` | model tests and unit tests |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make place`, `make route`, `make final` | synthesis, floorplan, scan, power grid and placement; clock trees and routing; GDS and picture, in build/flow |
 | `make views` | hand-off views of the routed block for the top level in build/views, listed with their checksums in its MANIFEST.txt (`RUN=name` names the run) |
 | `make check-views`, `make check-views-selftest` | the abstract's pins, sides and obstructions, the timing models at SS and FF against flat timing, and the pin order table, against the routed block; the selftest moves one pin |
-| `make signoff` | the layout and its hand-off views from what is committed, the whole sign-off, and the scan, reset, clock and area checks; `SIGNOFF_ARGS=--record` rewrites runs/signoff.csv |
+| `make signoff` | the layout and its hand-off views from what is committed, the whole sign-off, and the scan, reset, clock, area and views checks; `SIGNOFF_ARGS=--record` rewrites runs/signoff.csv |
 | `make equiv` | proves the last netlist of the flow equal to the RTL |
 | `make early` | sign-off's early checks on the placed design |
 | `make scan-check`, `make xcheck`, `make xcheck-netlist` | scan shift simulation, four-state reset check of the RTL and of the netlist |
-| `make check-clocks`, `make check-area` | clock trees at each mode and corner; hold buffers, SLVT share and utilization |
-| `make model` | the Murphi models (not in CI) |
+| `make check-clocks`, `make check-area` | clock trees at each mode and corner, and the offset table; hold buffers, SLVT share and utilization |
+| `make model`, `make formal` | the Murphi models; the proofs behind the equivalent mutants (neither in CI) |
 
 `build/` should be a link to a folder outside the checkout; every stage reruns when
 the content of its inputs changes.
@@ -107,12 +176,12 @@ the content of its inputs changes.
 | rtl/ | the RTL, one module per file |
 | macros/ | behavioural models of the SRAM macros and the clock-gate cell, for simulation |
 | tb/ | the top-level testbench |
-| tests/ | unit tests, the scan and reset checks, test cases |
-| model/ | the reference model and the Murphi models |
+| tests/ | unit tests, the scan and reset checks, the mutant probes and proofs, test cases |
+| model/ | the reference model, the code's distance searches and the Murphi models |
 | constraints/ | the SDC for the func and shift modes |
-| flow/ | the layout stages and their make include |
+| flow/ | the layout stages, the hand-off views and their make include |
 | tools/ | everything that names the tools, with their versions |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configuration and the locked limits |
-| doc/ | the plan, the interface manual, the design review |
+| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| doc/ | the plan, the interface manual, clocking, integration notes, the design review and the release note |
 | runs/ | the run table, a record of each run that decided something, the layout picture, and signoff.csv, which the sign-off command writes with `--record` |
