@@ -116,7 +116,7 @@ Open, each with its reason:
 ## Release 1.0
 
 Release 1.0 is the block of run r12: the layout of commit af75138 with the RTL of
-8f7d68e, and the documents of commit RELCOMMIT. doc/release.rst lists what it
+8f7d68e, and the documents of commit 09aeef0. doc/release.rst lists what it
 contains, its figures and its known weaknesses. Three whole sign-off runs were made
 on the r12 build:
 
