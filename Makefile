@@ -57,11 +57,16 @@ ci:
 ci-function: test xcheck
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
 
+# The constraint checks (unconstrained endpoints, unmatched constraints and the
+# exceptions) run once, in the early run on the placed and stitched design,
+# because the tree and the repairs add no register and the SDC names only ports
+# and the scan flops. On the routed design they took more than half of the
+# layout run's time.
 ci-layout:
 	$(MAKE) route THREADS=8
 	$(MAKE) check-floorplan
 	signoff run $(CONFIG) --early build/flow/3_place.def --out build/signoff/ci_early -j 6
-	signoff run $(CONFIG) --only placement,macros,grid,routing,corners,parasitics,slack,constrained,sdc,exceptions --out build/signoff/ci_layout -j 6
+	signoff run $(CONFIG) --only placement,macros,grid,routing,corners,parasitics,slack --out build/signoff/ci_layout -j 6
 	$(MAKE) equiv
 
 # whole sign-off: the layout to GDS from what is committed (content hashes rebuild
