@@ -227,17 +227,58 @@ extraction gives them. On run r8, timed with sign-off's parasitics, the chain of
 lane 2's first bank arrived 20 ps later at SS than with the flow's, and that pin's
 offset was 49.8 ps, not the 64.6 ps that the flow had read.
 
-Even with the via values the two extractions differ. Timed on sign-off's own
-parasitics of run r12 (its ``parasitics/FF.spef``), against the flow's, the macro
-clock pins arrive later at FF by up to 16.0 ps, the most on lane 2's second bank, at
-the end of the longest chain to the north row (run r11: 13.7 ps). The repair after
-routing holds the macros' clock pins to 18 ps of hold uncertainty: the SDC's 8 ps and
-10 ps, the largest difference measured on run r9. Derived from r12's 16.0 ps the
-margin would be 24 ps; r12 was built with 18, and hold at FF passed in sign-off with
-+5.4 ps, on scan links and not at a macro. On sign-off's parasitics the clock check
-of run r12 also passes: core_clk insertion 371.7 ps (func) and 377.3 ps (shift) at
-SS, skew 22.5 ps, 40.6 ps over all of scan_clk's registers, and every macro pin
-within 12.9 ps of its schedule.
+Even with the via values the two extractions differ. The repair after routing
+therefore holds the macros' clock pins to a wider hold uncertainty than the SDC's
+8 ps, so that a macro input repaired on the flow's parasitics still meets 8 ps on
+sign-off's. The margin is the largest difference at FF between the two
+extractions over the 25 macro clock pins, measured by the clock check on sign-off's
+own parasitics (its ``parasitics/FF.spef``, option ``--spef``) against the flow's
+tables (option ``--against``). The tree and its chains are held fixed during the
+repair, so the difference does not depend on the margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro clock pins
+     - flow, FF (ps)
+     - sign-off, FF (ps)
+     - later (ps)
+   * - lane 2, banks 0 and 1
+     - 166.8, 158.7
+     - 175.5, 174.7
+     - 8.7, 16.0
+   * - lane 3, banks 0 and 1
+     - 163.9, 165.2
+     - 167.8, 170.8
+     - 4.0, 5.6
+   * - lanes 0 and 1, four banks
+     - 147.6 to 150.2
+     - 148.8 to 151.4
+     - 0.9 to 1.3
+   * - reorder pairs, four banks
+     - 150.4 to 154.0
+     - 154.5 to 160.1
+     - 3.4 to 6.1
+   * - host buffer, rclk and wclk
+     - 160.4 to 172.8
+     - 167.6 to 177.9
+     - 5.1 to 8.6
+   * - read-return buffer, rclk and wclk
+     - 146.7 to 155.8
+     - 148.1 to 158.3
+     - 0.3 to 4.2
+   * - scoreboard
+     - 148.4
+     - 148.3
+     - -0.1
+
+The largest difference is 16.0 ps, at lane 2's second bank at the end of the
+longest chain, to the north row. The margin is 8 + 16 = 24 ps, and run r13 is built
+with it; runs r9 to r12 used 18 ps, from the 10.0 ps measured on r9. The table is
+run r13's, and its tree is the same as r12's, which gave the same figures. On
+sign-off's parasitics the clock check of run r13 also passes: core_clk insertion
+371.7 ps (func) and 377.3 ps (shift) at SS, skew 22.5 ps, 40.6 ps over all of
+scan_clk's registers, and every macro pin within 12.9 ps of its schedule.
 
 The SDC sets no ``set_max_transition -clock_path``, so clock-pin slew is judged by
 sign-off alone (60 ps at TT on ASAP7).
