@@ -10,7 +10,7 @@ EQUIV_FLOW_BUILD ?= $(or $(FLOW_BUILD),build/flow)
 EQUIV_NUM_LANES ?= $(or $(NUM_LANES),4)
 EQUIV_RTL_FILES := rtl/fold_pkg.sv $(filter-out rtl/fold_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: equiv equiv-selftest FORCE
+.PHONY: equiv equiv-selftest equiv-selftest-port FORCE
 FORCE:
 
 # reference and synthesis stages, from the sources and settings of the flow
@@ -73,5 +73,22 @@ equiv-selftest: $(EQUIV_JOB_INPUTS) $(EQUIV_NETLIST)
 	$(call equiv_check,selftest)
 	test "$$(cat $(EQUIV_BUILD)/selftest/status)" -eq $(EQUIV_DIFFERS) \
 	    && echo "PASS: the check finds the changed gate"
+
+# The change above lies deep in the state logic, and the check can end
+# undecided on it. This one must be found at once: the port buffer of
+# program_valid turned into an inverter.
+equiv-selftest-port: $(EQUIV_JOB_INPUTS) $(EQUIV_NETLIST)
+	@rm -rf $(EQUIV_BUILD)/selftest_port
+	@mkdir -p $(EQUIV_BUILD)/selftest_port
+	$(EQUIV_COPY) > $(EQUIV_BUILD)/selftest_port/unchanged.v
+	sed -E '/^ BUFx2_ASAP7_75t_R output[0-9]+ \(\.A\(net[0-9]+\),$$/{N;s/^ BUFx2_ASAP7_75t_R (.*\n +\.Y\(program_valid\)\);)$$/ INVx2_ASAP7_75t_R \1/}' \
+	    $(EQUIV_BUILD)/selftest_port/unchanged.v > $(EQUIV_BUILD)/selftest_port/fold_engine.v
+	diff $(EQUIV_BUILD)/selftest_port/unchanged.v $(EQUIV_BUILD)/selftest_port/fold_engine.v \
+	    > $(EQUIV_BUILD)/selftest_port/change.diff; test $$? -eq 1
+	cat $(EQUIV_BUILD)/selftest_port/change.diff
+	test "$$(grep -c '^>' $(EQUIV_BUILD)/selftest_port/change.diff)" -eq 1
+	$(call equiv_check,selftest_port)
+	test "$$(cat $(EQUIV_BUILD)/selftest_port/status)" -eq $(EQUIV_DIFFERS) \
+	    && echo "PASS: the check finds the inverted port buffer"
 
 .DEFAULT_GOAL := $(equiv_default_goal)
