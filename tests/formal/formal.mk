@@ -1,9 +1,9 @@
 FORMAL_BUILD ?= build/formal
 DISPATCH_MUTATION ?= s/recent_lane <= '0;/recent_lane <= 4'b0100;/
 
-.PHONY: formal formal-dispatch formal-write-link
+.PHONY: formal formal-dispatch formal-write-link formal-load-end
 
-formal: formal-dispatch formal-write-link
+formal: formal-dispatch formal-write-link formal-load-end
 
 # the mutant copy is made from the current source, and the edit must hit exactly one line.
 # sby parses MAKEFLAGS, where a quoted mutation given on the command line breaks it.
@@ -23,3 +23,10 @@ formal-write-link:
 	cp rtl/reset_sync.sv rtl/sync_cell.sv rtl/cdc_ram_128x64.sv rtl/return_write.sv rtl/return_dispatch.sv \
 	    rtl/return_ingress.sv tests/formal/write_link.sv tests/formal/write_link.sby $(FORMAL_BUILD)/write_link/
 	cd $(FORMAL_BUILD)/write_link && MAKEFLAGS= sby -f write_link.sby
+
+# the dispatcher ends only the load that the scoreboard accepted last, in a few seconds
+formal-load-end:
+	@mkdir -p $(FORMAL_BUILD)/load_end
+	cp rtl/return_dispatch.sv tests/formal/load_end_watch.sv tests/formal/dispatch_load_end.sv \
+	    tests/formal/dispatch_load_end.sby $(FORMAL_BUILD)/load_end/
+	cd $(FORMAL_BUILD)/load_end && MAKEFLAGS= sby -f dispatch_load_end.sby
