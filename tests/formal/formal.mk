@@ -1,9 +1,9 @@
 FORMAL_BUILD ?= build/formal
 DISPATCH_MUTATION ?= s/recent_lane <= '0;/recent_lane <= 4'b0100;/
 
-.PHONY: formal formal-dispatch formal-write-link formal-load-end
+.PHONY: formal formal-dispatch formal-write-link formal-load-end formal-scoreboard
 
-formal: formal-dispatch formal-write-link formal-load-end
+formal: formal-dispatch formal-write-link formal-load-end formal-scoreboard
 
 # the mutant copy is made from the current source, and the edit must hit exactly one line.
 # sby parses MAKEFLAGS, where a quoted mutation given on the command line breaks it.
@@ -30,3 +30,11 @@ formal-load-end:
 	cp rtl/return_dispatch.sv tests/formal/load_end_watch.sv tests/formal/dispatch_load_end.sv \
 	    tests/formal/dispatch_load_end.sby $(FORMAL_BUILD)/load_end/
 	cd $(FORMAL_BUILD)/load_end && MAKEFLAGS= sby -f dispatch_load_end.sby
+
+# the conditions of scoreboard mutants 24, 27, 31 and 94 are never met, with two tasks
+# that must fail; about five minutes on three processes
+formal-scoreboard:
+	@mkdir -p $(FORMAL_BUILD)/scoreboard
+	cp rtl/fold_pkg.sv rtl/fold_scoreboard.sv tests/formal/load_end_watch.sv tests/formal/scoreboard_conditions.sv \
+	    tests/formal/scoreboard_conditions.sby $(FORMAL_BUILD)/scoreboard/
+	cd $(FORMAL_BUILD)/scoreboard && MAKEFLAGS= sby -j 3 -f scoreboard_conditions.sby
