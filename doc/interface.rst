@@ -154,6 +154,10 @@ The window of 64 transfers is sized for 16 channels. A transfer of 4 KB at 1.6 G
 occupies its channel for 2.56 us, and the four codewords of a page share one channel,
 so 64 requests spanning 16 source pages on 16 channels keep every channel busy. The
 return port then carries 25.6 GB/s, which is one codeword per 225.7 core cycles.
+The engine takes the return stream at that rate. With codewords that converge in two
+iterations and returns offered back to back, it accepts in steady state at least one
+codeword per 129 chan_clk cycles (227.4 core cycles at 1250 ps), so the return port
+and not the lanes bounds the sustained rate.
 
 Read returns
 ------------

@@ -532,7 +532,9 @@ about 193 cycles per codeword, under the required 225. If the reorder slot comes
 after the load, the whole drain waits, and four lanes give about
 ``(226 + 516 + 128) / 4 = 217``. The
 read-return stream at 800 MHz delivers at most one codeword per 225.7 core cycles, so
-the throughput run clocks chan_clk at 1000 ps to keep the lanes saturated.
+the throughput run clocks chan_clk at 1000 ps to keep the lanes saturated, and the
+225-cycle figure is read for the lanes at that faster return clock. The workload run
+measures the sustained rate at the specified 1250 ps, which the return port bounds.
 
 RTL freeze and outline
 ----------------------
