@@ -1,9 +1,11 @@
 FORMAL_BUILD ?= build/formal
 DISPATCH_MUTATION ?= s/recent_lane <= '0;/recent_lane <= 4'b0100;/
+BASE_MUTATION ?= s/entry_base\[entry\] <= '0;/if (entry != 15) entry_base[entry] <= '0;/
+BASE_RESET_ONE ?= s/entry_base\[entry\] <= '0;/entry_base[entry] <= 12'(entry == 15);/
 
-.PHONY: formal formal-dispatch formal-write-link formal-load-end formal-scoreboard
+.PHONY: formal formal-dispatch formal-write-link formal-load-end formal-scoreboard formal-base
 
-formal: formal-dispatch formal-write-link formal-load-end formal-scoreboard
+formal: formal-dispatch formal-write-link formal-load-end formal-scoreboard formal-base
 
 # the mutant copy is made from the current source, and the edit must hit exactly one line.
 # sby parses MAKEFLAGS, where a quoted mutation given on the command line breaks it.
@@ -38,3 +40,17 @@ formal-scoreboard:
 	cp rtl/fold_pkg.sv rtl/fold_scoreboard.sv tests/formal/load_end_watch.sv tests/formal/scoreboard_conditions.sv \
 	    tests/formal/scoreboard_conditions.sby $(FORMAL_BUILD)/scoreboard/
 	cd $(FORMAL_BUILD)/scoreboard && MAKEFLAGS= sby -j 3 -f scoreboard_conditions.sby
+
+# mutant 27 as a miter, with a copy whose entry 15 resets its base to 1 for the task
+# that must fail; about four minutes on three processes
+formal-base:
+	@mkdir -p $(FORMAL_BUILD)/base
+	sed -e 's/^module fold_scoreboard/module fold_scoreboard_mutant/' -e "$(BASE_MUTATION)" \
+	    rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/base/fold_scoreboard_mutant.sv
+	test "$$(diff rtl/fold_scoreboard.sv $(FORMAL_BUILD)/base/fold_scoreboard_mutant.sv | grep -c '^>')" = 2
+	sed -e 's/^module fold_scoreboard/module fold_scoreboard_mutant/' -e "$(BASE_RESET_ONE)" \
+	    rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/base/fold_scoreboard_reset_one.sv
+	test "$$(diff rtl/fold_scoreboard.sv $(FORMAL_BUILD)/base/fold_scoreboard_reset_one.sv | grep -c '^>')" = 2
+	cp rtl/fold_pkg.sv rtl/fold_scoreboard.sv tests/formal/scoreboard_base_miter.sv tests/formal/scoreboard_base_miter.sby \
+	    $(FORMAL_BUILD)/base/
+	cd $(FORMAL_BUILD)/base && MAKEFLAGS= sby -j 3 -f scoreboard_base_miter.sby
