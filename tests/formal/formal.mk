@@ -2,10 +2,12 @@ FORMAL_BUILD ?= build/formal
 DISPATCH_MUTATION ?= s/recent_lane <= '0;/recent_lane <= 4'b0100;/
 BASE_MUTATION ?= s/entry_base\[entry\] <= '0;/if (entry != 15) entry_base[entry] <= '0;/
 BASE_RESET_ONE ?= s/entry_base\[entry\] <= '0;/entry_base[entry] <= 12'(entry == 15);/
+TRANSFER_MUTATION ?= s/issue_slot_hit\[slot\] && state == STATE_IDLE) begin/issue_slot_hit[slot]) begin/
 
-.PHONY: formal formal-dispatch formal-write-link formal-load-end formal-scoreboard formal-base
+.PHONY: formal formal-dispatch formal-write-link formal-load-end formal-scoreboard formal-base \
+        formal-transfer
 
-formal: formal-dispatch formal-write-link formal-load-end formal-scoreboard formal-base
+formal: formal-dispatch formal-write-link formal-load-end formal-scoreboard formal-base formal-transfer
 
 # the mutant copy is made from the current source, and the edit must hit exactly one line.
 # sby parses MAKEFLAGS, where a quoted mutation given on the command line breaks it.
@@ -54,3 +56,15 @@ formal-base:
 	cp rtl/fold_pkg.sv rtl/fold_scoreboard.sv tests/formal/scoreboard_base_miter.sv tests/formal/scoreboard_base_miter.sby \
 	    $(FORMAL_BUILD)/base/
 	cd $(FORMAL_BUILD)/base && MAKEFLAGS= sby -j 3 -f scoreboard_base_miter.sby
+
+# mutant 94 as a miter under the rules of the dispatcher, the lanes, the reorder buffer
+# and the return path, with the task without the lane rule that must fail; about
+# fifteen minutes on three processes
+formal-transfer:
+	@mkdir -p $(FORMAL_BUILD)/transfer
+	sed -e 's/^module fold_scoreboard/module fold_scoreboard_mutant/' -e "$(TRANSFER_MUTATION)" \
+	    rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/transfer/fold_scoreboard_mutant.sv
+	test "$$(diff rtl/fold_scoreboard.sv $(FORMAL_BUILD)/transfer/fold_scoreboard_mutant.sv | grep -c '^>')" = 2
+	cp rtl/fold_pkg.sv rtl/fold_scoreboard.sv tests/formal/load_end_watch.sv tests/formal/scoreboard_states_miter.sv \
+	    tests/formal/scoreboard_states_miter.sby $(FORMAL_BUILD)/transfer/
+	cd $(FORMAL_BUILD)/transfer && MAKEFLAGS= sby -j 3 -f scoreboard_states_miter.sby
