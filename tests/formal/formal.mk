@@ -3,11 +3,15 @@ DISPATCH_MUTATION ?= s/recent_lane <= '0;/recent_lane <= 4'b0100;/
 BASE_MUTATION ?= s/entry_base\[entry\] <= '0;/if (entry != 15) entry_base[entry] <= '0;/
 BASE_RESET_ONE ?= s/entry_base\[entry\] <= '0;/entry_base[entry] <= 12'(entry == 15);/
 TRANSFER_MUTATION ?= s/issue_slot_hit\[slot\] && state == STATE_IDLE) begin/issue_slot_hit[slot]) begin/
+LOADING_MUTATION ?= s/|| state == STATE_LOADING) begin/|| 1'b1) begin/
+STATES_PARTS = same_outputs registers memories codewords_low codewords_second codewords_third codewords_high \
+               conditions ring behind busy freed sensed looks loads watch
 
 .PHONY: formal formal-dispatch formal-write-link formal-load-end formal-scoreboard formal-base \
-        formal-transfer
+        formal-transfer formal-loading
 
-formal: formal-dispatch formal-write-link formal-load-end formal-scoreboard formal-base formal-transfer
+formal: formal-dispatch formal-write-link formal-load-end formal-scoreboard formal-base formal-transfer \
+        formal-loading
 
 # the mutant copy is made from the current source, and the edit must hit exactly one line.
 # sby parses MAKEFLAGS, where a quoted mutation given on the command line breaks it.
@@ -68,3 +72,14 @@ formal-transfer:
 	cp rtl/fold_pkg.sv rtl/fold_scoreboard.sv tests/formal/load_end_watch.sv tests/formal/scoreboard_states_miter.sv \
 	    tests/formal/scoreboard_states_miter.sby $(FORMAL_BUILD)/transfer/
 	cd $(FORMAL_BUILD)/transfer && MAKEFLAGS= sby -j 3 -f scoreboard_states_miter.sby
+
+# mutant 24 as the same miter; its difference lies too deep for the failing task, which
+# runs with mutant 94 above; about ten minutes on three processes
+formal-loading:
+	@mkdir -p $(FORMAL_BUILD)/loading
+	sed -e 's/^module fold_scoreboard/module fold_scoreboard_mutant/' -e "$(LOADING_MUTATION)" \
+	    rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/loading/fold_scoreboard_mutant.sv
+	test "$$(diff rtl/fold_scoreboard.sv $(FORMAL_BUILD)/loading/fold_scoreboard_mutant.sv | grep -c '^>')" = 2
+	cp rtl/fold_pkg.sv rtl/fold_scoreboard.sv tests/formal/load_end_watch.sv tests/formal/scoreboard_states_miter.sv \
+	    tests/formal/scoreboard_states_miter.sby $(FORMAL_BUILD)/loading/
+	cd $(FORMAL_BUILD)/loading && MAKEFLAGS= sby -j 3 -f scoreboard_states_miter.sby $(STATES_PARTS)
