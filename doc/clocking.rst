@@ -96,14 +96,14 @@ delays of the tree.
 
 A macro pin on the routed tree must land within 15 ps of its schedule at SS. The
 clock check (``make check-clocks``) writes the routed offset of every macro clock pin,
-and the table below is its output for run r12.
+and the table below is its output for run r13.
 
 .. include:: offset_table.rst
 
 Measurements
 ------------
 
-The figures below are from run r12, measured by ``make check-clocks`` on the flow's
+The figures below are from run r13, measured by ``make check-clocks`` on the flow's
 extracted parasitics, at SS and FF in both modes, with every register behind a clock
 gate counted. Insertion is the latest arrival at a register, OCV derates included.
 Skew is the spread of the registers' arrivals, each taken midway between early and
@@ -127,10 +127,10 @@ rows for scan_clk take the registers of all three trees together.
      - 59.9 to 82.3
    * - func, SS
      - chan_clk
-     - 333.0
-     - 306.2
+     - 333.1
+     - 306.3
      - 2.8
-     - 54.5 to 57.3
+     - 54.6 to 57.4
    * - func, SS
      - host_clk
      - 339.3
@@ -148,13 +148,13 @@ rows for scan_clk take the registers of all three trees together.
      - 205.1
      - 188.9
      - 4.0
-     - 33.0 to 35.9
+     - 33.1 to 35.9
    * - func, FF
      - host_clk
      - 218.4
      - 201.7
      - 3.1
-     - 40.1 to 41.3
+     - 40.0 to 41.3
    * - shift, SS
      - core_clk
      - 366.8
@@ -163,10 +163,10 @@ rows for scan_clk take the registers of all three trees together.
      - 59.9 to 82.3
    * - shift, SS
      - chan_clk
-     - 331.7
+     - 331.8
      - 304.3
      - 2.8
-     - 54.5 to 57.3
+     - 54.6 to 57.4
    * - shift, SS
      - host_clk
      - 339.6
@@ -187,16 +187,16 @@ rows for scan_clk take the registers of all three trees together.
      - 39.4 to 65.5
    * - shift, FF
      - chan_clk
-     - 204.6
+     - 204.7
      - 187.9
      - 4.0
-     - 33.0 to 35.9
+     - 33.1 to 35.9
    * - shift, FF
      - host_clk
      - 218.6
      - 201.4
      - 3.1
-     - 40.1 to 41.3
+     - 40.0 to 41.3
    * - shift, FF
      - scan_clk, all trees
      - 242.7
@@ -205,7 +205,7 @@ rows for scan_clk take the registers of all three trees together.
      - none
 
 Every macro clock pin lands within 4.0 ps of its schedule at SS, and the check
-reports no miss. The offset table above is that check's output for run r12.
+reports no miss. The offset table above is that check's output for run r13.
 
 Timing of gated registers
 -------------------------
@@ -275,7 +275,7 @@ repair, so the difference does not depend on the margin.
 The largest difference is 16.0 ps, at lane 2's second bank at the end of the
 longest chain, to the north row. The margin is 8 + 16 = 24 ps, and run r13 is built
 with it; runs r9 to r12 used 18 ps, from the 10.0 ps measured on r9. The table is
-run r13's, and its tree is the same as r12's, which gave the same figures. On
+run r13's. Run r12, with the same tree, gave the same differences. On
 sign-off's parasitics the clock check of run r13 also passes: core_clk insertion
 371.7 ps (func) and 377.3 ps (shift) at SS, skew 22.5 ps, 40.6 ps over all of
 scan_clk's registers, and every macro pin within 12.9 ps of its schedule.

@@ -10,11 +10,13 @@ it only through its signal pins and its M8 and M9 supply straps. The outline is 
 figure of the plan, so a later netlist will not resize it. The streams, packets and the
 behaviour at the ports are in the interface manual.
 
-Figures measured on the layout come from run r12, the release layout, which was built
-from the files of commit af75138 with the RTL frozen at 8f7d68e. The manifest of its
-views names commit 04eabb2 and a modified tree. That commit changes documents only, and
-the RTL, constraints and macro models that sign-off read are those of af75138. Each
-table of such figures names its run.
+Figures measured on the layout come from run r13, the layout of release 1.1, which
+was built from the files of commit add17f2 with the RTL frozen at 8f7d68e. Commits
+after add17f2 change the testbench, tests, the equivalence self-tests and documents only, and the RTL,
+constraints and macro models that sign-off read are those of add17f2. Run r13 differs
+from run r12 only in the route repair's hold margin at the macros' clock pins, so its
+pins, supply pins, scan chains and clock trees are r12's. Each table of such figures
+names its run.
 
 Placement
 ---------
@@ -41,7 +43,7 @@ The pins lie on the kit's tracks counted from the block's origin (M4 and M5 at a
 pitch of 0.048 um, M6 at 0.064 um). The origin is therefore placed on a multiple of
 0.048 um in x and of 0.192 um in y, so that the pins stay on the top's tracks.
 
-.. list-table:: Pins by edge, run r12
+.. list-table:: Pins by edge, run r13
    :header-rows: 1
 
    * - edge
@@ -102,7 +104,7 @@ M8 and M9. Every pitch of 21.6 um on either layer holds a VSS strap and a VDD st
 each 1.6 um wide, 1.6 um apart. All the straps of both layers are pins of VDD and VSS
 in the LEF abstract.
 
-.. list-table:: Supply pins, run r12
+.. list-table:: Supply pins, run r13
    :header-rows: 1
 
    * - layer
@@ -134,7 +136,7 @@ The block's share of the static drop budget is 3% of the supply on each rail. In
 hierarchy the drops of the levels add, so the drop of the top's grid up to the
 block's straps and the block's own drop must together fit in the chip's budget.
 
-.. list-table:: Static drop, run r12 (estimate)
+.. list-table:: Static drop, run r13 (estimate)
    :header-rows: 1
 
    * - rail
@@ -154,8 +156,8 @@ block's straps and the block's own drop must together fit in the chip's budget.
      - 3%
      - the same macro, at (6.34, 287.52) um
 
-The drop is static, on the power of the workload run at TT, 144.3 mW or about 206 mA
-on each rail (run r12). Of that power 114.9 mW is in the macros, whose power views are
+The drop is static, on the power of the workload run at TT, 146.9 mW or about 210 mA
+on each rail (run r13). Of that power 115.2 mW is in the macros, whose power views are
 typical only (see Macro views), so the power and the drop are estimates. The worst
 point lies in the north-west corner, where the host buffer draws the most current per
 area.
@@ -199,7 +201,7 @@ mean arrival below ahead of it. A difference between the top's
 registers and that mean comes out of the top's side of the budget. The block's own
 port registers lie close to the mean, as the last column shows.
 
-.. list-table:: Mean clock arrival at the registers (ps), run r12
+.. list-table:: Mean clock arrival at the registers (ps), run r13
    :header-rows: 1
 
    * - clock, mode
@@ -273,7 +275,7 @@ models and its port budgets, and the top has nothing to do for them beyond the
 latency above. A flat timing run at the top reads the block's clock network as
 routed, with its SPEF, and sets no latency of its own on the block's inner pins. The
 offset table among the hand-off views gives the routed arrival of each of the 25
-pins. In run r12 every pin lands within 4.0 ps of its schedule at SS.
+pins. In run r13 every pin lands within 4.0 ps of its schedule at SS.
 
 Port timing
 -----------
@@ -395,7 +397,7 @@ reset synchronizers. Each chain stays within one clock domain, and chain n runs 
 ``scan_in[n]`` to ``scan_out[n]``. On the south edge ``scan_in[0]`` to ``scan_in[15]``
 lie in that order from west to east, and so do ``scan_out[0]`` to ``scan_out[15]``.
 
-.. list-table:: Scan chains, run r12
+.. list-table:: Scan chains, run r13
    :header-rows: 1
 
    * - chains
@@ -531,19 +533,14 @@ them from the routed netlist, the SPEF and the SDC of each mode.
 Open items
 ----------
 
-The status list in the README is the current one. For run r12 these items are open:
+The status list in the README is the current one. For run r13 these items are open:
 
-- No bench run measures the sustained rate with chan_clk at 1250 ps. The throughput
-  runs clock chan_clk at 1000 ps, and at 1250 ps the return port bounds the rate at
-  one codeword per 225.7 core cycles.
-- The route repair holds the macros' clock pins to 18 ps of hold uncertainty, which
-  was derived from the 10 ps by which sign-off's extraction read a macro clock pin
-  later than the flow's on run r9. Run r11 measured 13.7 ps, which would give 22 ps
-  (clocking manual, Extraction). Run r12 was built with 18 ps, and its own difference
-  has not been measured.
-- Eight mutants survive the draw on the frozen RTL (2, 24, 27, 31, 92, 94, 105 and
-  106). Mutant 2 is proved equivalent. The other seven are argued equivalent (four)
-  or free (three) from probes inside the design, without a test that sees them at
-  the ports (Tests, section Mutants).
-- The sign-off DRC deck runs on 100 of the die's 496 windows per draw, and run r12
-  checked a single draw.
+- Mutants 24, 31 and 94 of the main draw are proved equivalent only under three rules
+  of the lanes, the reorder buffer and the return path that are not proved themselves,
+  and mutants 4, 5, 22, 29 and 93 of the draw with seed 2 are argued equivalent
+  without a proof (Tests, section Mutants).
+- The bench's twelve runs took 42.4 s together in the whole sign-off run of r13,
+  against the 40 s that the plan gives them (38.6 to 39.6 s in runs of the function
+  checks alone).
+- The sign-off DRC deck runs on 100 of the die's 496 windows per draw; run r12's run
+  with another seed checked a second draw.

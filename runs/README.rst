@@ -107,6 +107,15 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - 0
      - 0 router, 0 deck markers
      - 30,228 (11,327 cells)
+   * - r13
+     - 8f7d68e (RTL), add17f2 (stages), cad802e (bench)
+     - routed, GDS, views, whole sign-off, release run
+     - +12.6
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 router, 0 deck markers
+     - 30,235 (11,334 cells)
 
 Records:
 
@@ -120,3 +129,6 @@ Records:
 - r9-r12-closure.rst: shift-mode timing of the gated registers, the clock trees and
   chains that match the offset table, the extraction's via resistance, the new code
   and the release run r11 with its worst paths.
+- r13-closure.rst: the hold margin at the macros' clock pins from the measured
+  extraction difference, the bench's entry ring and sustained rate with the second
+  mutant draw, and the release run of r13.
