@@ -540,7 +540,6 @@ The status list in the README is the current one. For run r13 these items are op
   and mutants 4, 5, 22, 29 and 93 of the draw with seed 2 are argued equivalent
   without a proof (Tests, section Mutants).
 - The bench's twelve runs took 42.4 s together in the whole sign-off run of r13,
-  against the 40 s that the plan gives them (38.6 to 39.6 s in runs of the function
-  checks alone).
+  against the 40 s that the plan gives them, and 34.8 s in the release run.
 - The sign-off DRC deck runs on 100 of the die's 496 windows per draw; run r12's run
   with another seed checked a second draw.

@@ -1,10 +1,16 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of the fold engine is the block of run r12: the RTL of commit 8f7d68e
-and the flow of commit af75138, built by ``make signoff`` from committed files. The
-release's documents are those of the commit that the README names. Commits after
-af75138 change documents only.
+Release 1.1 of the fold engine is the block of run r13: the RTL of commit 8f7d68e,
+the flow of commit add17f2 and the testbench of commit cad802e, built by
+``make signoff`` from committed files. The release's documents are those of the
+commit that the README names. Commits after add17f2 change the testbench, tests, the
+equivalence self-tests and documents, and none of them the layout.
+
+Release 1.0 was run r12. Release 1.1 differs from it in the layout only by the route
+repair's hold margin at the macros' clock pins (24 ps in place of 18 ps, 124 more hold
+buffers), and in the testbench, whose errors run now walks every wordline entry and
+whose workload run measures the sustained rate at chan_clk 1250 ps.
 
 Contents
 --------
@@ -19,10 +25,10 @@ Contents
   its hand-off views (``make views``).
 - Sign-off configuration with the locked limits, and the runs' record in runs/.
 
-Figures of run r11
+Figures of run r13
 ------------------
 
-All figures are from run r12's whole sign-off and the project's own checks on the
+All figures are from run r13's whole sign-off and the project's own checks on the
 same build; power, drop and timing at the macros rest on the macros' typical-only
 views and are estimates.
 
@@ -31,7 +37,7 @@ views and are estimates.
 
    * - figure
      - target
-     - run r12
+     - run r13
    * - setup at SS with OCV, func and shift
      - met
      - +12.6 ps, +5.35 ns
@@ -49,7 +55,7 @@ views and are estimates.
      - within 4.0 ps
    * - hold buffers, SLVT share
      - under 7% of cell area, at most 35% of cells
-     - 0.77%, 7.01%
+     - 0.83%, 7.00%
    * - static IR drop
      - at most 3% per rail
      - 2.61% (VDD), 2.27% (VSS)
@@ -58,44 +64,39 @@ views and are estimates.
      - 0, 0 (100 of 496 windows)
    * - placed cells, die area
      - about 82,000; 47,700 to 47,702 um2
-     - 82,515; 47,701 um2
+     - 82,634; 47,701 um2
    * - throughput at two iterations (chan_clk at 1000 ps)
      - at most 225 core cycles per codeword
      - 195
+   * - sustained rate at chan_clk 1250 ps
+     - the return port's 225.7, at most 227.4 by the interface manual
+     - 226
    * - east output latency
      - at most 5 core cycles
      - 3 (unit test)
    * - power on the workload at TT
      - not specified
-     - 144.3 mW, 114.9 mW in the macros
+     - 146.9 mW, 115.2 mW in the macros
    * - coverage, mutants
      - sign-off's bars
-     - 98.3% of lines, 96.1% of branches; 26 of 30 and 16 of 20
+     - 98.3% of lines, 96.1% of branches; 26 of 30 and 16 of 20 (seed 2: 26 of 30
+       and 18 of 20)
 
-Runs on the release build: ``make signoff`` (run r12, SIGNOFF PASS, own checks pass),
-the release run with sign-off's release bars (SIGNOFF PASS, 29 items), and a run with
-another draw of mutants and DRC windows (``--seed 2``: SIGNOFF FAIL on mutants alone,
-every other check passing).
+Runs on the release build: ``make signoff`` (run r13, SIGNOFF PASS, own checks pass)
+and the release run with sign-off's release bars (SIGNOFF PASS, 29 items, the record compared).
 
 Open items
 ----------
 
-- No bench run measures the sustained rate at chan_clk 1250 ps; the return port bounds
-  it at 225.7 core cycles per codeword, and the bench's twelve runs leave no room in
-  its 40 s for another.
-- The route repair's hold margin at the macros' clock pins (18 ps) was derived from
-  run r9's 10 ps extraction difference; run r12 measured 16.0 ps, which would give
-  24 ps.
-- Eight mutants survive above the bars in the main draw: two proved equivalent, four
-  argued equivalent with probes but no proof, three that change only behaviour the
-  interface manual leaves free.
-- The whole run with another draw (``--seed 2``) fails on mutants alone: 18 of 30
-  caught over all modules (bar 85%), 17 of 20 in control logic. Eight of the twelve
-  survivors over all modules and the three in control logic change the scoreboard's
-  codeword-state and sense logic, so the bench checks those states less than the main
-  draw showed.
-- The time of CI in its new order, with the function checks beside the flow, was not
-  measured before the release.
+- The bench's twelve runs take 34.8 s (release run) to 42.4 s (run r13, with the other
+  checks loading the machine) together, against the plan's 40 s.
+- Mutants 24, 31 and 94 of the main draw are proved equivalent only under three
+  unproved rules of the lanes, the reorder buffer and the return path; 92 and 106
+  change only what the interface manual leaves free; 105 is never reached. In the
+  draw with seed 2, mutants 4, 5, 22, 29 and 93 are argued equivalent without a
+  proof.
+- The time of CI with the constraint checks only in the early run was not measured
+  before the release; the CI of release 1.0 took 2,048 s.
 - Sign-off's DRC deck samples 100 of 496 windows in each draw.
 
 Known weaknesses
@@ -116,7 +117,8 @@ Known weaknesses
 - The place-and-route tool reports the fakeram masters as no macros, so within its
   sessions the port budgets may count from a macro clock pin; sign-off's timing and
   the views' constraints, written by OpenROAD, are not affected (tools/README.rst).
-- The equivalence self-test on a netlist with one gate changed ends undecided.
+- The equivalence self-test on a netlist with one deep gate changed ends undecided; the
+  one with an inverted port buffer is found not equivalent.
 - The hand-off SPEF is one extraction for all three corners, as the kit's rules hold
   one model; the timing models leave out the shift mode and the resets' and
   crossings' max-delay bounds.

@@ -74,6 +74,7 @@ control draw is not reached (tests/README.rst). Coverage stays at 98.3% of lines
 96.1% of branches. The twelve runs took 38.6 to 39.6 s in those runs, and 42.4 s in
 the whole sign-off run, where they share the machine with the other checks. That is
 over the 40 s that the plan gives the bench; sign-off passes the item with a note.
+In the release run on the same build they took 34.8 s.
 
 Equivalence self-test
 ---------------------
@@ -142,3 +143,11 @@ syndrome absorb into the zero flag for setup, scan links at FF for hold. No macr
 is among the worst hold paths that sign-off reports (fifteen in func and five in
 shift, at each corner). The power rises with the workload run's
 longer traffic, since that run now ends with the sustained phase.
+
+The release run on the same build (``signoff run signoff/fold_engine.toml --release``)
+passes with the release bars and compares the record:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fold_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
