@@ -82,6 +82,9 @@ views and are estimates.
      - 98.3% of lines, 96.1% of branches; 26 of 30 and 16 of 20 (seed 2: 26 of 30
        and 18 of 20)
 
+``make ci`` in a clean clone of ebb0eb3 passed in 1,086 s, and its flow gave a DEF
+and netlist identical to run r13's.
+
 Runs on the release build: ``make signoff`` (run r13, SIGNOFF PASS, own checks pass)
 and the release run with sign-off's release bars (SIGNOFF PASS, 29 items, the record compared).
 
@@ -95,8 +98,6 @@ Open items
   change only what the interface manual leaves free; 105 is never reached. In the
   draw with seed 2, mutants 4, 5, 22, 29 and 93 are argued equivalent without a
   proof.
-- The time of CI with the constraint checks only in the early run was not measured
-  before the release; the CI of release 1.0 took 2,048 s.
 - Sign-off's DRC deck samples 100 of 496 windows in each draw.
 
 Known weaknesses

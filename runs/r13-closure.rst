@@ -90,8 +90,10 @@ CI
 The CI of release 1.0, with the function checks beside the flow, took 2,048 s. Its
 layout branch ran the constraint checks twice, on the placed design in the early run
 and on the routed one, where they took more than half of the layout checks' time.
-They now run in the early run alone (4bc7a6d). The time of CI in this order is
-measured by the next landing.
+They now run in the early run alone (4bc7a6d). ``time make ci`` in a clean clone of
+ebb0eb3 passed every step in 1,086 s (installs not counted), with the mutants done at
+591 s and equivalence at the end of the layout branch. The clone's flow gave a DEF and
+netlist identical to run r13's (same sha256).
 
 Sign-off
 --------

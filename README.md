@@ -56,7 +56,7 @@ estimates.
 | mutants caught | sign-off's bars | 26 of 30 (2 proved equivalent), 16 of 20; another draw (`--seed 2`, function checks alone): 26 of 30, 18 of 20 | sign-off |
 | bench run time, twelve runs | under 40 s (plan) | 34.8 s in the release run, 38.6 to 39.6 s in runs of the function checks alone, 42.4 s in the r13 run, where other checks loaded the machine | sign-off |
 | code's minimum distance | not specified | 6 (no codeword of weight 4; 42,496 of weight 6) | model tests, `python3 -m model.distance --six` |
-| CI time | aimed at 30 minutes | 2,048 s at the landing of release 1.0; the order of this landing is measured when it lands | CI |
+| CI time | aimed at 30 minutes | 1,086 s for `make ci` in a clean clone of ebb0eb3 (installs not counted); 2,048 s for the CI of release 1.0 | `time make ci` |
 | sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (r13), and SIGNOFF PASS of the release run on the same build | sign-off |
 
 The block is one level, so flat timing across levels does not apply to it: sign-off's
@@ -92,6 +92,9 @@ Closed:
   for the lanes with chan_clk at 1000 ps.
 - The bench walks every wordline entry with four-page jobs and failing codewords, so
   the second draw of mutants (`--seed 2`) now passes its bars too (26 of 30, 18 of 20).
+- CI runs the function checks beside the flow with pinned thread counts, and the
+  constraint checks once, on the placed design: `make ci` in a clean clone of ebb0eb3
+  passed in 1,086 s, and its flow gave a DEF and netlist identical to run r13's.
 - Hand-off views (`make views`) and their check, which fails on a moved pin.
 - Whole sign-off and every own check pass on run r13 (runs/r13-closure.rst).
 
@@ -111,8 +114,6 @@ Open, each with its reason:
   in the errors run, so a change there can move the catches of mutants 21 and 23 of
   the second draw. The bench accepts a page sense after a chan_clk reset while any
   codeword of the page has not left east, which is looser than the manual.
-- CI with the constraint checks only in the early run has not been timed; the CI of
-  release 1.0 took 2,048 s.
 - Sign-off's DRC deck runs on 100 of the die's 496 windows in a draw; the run with
   another seed on r12 drew others.
 - The placer puts the logic of lanes 0 and 1 in the middle row, away from their banks
