@@ -195,3 +195,5 @@ the content of its inputs changes.
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | the plan, the interface manual, clocking, integration notes, the design review and the release note |
 | runs/ | the run table, a record of each run that decided something, the layout picture, and signoff.csv, which the sign-off command writes with `--record` |
+
+The documents of release 1.1 are those of commit c87c02e.
