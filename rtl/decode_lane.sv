@@ -439,12 +439,13 @@ module decode_lane
     end
 
     sram_256x128 u_bank (
-      .clk        (clk),
-      .enable     (bank_enable[p]),
-      .write      (bank_write[p]),
-      .address    (bank_address[p]),
-      .write_data (write_data),
-      .read_data  (bank_read_data[p])
+      .clk         (clk),
+      .test_enable (scan_enable),
+      .enable      (bank_enable[p]),
+      .write       (bank_write[p]),
+      .address     (bank_address[p]),
+      .write_data  (write_data),
+      .read_data   (bank_read_data[p])
     );
 
     // only a read captures, so undefined macro output never enters the lane

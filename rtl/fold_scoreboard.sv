@@ -264,12 +264,13 @@ module fold_scoreboard
   logic [63:0] memory_read_data;
 
   sram_128x64 u_pages (
-    .clk        (clk),
-    .enable     (memory_enable),
-    .write      (memory_write),
-    .address    (memory_address),
-    .write_data ({32'd0, memory_write_data}),
-    .read_data  (memory_read_data)
+    .clk         (clk),
+    .test_enable (scan_enable),
+    .enable      (memory_enable),
+    .write       (memory_write),
+    .address     (memory_address),
+    .write_data  ({32'd0, memory_write_data}),
+    .read_data   (memory_read_data)
   );
 
   // job acceptance

@@ -30,10 +30,6 @@ module host_ingress (
   output logic         host_bad_packet
 );
 
-  // no clock gate is instantiated, the wide registers carry enables that synthesis can gate
-  logic unused_scan_enable;
-  assign unused_scan_enable = scan_enable;
-
   logic         ready;
   logic         write_enable;
   logic [6:0]   write_address;
@@ -78,6 +74,7 @@ module host_ingress (
   // host buffer, 64 bits of each row per macro
   for (genvar m = 0; m < 2; m++) begin : g_buffer
     cdc_ram_128x64 u_ram (
+      .test_enable   (scan_enable),
       .write_clk     (host_clk),
       .write_enable  (write_enable),
       .write_address (write_address),

@@ -209,12 +209,13 @@ module reorder_buffer #(
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     for (genvar half = 0; half < 2; half++) begin : g_half
       sram_256x128 u_bank (
-        .clk        (clk),
-        .enable     (memory_enable[pair]),
-        .write      (memory_write[pair]),
-        .address    (memory_address[pair]),
-        .write_data (memory_write_data[pair][half*128 +: 128]),
-        .read_data  (memory_read_data[pair][half*128 +: 128])
+        .clk         (clk),
+        .test_enable (scan_enable),
+        .enable      (memory_enable[pair]),
+        .write       (memory_write[pair]),
+        .address     (memory_address[pair]),
+        .write_data  (memory_write_data[pair][half*128 +: 128]),
+        .read_data   (memory_read_data[pair][half*128 +: 128])
       );
     end
   end

@@ -38,10 +38,6 @@ module return_ingress #(
   output logic                 return_errored
 );
 
-  // no clock gate is instantiated, the wide registers carry enables that synthesis can gate
-  logic unused_scan_enable;
-  assign unused_scan_enable = scan_enable;
-
   logic             ready;
   logic             write_enable;
   logic [6:0]       write_address;
@@ -88,6 +84,7 @@ module return_ingress #(
   // read-return buffer, 64 bits of each row per macro
   for (genvar m = 0; m < 4; m++) begin : g_buffer
     cdc_ram_128x64 u_ram (
+      .test_enable   (scan_enable),
       .write_clk     (chan_clk),
       .write_enable  (write_enable),
       .write_address (write_address),

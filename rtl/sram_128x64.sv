@@ -1,5 +1,6 @@
 module sram_128x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  address,
@@ -7,8 +8,18 @@ module sram_128x64 (
   output logic [63:0] read_data
 );
 
+  logic macro_clk;
+
+  // clocked only for an access, enable straight from a register
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -7,14 +7,16 @@ build=${CONTROL_BUILD:-$root/build/control}
 threads=${CONTROL_THREADS:-3}
 benches=${*:-"tb_scoreboard tb_reorder tb_egress tb_control"}
 
+gates="rtl/clock_gate.sv macros/ICGx1_ASAP7_75t_R.sv"
+
 sources() {
   case $1 in
-    tb_scoreboard) echo rtl/fold_scoreboard.sv rtl/sram_128x64.sv macros/fakeram7_128x64.sv ;;
-    tb_reorder)    echo rtl/reorder_buffer.sv rtl/sram_256x128.sv macros/fakeram_256x128.sv ;;
+    tb_scoreboard) echo rtl/fold_scoreboard.sv rtl/sram_128x64.sv macros/fakeram7_128x64.sv $gates ;;
+    tb_reorder)    echo rtl/reorder_buffer.sv rtl/sram_256x128.sv macros/fakeram_256x128.sv $gates ;;
     tb_egress)     echo rtl/egress.sv ;;
     tb_control)    echo rtl/fold_scoreboard.sv rtl/reorder_buffer.sv rtl/egress.sv \
                         rtl/sram_128x64.sv rtl/sram_256x128.sv \
-                        macros/fakeram7_128x64.sv macros/fakeram_256x128.sv ;;
+                        macros/fakeram7_128x64.sv macros/fakeram_256x128.sv $gates ;;
     *) echo "unknown bench $1" >&2; return 1 ;;
   esac
 }

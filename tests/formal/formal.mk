@@ -28,8 +28,8 @@ formal-dispatch:
 # opens again after a chan_clk reset; up to ten minutes in all
 formal-write-link:
 	@mkdir -p $(FORMAL_BUILD)/write_link
-	cp rtl/reset_sync.sv rtl/sync_cell.sv rtl/cdc_ram_128x64.sv rtl/return_write.sv rtl/return_dispatch.sv \
-	    rtl/return_ingress.sv tests/formal/write_link.sv tests/formal/write_link.sby $(FORMAL_BUILD)/write_link/
+	cp rtl/reset_sync.sv rtl/sync_cell.sv rtl/clock_gate.sv macros/ICGx1_ASAP7_75t_R.sv rtl/cdc_ram_128x64.sv \
+	    rtl/return_write.sv rtl/return_dispatch.sv rtl/return_ingress.sv tests/formal/write_link.sv tests/formal/write_link.sby $(FORMAL_BUILD)/write_link/
 	cd $(FORMAL_BUILD)/write_link && MAKEFLAGS= sby -f write_link.sby
 
 # the dispatcher ends only the load that the scoreboard accepted last, in a few seconds

@@ -19,11 +19,11 @@ short_reset: abc bmc3
 reach: abc bmc3
 
 [script]
-prove: read_slang --top write_link write_link.sv reset_sync.sv sync_cell.sv cdc_ram_128x64.sv return_write.sv return_dispatch.sv return_ingress.sv
+prove: read_slang --top write_link write_link.sv reset_sync.sv sync_cell.sv clock_gate.sv ICGx1_ASAP7_75t_R.sv cdc_ram_128x64.sv return_write.sv return_dispatch.sv return_ingress.sv
 # a 2.5 ns reset must reach the condition
-short_reset: read_slang -G RESET_STEPS=20 --top write_link write_link.sv reset_sync.sv sync_cell.sv cdc_ram_128x64.sv return_write.sv return_dispatch.sv return_ingress.sv
+short_reset: read_slang -G RESET_STEPS=20 --top write_link write_link.sv reset_sync.sv sync_cell.sv clock_gate.sv ICGx1_ASAP7_75t_R.sv cdc_ram_128x64.sv return_write.sv return_dispatch.sv return_ingress.sv
 # and the port must open again after a chan_clk reset
-reach: read_slang -G REACH=1 --top write_link write_link.sv reset_sync.sv sync_cell.sv cdc_ram_128x64.sv return_write.sv return_dispatch.sv return_ingress.sv
+reach: read_slang -G REACH=1 --top write_link write_link.sv reset_sync.sv sync_cell.sv clock_gate.sv ICGx1_ASAP7_75t_R.sv cdc_ram_128x64.sv return_write.sv return_dispatch.sv return_ingress.sv
 prep -top write_link
 # the clock and reset generators sample every step
 formalff -clk2ff w:step %co1 t:$dff %i
@@ -32,6 +32,8 @@ formalff -clk2ff w:step %co1 t:$dff %i
 write_link.sv
 reset_sync.sv
 sync_cell.sv
+clock_gate.sv
+ICGx1_ASAP7_75t_R.sv
 cdc_ram_128x64.sv
 return_write.sv
 return_dispatch.sv

@@ -6,7 +6,8 @@ cd "$(dirname "$0")/../.."
 out=build/ingress
 mkdir -p "$out"
 seeds=${*:-1}
-common="rtl/fold_pkg.sv rtl/reset_sync.sv rtl/cdc_ram_128x64.sv macros/fakeregfile_128x64.sv"
+common="rtl/fold_pkg.sv rtl/reset_sync.sv rtl/clock_gate.sv macros/ICGx1_ASAP7_75t_R.sv rtl/cdc_ram_128x64.sv
+  macros/fakeregfile_128x64.sv"
 status=0
 
 for bench in return host; do
