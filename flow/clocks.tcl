@@ -83,6 +83,42 @@ proc scheduled_offset {schedule load} {
     error "no scheduled offset for $load"
 }
 
+# A macro clock pin is reached through the clock gate of its wrapper where it
+# has one, so the chain ends at the gate's clock pin and the schedule holds at
+# the macro pin behind it.
+proc chain_sink {load} {
+    set iterm [[$::block findInst [lindex [split $load /] 0]] findITerm [lindex [split $load /] end]]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+            set inst [$driver getInst]
+            if {[$driver isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+                return [$inst findITerm CLK]
+            }
+        }
+    }
+    return $iterm
+}
+
+# a cell just outside the macro's edge nearest the pin, at the pin's height,
+# for the legalizer to settle
+proc place_beside {cell macro pin_box} {
+    set macro_box [$macro getBBox]
+    set width [[$cell getMaster] getWidth]
+    set gap [expr {round($::env(MACRO_HALO) * $::dbu)}]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set x [expr {[$macro_box xMin] - $gap - $width}]
+    } else {
+        set x [expr {[$macro_box xMax] + $gap}]
+    }
+    $cell setLocation $x [$pin_box yMin]
+    $cell setPlacementStatus PLACED
+}
+
+# Each macro clock pin, or the clock gate ahead of it, leaves the clock net.
+# A gate is moved beside its macro's clock pin, so that the wire behind it is
+# short and the chain's last buffer stands beside both.
 proc detach_macro_clocks {} {
     set roots {}
     foreach port $::clock_ports {
@@ -94,12 +130,20 @@ proc detach_macro_clocks {} {
             continue
         }
         foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set load "[$inst getName]/[[$iterm getMTerm] getName]"
+            set sink [chain_sink $load]
+            set net [$sink getNet]
             if {$net eq "NULL" || ![dict exists $roots $net]} {
                 continue
             }
             lappend found [list [$inst getName] [[$iterm getMTerm] getName] [dict get $roots $net]]
-            $iterm disconnect
+            if {$sink ne $iterm} {
+                place_beside [$sink getInst] $inst [$iterm getBBox]
+            }
+            $sink disconnect
         }
     }
     return $found
@@ -124,14 +168,12 @@ proc build_chain {net count from_x from_y to_x to_y load name body last} {
         [$buffer findITerm Y] connect $net
         lappend chain $buffer
     }
-    set inst_name [lindex [split $load /] 0]
-    [[$::block findInst $inst_name] findITerm [lindex [split $load /] end]] connect $net
+    [chain_sink $load] connect $net
     return $chain
 }
 
 proc remove_chain {chain load} {
-    set inst_name [lindex [split $load /] 0]
-    [[$::block findInst $inst_name] findITerm [lindex [split $load /] end]] disconnect
+    [chain_sink $load] disconnect
     set nets [lmap buffer $chain { [$buffer findITerm Y] getNet }]
     foreach buffer $chain {
         odb::dbInst_destroy $buffer
@@ -158,40 +200,48 @@ proc macro_root {clock} {
 
 # Each macro clock pin gets a chain of its own from the macro root. The
 # chain's length sets its delay in steps of one buffer, and the size of its
-# last buffer trims it. Each trial is timed.
+# last buffer trims it. Each trial is timed. The chains are built in LVT, so
+# that a swap of threshold voltage can trim them either way once routed. A
+# chain that stays late in LVT, with the delay of the macro's clock gate in
+# its path, is built in SLVT, and the trim can then only slow it.
 proc tune_macro_clock {entry net target index} {
     lassign $entry inst_name pin_name clock
     set load "$inst_name/$pin_name"
-    set box [[[$::block findInst $inst_name] findITerm $pin_name] getBBox]
+    set box [[chain_sink $load] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
     lassign [location [[$net getFirstOutput] getInst]] root_x root_y
     set distance [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
     set count [expr {max(1, int(ceil($distance / 70.0)))}]
-    set body BUFx12f_ASAP7_75t_L
-    set last BUFx12f_ASAP7_75t_L
     set trials {}
-    set previous ""
-    while {1} {
-        set miss [try_chain $net $count $root_x $root_y $pin_x $pin_y $load $index $body $last $target]
-        dict set trials [list $count $body $last] $miss
-        set step [expr {$miss < 0 ? 1 : -1}]
-        if {abs($miss) < 12.0 || ($previous ne "" && abs($miss) >= abs($previous))
-                || [dict exists $trials [list [expr {$count + $step}] $body $last]] || $count + $step < 1} {
-            break
+    foreach vt {L SL} {
+        set body BUFx12f_ASAP7_75t_$vt
+        set last BUFx12f_ASAP7_75t_$vt
+        set previous ""
+        while {1} {
+            if {[dict exists $trials [list $count $body $last]]} {
+                set miss [dict get $trials [list $count $body $last]]
+            } else {
+                set miss [try_chain $net $count $root_x $root_y $pin_x $pin_y $load $index $body $last $target]
+                dict set trials [list $count $body $last] $miss
+            }
+            set step [expr {$miss < 0 ? 1 : -1}]
+            if {abs($miss) < 12.0 || ($previous ne "" && abs($miss) >= abs($previous))
+                    || [dict exists $trials [list [expr {$count + $step}] $body $last]] || $count + $step < 1} {
+                break
+            }
+            set previous $miss
+            incr count $step
         }
-        set previous $miss
-        incr count $step
-    }
-
-    # trimmed by the size of its last buffer; the chain stays in LVT, so that
-    # a swap of threshold voltage can trim it either way once it is routed
-    set count [lindex [best_trial $trials] 0]
-    foreach body {BUFx12f_ASAP7_75t_L} {
-        foreach last {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+        set count [lindex [best_trial $trials] 0]
+        foreach last [lmap size {4 6 12 16} { format BUFx%sf_ASAP7_75t_%s $size $vt }] {
             if {![dict exists $trials [list $count $body $last]]} {
                 dict set trials [list $count $body $last] [try_chain $net $count $root_x $root_y $pin_x $pin_y $load $index $body $last $target]
             }
+        }
+        set best [best_trial $trials]
+        if {[dict get $trials $best] < 12.0} {
+            break
         }
     }
     lassign [best_trial $trials] count body last

@@ -38,17 +38,29 @@ detailed_placement
 # wrapper names the smallest gate (ICGx1, regular threshold), which left the
 # gated branches the latest of the tree. The gates take the strongest
 # super-low-threshold gate before the tree is built.
+# The gates of the macros drive one clock pin of 25 fF each, which ICGx4
+# takes about 41 ps to drive at SS, in the path that must lead the registers by
+# the macro's offset. They take ICGx8DC, about 25 ps.
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
     }
+    set cell ICGx4_ASAP7_75t_SL
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set cell ICGx8DC_ASAP7_75t_SL
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $cell]
 }
 detailed_placement
 
-# The macros' clock pins leave the net while the tree is built, because the
-# builder would give them a macro tree of their own, clocked far from their
-# registers. They come back after it, with their scheduled offsets.
+# The macros' clock pins, with the clock gates of their wrappers, leave the
+# net while the tree is built, because the builder would give them a macro
+# tree of their own, clocked far from their registers. They come back after
+# it, with their scheduled offsets.
 set macro_pins [detach_macro_clocks]
+detailed_placement
 
 # per-domain trees below the muxes; the nets from the ports stay as they
 # are, so that no balancing buffers go ahead of the muxes
