@@ -6,8 +6,13 @@ read_sdc constraints/func.sdc
 # signals on M2 to M7, M1 stays with the cells
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# Timing still weights the nets, but the buffers and sizes that the placer
+# tries halfway are not kept. They are chosen while the cells still overlap,
+# and kept they left some 12,900 buffers and inverters that the final places
+# do not need. The repairs below work on the final places.
 global_placement -timing_driven -routability_driven \
     -density $::env(PLACE_DENSITY) \
+    -keep_resize_below_overflow 0 \
     -random_seed 1
 
 source flow/stitch.tcl
