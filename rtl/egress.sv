@@ -210,12 +210,21 @@ module egress
   logic [15:0] reply_id;
   logic [63:0] reply_fields;
 
-  always_ff @(posedge clk) begin
+  logic reply_clk;
+
+  clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (core_reset | status_issue),
+    .test_enable (scan_enable),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
     if (core_reset) begin
       reply_type <= '0;
       reply_id <= '0;
       reply_fields <= '0;
-    end else if (status_issue) begin
+    end else begin
       if (reply_wordline) begin
         reply_type <= REPLY_WORDLINE;
         reply_id <= status_id;
@@ -250,20 +259,33 @@ module egress
   always_ff @(posedge clk) begin
     if (core_reset) begin
       program_valid <= 1'b0;
-      program_data <= '0;
-      program_kind <= '0;
       program_last <= 1'b0;
     end else begin
       program_valid <= stage_valid[1];
       program_last <= stage_valid[1] && stage_last[1];
-      if (stage_valid[1]) begin
-        program_kind <= stage_kind[1];
-        case (stage_kind[1])
-          KIND_FOLD: program_data <= head_read_data;
-          KIND_HOST: program_data <= {128'd0, host_read_data};
-          default:   program_data <= {reply_type, reply_id, 172'd0, reply_fields};
-        endcase
-      end
+    end
+  end
+
+  logic program_clk;
+
+  clock_gate u_program_gate (
+    .clk         (clk),
+    .enable      (core_reset | stage_valid[1]),
+    .test_enable (scan_enable),
+    .gated_clk   (program_clk)
+  );
+
+  always_ff @(posedge program_clk) begin
+    if (core_reset) begin
+      program_data <= '0;
+      program_kind <= '0;
+    end else begin
+      program_kind <= stage_kind[1];
+      case (stage_kind[1])
+        KIND_FOLD: program_data <= head_read_data;
+        KIND_HOST: program_data <= {128'd0, host_read_data};
+        default:   program_data <= {reply_type, reply_id, 172'd0, reply_fields};
+      endcase
     end
   end
 

@@ -288,20 +288,35 @@ module fold_scoreboard
     if (core_reset) begin
       writing <= 1'b0;
       write_row <= '0;
-      job_pages_held <= '0;
-      job_id_held <= '0;
-      job_four_held <= 1'b0;
     end else if (job_valid && job_ready) begin
       writing <= 1'b1;
       write_row <= '0;
-      job_pages_held <= job_pages;
-      job_id_held <= job_id;
-      job_four_held <= job_pages_per_wordline;
     end else if (writing) begin
       write_row <= write_row + 2'd1;
       if (allocate) begin
         writing <= 1'b0;
       end
+    end
+  end
+
+  logic job_clk;
+
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (core_reset | (job_valid & job_ready)),
+    .test_enable (scan_enable),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    if (core_reset) begin
+      job_pages_held <= '0;
+      job_id_held <= '0;
+      job_four_held <= 1'b0;
+    end else begin
+      job_pages_held <= job_pages;
+      job_id_held <= job_id;
+      job_four_held <= job_pages_per_wordline;
     end
   end
 
@@ -345,7 +360,16 @@ module fold_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (core_reset | allocate | free_entry),
+    .test_enable (scan_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (core_reset) begin
         entry_valid[entry] <= 1'b0;
@@ -448,7 +472,16 @@ module fold_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic sensed_clk;
+
+  clock_gate u_sensed_gate (
+    .clk         (clk),
+    .enable      (core_reset | allocate | chan_reset_held | sense_go),
+    .test_enable (scan_enable),
+    .gated_clk   (sensed_clk)
+  );
+
+  always_ff @(posedge sensed_clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       for (int page = 0; page < 4; page++) begin
         if (core_reset) begin
@@ -552,7 +585,6 @@ module fold_scoreboard
       read_first <= 1'b0;
       read_second <= 1'b0;
       request_valid <= 1'b0;
-      request_data <= '0;
     end else begin
       read_first <= sense_go || transfer_go;
       read_second <= read_first;
@@ -569,10 +601,26 @@ module fold_scoreboard
       end
       if (read_second) begin
         request_valid <= 1'b1;
-        request_data <= {issue_kind, issue_tag, 14'd0, memory_read_data[31:0]};
       end else if (request_ready) begin
         request_valid <= 1'b0;
       end
+    end
+  end
+
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (core_reset | read_second),
+    .test_enable (scan_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (core_reset) begin
+      request_data <= '0;
+    end else begin
+      request_data <= {issue_kind, issue_tag, 14'd0, memory_read_data[31:0]};
     end
   end
 
@@ -662,7 +710,22 @@ module fold_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  // one gate for the whole array, because its events come in about 1% of cycles and a gate
+  // per entry would cost more than the extra cycles it saves
+  logic state_load;
+  logic state_clk;
+
+  assign state_load = core_reset | allocate | transfer_go | query_accept | load_done_pending
+                      | done_apply | clear_requested;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_load),
+    .test_enable (scan_enable),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     for (int index = 0; index < CODEWORDS; index++) begin
       if (core_reset) begin
         codeword_state[index] <= STATE_IDLE;

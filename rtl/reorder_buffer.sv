@@ -168,7 +168,6 @@ module reorder_buffer #(
   logic [1:0]   memory_enable;
   logic [1:0]   memory_write;
   logic [7:0]   memory_address [2];
-  logic [255:0] memory_write_data [2];
   logic [255:0] memory_read_data [2];
   logic [1:0]   read_pair_delay;
 
@@ -178,12 +177,10 @@ module reorder_buffer #(
         memory_enable[pair] <= 1'b0;
         memory_write[pair] <= 1'b0;
         memory_address[pair] <= '0;
-        memory_write_data[pair] <= '0;
       end else if (write_valid[pair]) begin
         memory_enable[pair] <= 1'b1;
         memory_write[pair] <= 1'b1;
         memory_address[pair] <= {pair_half[pair], write_beat[pair]};
-        memory_write_data[pair] <= write_data[pair];
       end else if (read_accept && head_slot[0] == 1'(pair)) begin
         memory_enable[pair] <= 1'b1;
         memory_write[pair] <= 1'b0;
@@ -207,6 +204,24 @@ module reorder_buffer #(
   assign head_read_data = read_pair_delay[1] ? memory_read_data[1] : memory_read_data[0];
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    logic         write_clk;
+    logic [255:0] memory_write_data;
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (core_reset | write_valid[pair]),
+      .test_enable (scan_enable),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      if (core_reset) begin
+        memory_write_data <= '0;
+      end else begin
+        memory_write_data <= write_data[pair];
+      end
+    end
+
     for (genvar half = 0; half < 2; half++) begin : g_half
       sram_256x128 u_bank (
         .clk         (clk),
@@ -214,7 +229,7 @@ module reorder_buffer #(
         .enable      (memory_enable[pair]),
         .write       (memory_write[pair]),
         .address     (memory_address[pair]),
-        .write_data  (memory_write_data[pair][half*128 +: 128]),
+        .write_data  (memory_write_data[half*128 +: 128]),
         .read_data   (memory_read_data[pair][half*128 +: 128])
       );
     end

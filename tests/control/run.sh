@@ -13,7 +13,7 @@ sources() {
   case $1 in
     tb_scoreboard) echo rtl/fold_scoreboard.sv rtl/sram_128x64.sv macros/fakeram7_128x64.sv $gates ;;
     tb_reorder)    echo rtl/reorder_buffer.sv rtl/sram_256x128.sv macros/fakeram_256x128.sv $gates ;;
-    tb_egress)     echo rtl/egress.sv ;;
+    tb_egress)     echo rtl/egress.sv $gates ;;
     tb_control)    echo rtl/fold_scoreboard.sv rtl/reorder_buffer.sv rtl/egress.sv \
                         rtl/sram_128x64.sv rtl/sram_256x128.sv \
                         macros/fakeram7_128x64.sv macros/fakeram_256x128.sv $gates ;;
