@@ -4,6 +4,9 @@ BASE_MUTATION ?= s/entry_base\[entry\] <= '0;/if (entry != 15) entry_base[entry]
 BASE_RESET_ONE ?= s/entry_base\[entry\] <= '0;/entry_base[entry] <= 12'(entry == 15);/
 TRANSFER_MUTATION ?= s/issue_slot_hit\[slot\] && state == STATE_IDLE) begin/issue_slot_hit[slot]) begin/
 LOADING_MUTATION ?= s/|| state == STATE_LOADING) begin/|| 1'b1) begin/
+# the scoreboard's clock gates become the load enables they stand for, since the
+# proofs run on one clock
+UNGATE = python3 tests/formal/ungate.py
 STATES_PARTS = same_outputs registers memories codewords_low codewords_second codewords_third codewords_high \
                conditions ring behind busy freed sensed looks loads watch
 
@@ -43,8 +46,9 @@ formal-load-end:
 # that must fail; about five minutes on three processes
 formal-scoreboard:
 	@mkdir -p $(FORMAL_BUILD)/scoreboard
-	cp rtl/fold_pkg.sv rtl/fold_scoreboard.sv tests/formal/load_end_watch.sv tests/formal/scoreboard_conditions.sv \
+	cp rtl/fold_pkg.sv tests/formal/load_end_watch.sv tests/formal/scoreboard_conditions.sv \
 	    tests/formal/scoreboard_conditions.sby $(FORMAL_BUILD)/scoreboard/
+	$(UNGATE) rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/scoreboard/fold_scoreboard.sv
 	cd $(FORMAL_BUILD)/scoreboard && MAKEFLAGS= sby -j 3 -f scoreboard_conditions.sby
 
 # mutant 27 as a miter, with a copy whose entry 15 resets its base to 1 for the task
@@ -52,13 +56,16 @@ formal-scoreboard:
 formal-base:
 	@mkdir -p $(FORMAL_BUILD)/base
 	sed -e 's/^module fold_scoreboard/module fold_scoreboard_mutant/' -e "$(BASE_MUTATION)" \
-	    rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/base/fold_scoreboard_mutant.sv
-	test "$$(diff rtl/fold_scoreboard.sv $(FORMAL_BUILD)/base/fold_scoreboard_mutant.sv | grep -c '^>')" = 2
+	    rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/base/mutant.txt
+	test "$$(diff rtl/fold_scoreboard.sv $(FORMAL_BUILD)/base/mutant.txt | grep -c '^>')" = 2
+	$(UNGATE) $(FORMAL_BUILD)/base/mutant.txt > $(FORMAL_BUILD)/base/fold_scoreboard_mutant.sv
 	sed -e 's/^module fold_scoreboard/module fold_scoreboard_mutant/' -e "$(BASE_RESET_ONE)" \
-	    rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/base/fold_scoreboard_reset_one.sv
-	test "$$(diff rtl/fold_scoreboard.sv $(FORMAL_BUILD)/base/fold_scoreboard_reset_one.sv | grep -c '^>')" = 2
-	cp rtl/fold_pkg.sv rtl/fold_scoreboard.sv tests/formal/scoreboard_base_miter.sv tests/formal/scoreboard_base_miter.sby \
+	    rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/base/reset_one.txt
+	test "$$(diff rtl/fold_scoreboard.sv $(FORMAL_BUILD)/base/reset_one.txt | grep -c '^>')" = 2
+	$(UNGATE) $(FORMAL_BUILD)/base/reset_one.txt > $(FORMAL_BUILD)/base/fold_scoreboard_reset_one.sv
+	cp rtl/fold_pkg.sv tests/formal/scoreboard_base_miter.sv tests/formal/scoreboard_base_miter.sby \
 	    $(FORMAL_BUILD)/base/
+	$(UNGATE) rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/base/fold_scoreboard.sv
 	cd $(FORMAL_BUILD)/base && MAKEFLAGS= sby -j 3 -f scoreboard_base_miter.sby
 
 # mutant 94 as a miter under the rules of the dispatcher, the lanes, the reorder buffer
@@ -67,10 +74,12 @@ formal-base:
 formal-transfer:
 	@mkdir -p $(FORMAL_BUILD)/transfer
 	sed -e 's/^module fold_scoreboard/module fold_scoreboard_mutant/' -e "$(TRANSFER_MUTATION)" \
-	    rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/transfer/fold_scoreboard_mutant.sv
-	test "$$(diff rtl/fold_scoreboard.sv $(FORMAL_BUILD)/transfer/fold_scoreboard_mutant.sv | grep -c '^>')" = 2
-	cp rtl/fold_pkg.sv rtl/fold_scoreboard.sv tests/formal/load_end_watch.sv tests/formal/scoreboard_states_miter.sv \
+	    rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/transfer/mutant.txt
+	test "$$(diff rtl/fold_scoreboard.sv $(FORMAL_BUILD)/transfer/mutant.txt | grep -c '^>')" = 2
+	$(UNGATE) $(FORMAL_BUILD)/transfer/mutant.txt > $(FORMAL_BUILD)/transfer/fold_scoreboard_mutant.sv
+	cp rtl/fold_pkg.sv tests/formal/load_end_watch.sv tests/formal/scoreboard_states_miter.sv \
 	    tests/formal/scoreboard_states_miter.sby $(FORMAL_BUILD)/transfer/
+	$(UNGATE) rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/transfer/fold_scoreboard.sv
 	cd $(FORMAL_BUILD)/transfer && MAKEFLAGS= sby -j 3 -f scoreboard_states_miter.sby
 
 # mutant 24 as the same miter; its difference lies too deep for the failing task, which
@@ -78,8 +87,10 @@ formal-transfer:
 formal-loading:
 	@mkdir -p $(FORMAL_BUILD)/loading
 	sed -e 's/^module fold_scoreboard/module fold_scoreboard_mutant/' -e "$(LOADING_MUTATION)" \
-	    rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/loading/fold_scoreboard_mutant.sv
-	test "$$(diff rtl/fold_scoreboard.sv $(FORMAL_BUILD)/loading/fold_scoreboard_mutant.sv | grep -c '^>')" = 2
-	cp rtl/fold_pkg.sv rtl/fold_scoreboard.sv tests/formal/load_end_watch.sv tests/formal/scoreboard_states_miter.sv \
+	    rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/loading/mutant.txt
+	test "$$(diff rtl/fold_scoreboard.sv $(FORMAL_BUILD)/loading/mutant.txt | grep -c '^>')" = 2
+	$(UNGATE) $(FORMAL_BUILD)/loading/mutant.txt > $(FORMAL_BUILD)/loading/fold_scoreboard_mutant.sv
+	cp rtl/fold_pkg.sv tests/formal/load_end_watch.sv tests/formal/scoreboard_states_miter.sv \
 	    tests/formal/scoreboard_states_miter.sby $(FORMAL_BUILD)/loading/
+	$(UNGATE) rtl/fold_scoreboard.sv > $(FORMAL_BUILD)/loading/fold_scoreboard.sv
 	cd $(FORMAL_BUILD)/loading && MAKEFLAGS= sby -j 3 -f scoreboard_states_miter.sby $(STATES_PARTS)

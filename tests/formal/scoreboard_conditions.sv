@@ -2,6 +2,7 @@
 (* blackbox *)
 module sram_128x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  address,
