@@ -42,8 +42,8 @@ export PLACE_DENSITY := 0.65
 # clock trees, with the macros' offsets scheduled in flow/clock_offsets.txt
 export CTS_MAX_SKEW := 30
 export CTS_MAX_SLEW := 50
-export CTS_CORE_MEAN := 320
-export CTS_FOREIGN_INSERTION := 320
+export CTS_CORE_MEAN := 305
+export CTS_FOREIGN_INSERTION := 305
 export HOLD_MARGIN := 5
 
 # routing, with a smaller hold margin on extracted wires, a wider hold
