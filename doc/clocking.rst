@@ -16,11 +16,13 @@ core_clk pin lies under lane 0's second bank, so its mux stands in the channel w
 that bank, and the chan_clk and host_clk muxes stand just east of the scoreboard
 macro. The nets from the ports to the muxes get one buffer each and no tree.
 
-The 20 clock gates take ICGx4 in SLVT before the tree is built. The RTL's wrapper names
-ICGx1 in RVT, and each gate drives up to 640 registers (a lane's syndrome and flips),
-so with the small gate the gated branches were the latest of the tree and the tree
-builder padded every other branch to them: on one placement the core_clk tree had 11
-levels and 345 ps of latency with ICGx1, and 9 levels and 305 ps with ICGx4.
+The clock gates take their cells before the tree is built. The RTL's wrapper names
+ICGx1 in RVT. The 29 gates of register groups take ICGx4 in SLVT, because each drives
+up to 1,536 registers (the scoreboard's codeword states) and with the small gate the
+gated branches were the latest of the tree, so the tree builder padded every other
+branch to them: on one placement the core_clk tree had 11 levels and 345 ps of
+latency with ICGx1, and 9 levels and 305 ps with ICGx4. The 25 gates of the macros
+take ICGx8DC in SLVT (see Macro clocks).
 
 The tree builder uses BUFx12f and BUFx16f in SLVT, is bounded at 30 ps of skew and
 aims at 50 ps of slew at the register pins at SS. Its wires are estimated with the RC
@@ -28,10 +30,16 @@ of M5, and every tree net that drives no register or macro pin routes on M5 to M
 nets that reach the clock pins route on M2 to M7 with the signals.
 
 Each tree is then delayed at its root, between the mux and the tree, by BUFx4f (LVT)
-buffers, to a mean arrival at its registers of 320 ps at SS. The delay leaves room
+buffers, to a mean arrival at its registers of 305 ps at SS. The delay leaves room
 for the macros' offsets: a macro clock chain from the south edge reaches the north
 row about 250 ps after the clock enters, and the offsets count back from the
 registers' mean. For core_clk the delay is bounded by the insertion limit of 380 ps.
+Up to release 1.1 the mean was 320 ps. With the register gates and the placement of
+release 1.2 the latest branches (the lanes' syndromes, behind their gates) lie about
+20 ps after the mean, and a mean of 320 ps gave 375.5 ps of insertion on the flow's
+parasitics (379.6 ps in shift mode), which sign-off's extraction reads about 10 ps
+later. The mean is therefore 305 ps, and the macros farthest from the root take
+smaller offsets (see Offset table).
 The foreign trees meet core_clk's mean, because in shift mode scan_clk clocks the
 registers of all three trees, which must then lie within the 60 ps of skew. With
 the foreign trees 30 to 40 ps earlier, run r11 read 62.8 ps over all of scan_clk's
@@ -45,17 +53,26 @@ were set against.
 Macro clocks
 ------------
 
-The tree builder puts macro clock pins on a tree of their own, clocked far from their
-registers, so the pins are taken off the clock nets before the tree is built. Each
-clock has a macro root, a BUFx16f on its mux's output ahead of the delay, and each
-macro clock pin gets a chain of BUFx12f buffers from that root, spread evenly on the
-straight way to the pin, the last one beside the pin. The chain's length and the size
-of its last buffer are chosen so that the pin's arrival at SS lands on the registers'
-mean arrival less its offset. Every chain added loads its root, so the chains are
+Every macro clock pin is driven by the clock gate of its wrapper, which clocks the
+macro only in a cycle with an access (Fold engine plan, Macro clock gating). The tree
+builder puts macro clock pins on a tree of their own, clocked far from their
+registers, so the gates are taken off the clock nets before the tree is built and
+each is moved beside its macro's clock pin. Each clock has a macro root, a BUFx16f
+on its mux's output ahead of the delay, and each gate gets a chain of BUFx12f buffers
+from that root, spread evenly on the straight way to the gate, the last one beside
+it. The chain's length and the size of its last buffer are chosen so that the
+arrival at the macro pin behind the gate, at SS, lands on the registers' mean
+arrival less the pin's offset. Every chain added loads its root, so the chains are
 tuned a second time, with all the others in place, wherever one is more than 3 ps
 off. The chains are built in LVT. Once routed and extracted, each chain is trimmed to
 its schedule by swapping the threshold voltage of its buffers one step (SLVT, LVT or
 RVT), which changes neither footprint nor wires.
+
+The gate adds its own delay to the macro's clock path. Into the 25 fF of a macro
+clock pin ICGx4 takes about 41 ps at SS and ICGx8DC about 25 ps, so the macros' gates
+take ICGx8DC in SLVT. With ICGx4 and LVT chains the first gated placement had the far
+macros up to 56 ps later than their schedule. A chain that stays more than 12 ps late
+in LVT is built in SLVT, and its trim can then only slow it.
 
 The tree builder ignores clock latency set on pins, and the macros need their early
 clock in the layout, which is why the chains are built by script.
@@ -74,25 +91,33 @@ delays of the tree.
    * - macro clock pins
      - offset (ps)
      - reason
-   * - lane banks 0 to 3 of lanes 0 to 2, reorder banks, scoreboard macro, rclk of
-       the read-return buffer
+   * - lane banks of lanes 0 and 1, reorder banks, scoreboard macro, rclk of the
+       read-return buffer
      - 80
      - The macros' 55 ps hold (with the 10% derate of their typical views) exceeds
        the clock-to-output of the registers that drive them at FF. 80 ps at SS keeps
        about 30 to 40 ps at FF over 30 ps of local skew.
+   * - lane 2 banks
+     - 50
+     - As above, as far as the chain reaches. Lane 2 lies in the north row, and its
+       chain passes the macro's clock gate (about 25 ps at SS), so with the
+       registers' mean at 305 ps it leads them by about 50 ps at most. The hold
+       repair covers the rest at the bank's inputs.
    * - lane 3 banks
-     - 65
-     - As above. Lane 3 lies in the north-east corner, the farthest from the core_clk
-       root, and its chains reach it about 65 ps before the mean without a longer
-       delay of the whole tree, which the insertion limit does not leave.
+     - 35
+     - As for lane 2. Lane 3 lies in the north-east corner, the farthest from the
+       core_clk root.
    * - rclk of the host buffer
-     - 60
-     - As above. The host buffer lies in the north-west corner, the farthest in the
-       west band from the core_clk root.
+     - 40
+     - As for lane 2. The host buffer lies in the north-west corner, the farthest in
+       the west band from the core_clk root.
    * - wclk of the read-return and host buffers
      - 55
      - The same hold on the write side, at the longer periods of chan_clk and
        host_clk.
+
+Release 1.1 had 65 ps for lane 3, 60 ps for the host buffer's rclk and 80 ps for
+lane 2, with ungated macro clocks and a mean of 320 ps.
 
 A macro pin on the routed tree must land within 15 ps of its schedule at SS. The
 clock check (``make check-clocks``) writes the routed offset of every macro clock pin,

@@ -241,6 +241,80 @@ reasoning only.
      - The throughput section gives both figures. Both meet 225.
      - ``test=throughput``
 
+Review of the macro clock gating (Clocks and resets, Macro clock gating), by a
+reviewer who had no part in it and had only the statement of work and the changed
+plan. The reviewer worked the enable timing against the early macro clocks, the
+two-clock buffers' gates through each reset alone and together and through
+``test_mode``, the read data after a gated cycle, scan shift, the first access after
+a reset, glitches and the power claim, with estimated gate delays, since the plan
+gave no cell. Nothing was found in the enable setup (about 14 ps less than at the
+macro's own enable pin), the gating check's hold at FF, glitches, scan shift or
+capture. The reviewer read no RTL, SDC or flow script, so G1 and G3 were then
+checked against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - G1
+     - A host_clk reset alone clears the write position while a write enable
+       decided before it is still set, so the gated write lands in row 0, which a
+       host unit still leaving east holds.
+     - serious as raised, not a fault of the RTL
+     - None needed. The write side decides a store only while its reset is low,
+       and the macro's address register loads with the enable at the same edge,
+       so a write decided before a reset's first edge lands on the next free row,
+       and none is decided in reset. The gate shares the macro's enable register,
+       so the macro sees the same accesses as without it.
+     - ``test=reset_host`` (host_clk reset in each cycle of a transfer, payload
+       compared east)
+   * - G2
+     - The gate adds its delay to every macro clock path. The lane 3 banks (65 ps)
+       and the host buffer's rclk (60 ps) were already on the fastest chain, so
+       with a gate of 30 ps they land 30 ps off schedule, and delaying the
+       registers instead breaks the 380 ps insertion.
+     - serious
+     - The macro gates take ICGx8DC in SLVT (about 25 ps at SS into the 25 fF
+       macro pin, against 41 ps for ICGx4), and a chain that stays late in LVT is
+       built in SLVT. On the first gated placement the chains then landed within
+       11 ps of schedule at SS, against up to 56 ps late with ICGx4 in LVT chains.
+     - ``make check-clocks`` on the release run, on the flow's and sign-off's
+       parasitics
+   * - G3
+     - If the host buffer's read gate followed the parser's reads alone, the
+       egress's reads of a host unit would get no edge and send the header again.
+     - minor
+     - Not a fault: the parser's ``read_enable`` carries the egress's reads too
+       (its ``issue`` includes them). The plan now says so and gives the sampling
+       cycle for all five kinds of macro.
+     - ``test=host`` and ``test=workload`` (host units compared beat by beat)
+   * - G4
+     - A macro that is not clocked holds its output, so a capture made a cycle
+       late reads correct-looking data, and the simulation model's unknown output
+       after a cycle without a read no longer shows it.
+     - minor
+     - Not fixed. The capture logic is unchanged, and release 1.1's bench passed
+       with the ungated macros, whose model drives unknown data after any edge
+       without a read, so the captures are on the cycle after a read wherever that
+       bench reaches. A later change to capture logic loses the check, which stays
+       open in the README.
+     - release 1.1 bench (run r13), on the ungated RTL
+   * - G5
+     - A gate saves only the edges of idle cycles, and at the plan's full rate a
+       lane bank is busy in 84% of cycles and the read-return write clock in 128
+       of 129.
+     - minor
+     - The saving is taken from the workload's activity, as sign-off's power check
+       does, and each macro's access share is in the run record. The chains ahead
+       of the gates still toggle every cycle, which the record counts as clock
+       tree power.
+     - sign-off power on the workload of the release run
+
 Not changed, with the reason:
 
 - The planned size in the limits is 164,000 cells, a ceiling at twice the estimate,

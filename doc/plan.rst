@@ -431,6 +431,90 @@ Every step passes through ``sync_cell``, and a release always finishes, so every
 acknowledgement is fresh. The generation register has no reset. It clears when all three resets are
 seen together in core_clk and advances once for each core_clk or chan_clk reset.
 
+Macro clock gating
+~~~~~~~~~~~~~~~~~~
+
+Each memory wrapper clocks its macro only in the cycles that read or write it,
+because the macros' Liberty charges the same energy on every edge of a clock pin,
+accessed or not, and a deselected memory in silicon burns clock power too. Every
+macro clock pin is driven by a ``clock_gate`` of its own inside the wrapper: the
+single pin of ``sram_256x128`` and ``sram_128x64`` by the macro's enable, and the
+write and read pins of ``cdc_ram_128x64`` by the write and read enables, each in its
+own domain. The test enable of every gate is ``scan_en``, as for the register gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - macro clock pin
+     - gate enable
+     - enable register
+   * - ``sram_256x128`` in a lane
+     - clk
+     - the bank's enable
+     - ``bank_enable`` of the lane, core_clk
+   * - ``sram_256x128`` in the reorder buffer
+     - clk
+     - the pair's enable
+     - ``memory_enable`` of the pair, core_clk
+   * - ``sram_128x64`` in the scoreboard
+     - clk
+     - the page macro's enable
+     - ``memory_enable``, core_clk
+   * - ``cdc_ram_128x64`` of the read-return buffer
+     - wclk, rclk
+     - write enable, read enable
+     - ``write_enable`` of the write side (chan_clk), ``read_enable`` of the
+       dispatcher (core_clk)
+   * - ``cdc_ram_128x64`` of the host buffer
+     - wclk, rclk
+     - write enable, read enable
+     - ``write_enable`` of the write side (host_clk), ``read_enable`` of the parser
+       (core_clk), which carries the parser's own reads and the egress's reads of
+       host units
+
+The macro clock pins are clocked early by their scheduled offsets, so each gate sees
+its clock up to the offset and its own delay before the registers that launch its
+enable. Every enable therefore comes straight from a register, the same register that
+drives the macro's enable pin, with no logic between. The gate's setup against the
+early clock is its clock-gating check, timed at SS with the OCV and uncertainty of
+every other path, and it leaves about the same time as the macro's own enable pin
+had, because the gate's setup is shorter than the macro's. Each gate stands beside
+its macro's clock pin, and the offset applies at the macro pin behind the gate. The
+gate adds its own delay to the macro's clock path, so in the layout the macro gates
+take the fastest gate cell (ICGx8DC in SLVT, about 25 ps at SS into a macro clock
+pin), and a chain that cannot reach its schedule in LVT is built in SLVT.
+
+The read contract of the wrappers is unchanged. A macro's read data is defined only
+after the edge of a read, and the logic samples it only on the next edge, under a
+valid bit that is the read's enable delayed by one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - read data taken by
+   * - lane bank
+     - the lane's capture register, behind a gate enabled by the delayed read
+   * - reorder pair
+     - the egress's output register, for the pair that the delayed head selects
+   * - scoreboard page macro
+     - the request register, on the second cycle of a request
+   * - read-return buffer
+     - the dispatcher's load register, under ``fetch_valid``
+   * - host buffer
+     - the parser's data register, under ``fetch_valid``
+
+A macro that is not clocked holds its output, which the logic never samples.
+
+Every enable register is cleared by the reset of its own domain, or loaded in every
+cycle from conditions that the reset clears, so no gate opens while its domain is
+in reset, and the first access after a reset opens the gate in the cycle of the
+access. A reset of one side of a two-clock buffer closes only the gate of that side.
+In shift mode ``scan_en`` opens every gate, so every macro sees scan_clk. With
+``test_mode`` high and ``scan_en`` low, in capture, the gates follow the functional
+enables.
+
 Modes are ``func`` and ``shift``. In shift mode ``test_mode`` and ``scan_en`` are high
 and every domain runs on scan_clk through its ``clock_mux``. Scan flops are swapped in
 after the floorplan and stitched by placement into 16 chains, each within one clock
