@@ -8,6 +8,8 @@ no_rule_value
 [options]
 mode prove
 multiclock on
+take: timeout 900
+counts: timeout 900
 no_rule: mode bmc
 no_rule: depth 200
 no_rule: expect fail

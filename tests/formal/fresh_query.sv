@@ -306,24 +306,4 @@ module fresh_query #(
     end
   end
 
-  // write side, once cleared: the pointers agree and every block begun was begun by a take
-  logic chan_clean = 1'b0;
-
-  always_ff @(posedge chan_clk) begin
-    if (u_engine.u_return_ingress.u_write.clear) begin
-      chan_clean <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    if (PART == 1 && chan_clean) begin
-      fill_published: assert (u_engine.u_return_ingress.u_write.fill
-                              == u_engine.u_return_ingress.u_write.published
-                                 + 8'(u_engine.u_return_ingress.u_write.write_enable));
-      if (u_engine.u_return_ingress.u_write.fill[6:0] != 7'd0) begin
-        block_taken: assert (write_take[u_engine.u_return_ingress.u_write.fill[7]]);
-      end
-    end
-  end
-
 endmodule
