@@ -6,11 +6,6 @@ proc use_extraction_rules {rules} {
     set_extraction_rules_file $rules
 }
 
-# extraction handed straight to the timer, without couplings
-proc extract_for_timing {rules} {
-    extract_parasitics -for_timing -ext_model_file $rules
-}
-
 # repair of slew, setup and hold on extracted wires, rerouting and extracting
 # again after each round
 proc repair_on_extracted_wires {hold_margin slew_margin rules} {
