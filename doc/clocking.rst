@@ -252,58 +252,40 @@ extraction gives them. On run r8, timed with sign-off's parasitics, the chain of
 lane 2's first bank arrived 20 ps later at SS than with the flow's, and that pin's
 offset was 49.8 ps, not the 64.6 ps that the flow had read.
 
-Even with the via values the two extractions differ. The repair after routing
-therefore holds the macros' clock pins to a wider hold uncertainty than the SDC's
-8 ps, so that a macro input repaired on the flow's parasitics still meets 8 ps on
-sign-off's. The margin is the largest difference at FF between the two
-extractions over the 25 macro clock pins, measured by the clock check on sign-off's
-own parasitics (its ``parasitics/FF.spef``, option ``--spef``) against the flow's
-tables (option ``--against``). The tree and its chains are held fixed during the
-repair, so the difference does not depend on the margin.
+Even with the via values the two extractions differed, because they place a
+wire's capacitance differently. Sign-off's extraction makes one resistor of each
+straight wire between vias or branches, splits its ground capacitance between the
+two ends and puts all of its coupling capacitance at the far end. The router's own
+extraction cuts the wire into pieces of at most 50 ohms and spreads both along it.
+The macros' clock chains run up to 100 um straight on M7, where sign-off's
+extraction also reads 4 to 10% more capacitance per micron than the router's. On run
+r13 each long stage of lane 2's chains arrived 4 to 6 ps later at FF on sign-off's
+parasitics than on the flow's, and lane 2's second bank 16.0 ps later in all.
+Sign-off's parasitics with each coupling split between the two ends of its
+resistor, as the ground capacitance is, read 10 ps of the 16 ps earlier, and the
+capacitance per micron accounts for most of the rest. Neither the corner (sign-off's
+three SPEFs are the same), the wire and via resistance, ``set_layer_rc`` nor any of
+the router's extraction options explains it.
 
-.. list-table::
-   :header-rows: 1
+From release 1.2 the flow therefore extracts as sign-off does. OpenROAD extracts a
+DEF of the routed block with the same rules, via values and model
+(``flow/extract.tcl``), once before the macros' clock chains are trimmed and once for
+the final parasitics, and the router's timer reads the result. On r13's layout this
+gives sign-off's parasitics exactly, and the clock check then reads sign-off's
+arrivals, so the tree is trimmed and measured on the figures that sign-off confirms.
 
-   * - macro clock pins
-     - flow, FF (ps)
-     - sign-off, FF (ps)
-     - later (ps)
-   * - lane 2, banks 0 and 1
-     - 166.8, 158.7
-     - 175.5, 174.7
-     - 8.7, 16.0
-   * - lane 3, banks 0 and 1
-     - 163.9, 165.2
-     - 167.8, 170.8
-     - 4.0, 5.6
-   * - lanes 0 and 1, four banks
-     - 147.6 to 150.2
-     - 148.8 to 151.4
-     - 0.9 to 1.3
-   * - reorder pairs, four banks
-     - 150.4 to 154.0
-     - 154.5 to 160.1
-     - 3.4 to 6.1
-   * - host buffer, rclk and wclk
-     - 160.4 to 172.8
-     - 167.6 to 177.9
-     - 5.1 to 8.6
-   * - read-return buffer, rclk and wclk
-     - 146.7 to 155.8
-     - 148.1 to 158.3
-     - 0.3 to 4.2
-   * - scoreboard
-     - 148.4
-     - 148.3
-     - -0.1
+The placement estimates on which the chains are tuned read the routed chains of the
+gated macros 10 to 25 ps early, the longest the most, so each chain aims 10 ps
+before its schedule (``MACRO_CHAIN_LEAD``) and the trim takes back what is left.
 
-The largest difference is 16.0 ps, at lane 2's second bank at the end of the
-longest chain, to the north row. The margin is 8 + 16 = 24 ps, and run r13 is built
-with it; runs r9 to r12 used 18 ps, from the 10.0 ps measured on r9. The table is
-run r13's. Run r12, with the same tree, gave the same differences. On
-sign-off's parasitics the clock check of run r13 also passes: core_clk insertion
-371.7 ps (func) and 377.3 ps (shift) at SS, skew 22.5 ps, 40.6 ps over all of
-scan_clk's registers, and every macro pin within 12.9 ps of its schedule.
+The repair of hold on extracted wires still extracts with the router's own engine,
+so the repair holds the macros' clock pins to a wider hold uncertainty than the
+SDC's 8 ps. Its margin is the largest amount by which sign-off's extraction reads a
+macro clock pin later at FF than the router's, measured by the clock check on the
+router's extraction of the same routed block (``final_router.spef``, option
+``--spef``) against the final tables (option ``--against``). The tree and its
+chains are held fixed during the repair, so the difference does not depend on the
+margin.
 
 The SDC sets no ``set_max_transition -clock_path``, so clock-pin slew is judged by
 sign-off alone (60 ps at TT on ASAP7).

@@ -269,10 +269,17 @@ proc clock_means {} {
     return $means
 }
 
+# The chains are tuned on placement estimates, which the routed and extracted
+# chains of the gated macros overrun by 10 to 25 ps, the longest the most. Each
+# chain therefore aims a lead earlier than its schedule, and the trim after
+# routing takes back what the wires do not.
+proc chain_target {means clock schedule load} {
+    expr {[dict get $means $clock] - [scheduled_offset $schedule $load] - $::env(MACRO_CHAIN_LEAD)}
+}
+
 proc attach_macro_clock {entry roots means schedule index} {
     lassign $entry inst_name pin_name clock
-    set target [expr {[dict get $means $clock] - [scheduled_offset $schedule "$inst_name/$pin_name"]}]
-    tune_macro_clock $entry [dict get $roots $clock] $target $index
+    tune_macro_clock $entry [dict get $roots $clock] [chain_target $means $clock $schedule "$inst_name/$pin_name"] $index
 }
 
 # The macro roots stand from before the trees' delay, so that their load on
@@ -296,7 +303,7 @@ proc attach_macro_clocks {macro_pins schedule} {
     foreach entry $macro_pins chain $chains {
         lassign $entry inst_name pin_name clock
         set load "$inst_name/$pin_name"
-        set target [expr {[dict get $means $clock] - [scheduled_offset $schedule $load]}]
+        set target [chain_target $means $clock $schedule $load]
         if {abs([midpoint [get_pins $load] slow] - $target) > 3.0} {
             remove_chain $chain $load
             estimate_parasitics -placement

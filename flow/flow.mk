@@ -42,17 +42,18 @@ export PLACE_DENSITY := 0.65
 # clock trees, with the macros' offsets scheduled in flow/clock_offsets.txt
 export CTS_MAX_SKEW := 30
 export CTS_MAX_SLEW := 50
-export CTS_CORE_MEAN := 305
-export CTS_FOREIGN_INSERTION := 305
+export CTS_CORE_MEAN := 312
+export CTS_FOREIGN_INSERTION := 312
+export MACRO_CHAIN_LEAD := 10
 export HOLD_MARGIN := 5
 
 # routing, with a smaller hold margin on extracted wires, a wider hold
 # uncertainty at the macros' clock pins, and a margin in percent on the slew
 # limits
 export ROUTE_HOLD_MARGIN := 4
-export MACRO_HOLD_UNCERTAINTY := 24
+export MACRO_HOLD_UNCERTAINTY := 40
 export ROUTE_SLEW_MARGIN := 25
-CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CORE_MEAN) $(CTS_FOREIGN_INSERTION) $(HOLD_MARGIN)
+CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CORE_MEAN) $(CTS_FOREIGN_INSERTION) $(MACRO_CHAIN_LEAD) $(HOLD_MARGIN)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTE_HOLD_MARGIN) $(MACRO_HOLD_UNCERTAINTY) $(ROUTE_SLEW_MARGIN)
 
 RTL_FILES := rtl/fold_pkg.sv $(filter-out rtl/fold_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -121,7 +122,7 @@ $(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/cts.hash
 
 # global and detailed routing, fill, the netlist and the DEF for sign-off
 ROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb constraints/func.sdc constraints/shift.sdc flow/corners.tcl flow/clocks.tcl \
-    flow/clock_offsets.txt flow/route.tcl $(FLOW_HOOKS)
+    flow/clock_offsets.txt flow/route.tcl flow/extract.tcl $(FLOW_HOOKS)
 route: $(FLOW_BUILD)/final.def
 
 $(FLOW_BUILD)/route.hash: FORCE $(FLOW_BUILD)/4_cts.def

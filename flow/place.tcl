@@ -55,6 +55,34 @@ improve_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# The repairs can take out a port's buffer and leave the port on a flop (scan_en
+# met a scan enable pin this way), so every input port but the clocks whose net
+# reaches more than buffers gets a kept buffer at its pin.
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getIoType] ne "INPUT" || [lsearch {core_clk chan_clk host_clk scan_clk} $name] >= 0} {
+        continue
+    }
+    set net [$port getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set cell [string map {[ _ ] {}} $name]_port
+    set box [[lindex [$port getBPins] 0] getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name $cell -net_name ${cell}_net
+    set_dont_touch [get_cells $cell*]
+    puts "input $name: kept buffer $cell"
+}
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

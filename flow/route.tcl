@@ -9,6 +9,21 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set macro_pins [read_macro_pins $build/4_cts_macros.txt]
 
+# extraction as sign-off's, by OpenROAD from a DEF, because the router's own
+# spreads each wire's coupling along it where sign-off's puts it at the far
+# end, and read the macros' clock chains up to 16 ps early at FF
+proc extract_as_signoff {def spef} {
+    file delete $spef
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_init -threads $::env(FLOW_THREADS) -exit flow/extract.tcl \
+        > [file rootname $spef]_extract.log 2>@1
+    if {![file exists $spef]} {
+        error "no parasitics in $spef, see [file rootname $spef]_extract.log"
+    }
+    read_spef $spef
+}
+
 # signals on M2 to M7, trunks of the clock trees on M5 to M7
 set_routing_layers -signal M2-M7 -clock M5-M7
 
@@ -53,8 +68,10 @@ detailed_route \
 
 # The macros' clock chains are trimmed to schedule on extracted wires before
 # the repair, because the trim moves their arrivals at the fast corner too, and
-# hold into the macros' write pins was missed when it came after.
-extract_for_timing $platform/rcx_patterns.rules
+# hold into the macros' write pins was missed when it came after. The trim swaps
+# threshold voltages alone, so the wires stay those of the file.
+write_def $build/5_2_trim.def
+extract_as_signoff $build/5_2_trim.def $build/5_2_trim.spef
 trim_macro_clocks $macro_pins [read_offsets flow/clock_offsets.txt]
 
 # Hold into the macros is repaired against a wider uncertainty at their clock
@@ -98,7 +115,10 @@ write_verilog -remove_cells [lsort -unique [lmap inst [$block getInsts] {
     expr {[regexp {^(TAPCELL|DECAP|FILLER)} $master] ? $master : [continue]}
 }]] $build/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_as_signoff $build/final.def $build/final.spef
 write_clock_report $build/5_route_clocks.txt $macro_pins
+
+# The repair above reads the router's own extraction. The clock check measures
+# the hold margin at the macros' clock pins between that and the final SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final_router.spef
