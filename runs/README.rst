@@ -116,6 +116,51 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - 0
      - 0 router, 0 deck markers
      - 30,235 (11,334 cells)
+   * - r14-t2
+     - bfcb5bb (RTL), 5ab7e0e (stages)
+     - routed, layout checks of sign-off
+     - +13.5
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 router
+     - 30,191 (82,267 cells)
+   * - r14-t3
+     - 84b0daa
+     - routed
+     - +13.1 (flow)
+     - 0
+     - +4.2 (FF, flow)
+     - 0
+     - 0 router
+     - 29,913 (76,267 cells)
+   * - r14-t4
+     - 5b30269
+     - routed, layout checks of sign-off (electrical failed)
+     - +21.2
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 router
+     - 29,943 (76,908 cells)
+   * - r14-t5
+     - 5b30269 with the extraction of 5c47cbd, not committed alone
+     - routed
+     - +20.7 (flow)
+     - 0
+     - +2.4 (FF, flow)
+     - 0
+     - 0 router
+     - 29,924 (76,472 cells)
+   * - r14
+     - 01b38d5 (RTL), 5c47cbd (stages), cad802e (bench)
+     - routed, GDS, views, whole sign-off, release run
+     - +19.3
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 router, 0 deck markers
+     - 29,984 (77,510 cells)
 
 Records:
 
@@ -132,3 +177,10 @@ Records:
 - r13-closure.rst: the hold margin at the macros' clock pins from the measured
   extraction difference, the bench's entry ring and sustained rate with the second
   mutant draw, and the release run of r13.
+- power-r13.rst: where r13's power goes, by part, unit, macro and register group,
+  with each macro's share of clock edges that carry an access.
+- placement-r13.rst: what the timing repair's rebuffering served in r13, and the
+  placement that keeps none of the placer's trial repairs.
+- r14-power.rst (runs r14-t1 to r14-t5 and r14): release 1.2, the macro clocks gated by their accesses, the holding
+  registers gated, placement without trial repairs and the extraction that agrees
+  with sign-off's, with the power before and after and the release run of r14.
