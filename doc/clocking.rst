@@ -128,12 +128,13 @@ and the table below is its output for run r13.
 Measurements
 ------------
 
-The figures below are from run r13, measured by ``make check-clocks`` on the flow's
-extracted parasitics, at SS and FF in both modes, with every register behind a clock
-gate counted. Insertion is the latest arrival at a register, OCV derates included.
-Skew is the spread of the registers' arrivals, each taken midway between early and
-late, and leaves the macros out. In shift mode each tree carries scan_clk, and the
-rows for scan_clk take the registers of all three trees together.
+The figures below are from run r14, measured by ``make check-clocks`` on the final
+parasitics, which are sign-off's extraction of the routed block, at SS and FF in
+both modes, with every register behind a clock gate counted. Insertion is the latest
+arrival at a register, OCV derates included. Skew is the spread of the registers'
+arrivals, each taken midway between early and late, and leaves the macros out. In
+shift mode each tree carries scan_clk, and the rows for scan_clk take the registers
+of all three trees together.
 
 .. list-table::
    :header-rows: 1
@@ -145,92 +146,94 @@ rows for scan_clk take the registers of all three trees together.
      - skew (ps)
      - macro offsets (ps)
    * - func, SS
-     - core_clk
-     - 362.2
-     - 323.1
-     - 19.5
-     - 59.9 to 82.3
+     - chan_clk
+     - 340.6
+     - 312.4
+     - 4.6
+     - 53.3 to 55.2
    * - func, SS
-     - chan_clk
-     - 333.1
-     - 306.3
-     - 2.8
-     - 54.6 to 57.4
+     - core_clk
+     - 354.8
+     - 307.6
+     - 33.5
+     - 10.0 to 83.3
    * - func, SS
      - host_clk
-     - 339.3
-     - 311.9
-     - 2.8
-     - 53.9
-   * - func, FF
-     - core_clk
-     - 239.0
-     - 212.2
-     - 15.9
-     - 39.4 to 65.5
+     - 347.6
+     - 317.1
+     - 7.8
+     - 54.8 to 55.7
    * - func, FF
      - chan_clk
-     - 205.1
-     - 188.9
-     - 4.0
-     - 33.1 to 35.9
+     - 213.7
+     - 195.5
+     - 5.6
+     - 38.1 to 45.0
+   * - func, FF
+     - core_clk
+     - 234.5
+     - 204.6
+     - 22.9
+     - 6.9 to 70.7
    * - func, FF
      - host_clk
-     - 218.4
-     - 201.7
-     - 3.1
-     - 40.0 to 41.3
-   * - shift, SS
-     - core_clk
-     - 366.8
-     - 326.7
-     - 19.5
-     - 59.9 to 82.3
+     - 228.1
+     - 205.7
+     - 9.1
+     - 32.8 to 41.3
    * - shift, SS
      - chan_clk
-     - 331.8
-     - 304.3
-     - 2.8
-     - 54.6 to 57.4
+     - 341.1
+     - 312.2
+     - 4.6
+     - 53.3 to 55.2
+   * - shift, SS
+     - core_clk
+     - 361.0
+     - 312.7
+     - 33.5
+     - 10.0 to 83.3
    * - shift, SS
      - host_clk
-     - 339.6
-     - 311.6
-     - 2.8
-     - 53.9
+     - 349.7
+     - 318.4
+     - 7.8
+     - 54.8 to 55.7
    * - shift, SS
      - scan_clk, all trees
-     - 366.8
-     - 325.5
-     - 35.8
+     - 361.0
+     - 312.9
+     - 33.5
      - none
    * - shift, FF
-     - core_clk
-     - 242.7
-     - 215.1
-     - 15.9
-     - 39.4 to 65.5
-   * - shift, FF
      - chan_clk
-     - 204.7
-     - 187.9
-     - 4.0
-     - 33.1 to 35.9
+     - 214.2
+     - 195.5
+     - 5.6
+     - 38.1 to 45.0
+   * - shift, FF
+     - core_clk
+     - 239.6
+     - 208.8
+     - 22.9
+     - 6.9 to 70.7
    * - shift, FF
      - host_clk
-     - 218.6
-     - 201.4
-     - 3.1
-     - 40.0 to 41.3
+     - 229.4
+     - 206.3
+     - 9.1
+     - 32.8 to 41.3
    * - shift, FF
      - scan_clk, all trees
-     - 242.7
-     - 213.8
-     - 39.1
+     - 239.6
+     - 208.3
+     - 28.8
      - none
 
 Every macro clock pin lands within 4.0 ps of its schedule at SS, and the check
-reports no miss. The offset table above is that check's output for run r13.
+reports no miss. The offset table above is that check's output for run r14. Release
+1.1 (run r13) read 362.2 ps of insertion (func) and 366.8 ps (shift) on the router's
+own extraction, which sign-off read as 371.7 and 377.3 ps.
 
 Timing of gated registers
 -------------------------
@@ -286,6 +289,49 @@ router's extraction of the same routed block (``final_router.spef``, option
 ``--spef``) against the final tables (option ``--against``). The tree and its
 chains are held fixed during the repair, so the difference does not depend on the
 margin.
+
+.. list-table:: Macro clock pins at FF, run r14
+   :header-rows: 1
+
+   * - macro clock pins
+     - router's extraction (ps)
+     - sign-off's (ps)
+     - later (ps)
+   * - lane 2, banks 0 and 1
+     - 181.1, 182.6
+     - 193.1, 197.7
+     - 12.0, 15.2
+   * - lane 3, banks 0 and 1
+     - 182.9, 185.6
+     - 187.5, 194.5
+     - 4.5, 8.8
+   * - lanes 0 and 1, four banks
+     - 132.6 to 136.1
+     - 133.9 to 137.1
+     - 1.0 to 3.6
+   * - reorder pairs, four banks
+     - 152.7 to 158.1
+     - 160.6 to 162.0
+     - 3.4 to 8.2
+   * - host buffer, rclk and wclk
+     - 156.6 to 179.1
+     - 164.4 to 192.7
+     - 7.0 to 13.7
+   * - read-return buffer, rclk and wclk
+     - 145.8 to 158.0
+     - 149.4 to 162.9
+     - 0.9 to 4.8
+   * - scoreboard
+     - 135.3
+     - 135.2
+     - -0.2
+
+The difference moves with the chains from one route to the next. On run r13 it was
+16.0 ps, on a trial route of release 1.2 20.4 ps, and on another trial, repaired with
+a margin of 29 ps, lane 2's second bank fell 1.75 ps short of hold on the final
+parasitics, which puts its difference near 27 ps. Release 1.2 therefore repairs with
+8 + 32 = 40 ps, and run r14, at 15.2 ps, keeps about 17 ps of it in hand. On sign-off's
+parasitics run r14 holds hold at every macro input (see the run record).
 
 The SDC sets no ``set_max_transition -clock_path``, so clock-pin slew is judged by
 sign-off alone (60 ps at TT on ASAP7).

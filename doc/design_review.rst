@@ -283,6 +283,10 @@ checked against the RTL.
        macro pin, against 41 ps for ICGx4), and a chain that stays late in LVT is
        built in SLVT. On the first gated placement the chains then landed within
        11 ps of schedule at SS, against up to 56 ps late with ICGx4 in LVT chains.
+       Once the flow extracted as sign-off does, the far chains reached less, so
+       the macros farthest from the root take smaller offsets (10 ps for lanes 2
+       and 3, 25 ps for the host buffer's rclk), the registers' mean is 312 ps,
+       and the hold repair covers those macros' inputs.
      - ``make check-clocks`` on the release run, on the flow's and sign-off's
        parasitics
    * - G3

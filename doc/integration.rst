@@ -10,13 +10,11 @@ it only through its signal pins and its M8 and M9 supply straps. The outline is 
 figure of the plan, so a later netlist will not resize it. The streams, packets and the
 behaviour at the ports are in the interface manual.
 
-Figures measured on the layout come from run r13, the layout of release 1.1, which
-was built from the files of commit add17f2 with the RTL frozen at 8f7d68e. Commits
-after add17f2 change the testbench, tests, the equivalence self-tests and documents only, and the RTL,
-constraints and macro models that sign-off read are those of add17f2. Run r13 differs
-from run r12 only in the route repair's hold margin at the macros' clock pins, so its
-pins, supply pins, scan chains and clock trees are r12's. Each table of such figures
-names its run.
+Figures measured on the layout come from run r14, the layout of release 1.2, which
+was built by ``make signoff`` from the files of commit 5c47cbd with the RTL frozen at
+01b38d5. Its pins, supply pins and scan chains are those of run r13 (release 1.1): the
+pin order, the LEF's supply pins and the scan check's chain table of both runs were
+compared and are the same. Each table of figures names its run.
 
 Placement
 ---------
@@ -43,7 +41,7 @@ The pins lie on the kit's tracks counted from the block's origin (M4 and M5 at a
 pitch of 0.048 um, M6 at 0.064 um). The origin is therefore placed on a multiple of
 0.048 um in x and of 0.192 um in y, so that the pins stay on the top's tracks.
 
-.. list-table:: Pins by edge, run r13
+.. list-table:: Pins by edge, runs r13 and r14
    :header-rows: 1
 
    * - edge
@@ -104,7 +102,7 @@ M8 and M9. Every pitch of 21.6 um on either layer holds a VSS strap and a VDD st
 each 1.6 um wide, 1.6 um apart. All the straps of both layers are pins of VDD and VSS
 in the LEF abstract.
 
-.. list-table:: Supply pins, run r13
+.. list-table:: Supply pins, runs r13 and r14
    :header-rows: 1
 
    * - layer
@@ -136,7 +134,7 @@ The block's share of the static drop budget is 3% of the supply on each rail. In
 hierarchy the drops of the levels add, so the drop of the top's grid up to the
 block's straps and the block's own drop must together fit in the chip's budget.
 
-.. list-table:: Static drop, run r13 (estimate)
+.. list-table:: Static drop, run r14 (estimate)
    :header-rows: 1
 
    * - rail
@@ -145,22 +143,51 @@ block's straps and the block's own drop must together fit in the chip's budget.
      - limit
      - worst point
    * - VDD
-     - 18.3 mV
-     - 2.61%
+     - 12.7 mV
+     - 1.82%
      - 3%
-     - host buffer macro ``u_host_ingress.g_buffer[1].u_ram.u_macro``, at
-       (6.34, 287.90) um
+     - a macro clock chain buffer beside the core_clk root, at (65.88, 2.97) um
    * - VSS
-     - 15.9 mV
-     - 2.27%
+     - 9.1 mV
+     - 1.30%
      - 3%
-     - the same macro, at (6.34, 287.52) um
+     - another such buffer, at (65.88, 2.70) um
 
-The drop is static, on the power of the workload run at TT, 146.9 mW or about 210 mA
-on each rail (run r13). Of that power 115.2 mW is in the macros, whose power views are
-typical only (see Macro views), so the power and the drop are estimates. The worst
-point lies in the north-west corner, where the host buffer draws the most current per
-area.
+The drop is static, on the power of the workload run at TT, 80.6 mW or about 115 mA
+on each rail (run r14). Of that power 57.2 mW is in the macros, 24.8 mW of it the
+specification's analysis budgets, and the macros' power views are typical only (see
+Macro views), so the power and the drop are estimates. Release 1.1 (run r13) drew
+146.9 mW, with its worst drop of 2.61% at the host buffer in the north-west corner.
+Since release 1.2 every macro clock pin is gated by its accesses, so a macro draws
+clock power only in the cycles in which it is read or written, and the host buffer,
+idle in most cycles of the workload, no longer sets the worst point. A top whose
+traffic keeps the macros busier than this workload draws more, and a macro accessed
+in every cycle draws what it drew in release 1.1.
+
+.. list-table:: Power on the workload at TT, runs r13 and r14 (estimate)
+   :header-rows: 1
+
+   * - part
+     - r13 (mW)
+     - r14 (mW)
+   * - macros, the specification's analysis budgets
+     - 24.8
+     - 24.8
+   * - macros, Liberty
+     - 90.4
+     - 32.4
+   * - registers
+     - 14.8
+     - 9.5
+   * - clock tree
+     - 8.6
+     - 6.0
+   * - other logic
+     - 8.3
+     - 7.9
+   * - total
+     - 146.9
+     - 80.6
 
 Clocks
 ------
@@ -201,7 +228,7 @@ mean arrival below ahead of it. A difference between the top's
 registers and that mean comes out of the top's side of the budget. The block's own
 port registers lie close to the mean, as the last column shows.
 
-.. list-table:: Mean clock arrival at the registers (ps), run r13
+.. list-table:: Mean clock arrival at the registers (ps), run r14
    :header-rows: 1
 
    * - clock, mode
@@ -210,42 +237,41 @@ port registers lie close to the mean, as the last column shows.
      - FF
      - farthest port register from the mean, at SS, TT and FF
    * - core_clk, func
-     - 330.2
-     - 257.7
-     - 219.2
-     - 7.2, 6.8, 6.9
+     - 307.6
+     - 240.2
+     - 204.6
+     - 11.5, 8.8, 7.5
    * - chan_clk, func
-     - 310.9
-     - 235.4
-     - 193.5
-     - 1.8, 2.2, 2.6
+     - 312.4
+     - 237.2
+     - 195.5
+     - 2.6, 2.5, 2.7
    * - host_clk, func
-     - 328.0
-     - 255.7
-     - 215.8
-     - 1.6, 1.8, 2.0
+     - 317.1
+     - 245.1
+     - 205.7
+     - 1.8, 1.8, 2.0
    * - scan_clk, shift
-     - 333.7
-     - 260.5
-     - 221.6
-     - 25.6, 28.0, 31.4
+     - 312.9
+     - 244.5
+     - 208.3
+     - 16.4, 14.1, 15.4
 
 These are sign-off's figures, on its own extraction, against which the budgets were
 signed off. The clocking manual (Measurements) gives the insertion, skew and macro
-offsets of each tree from the project's clock check, which uses the flow's
-extraction, and its means at SS and FF lie 5 to 16 ps below these, the most for
-host_clk. The Liberty models carry the insertion of each clock as a clock tree path,
-which a tree builder at the top can read.
+offsets of each tree from the project's clock check, which since release 1.2 reads
+the same extraction. The Liberty models carry the insertion of each clock as a clock
+tree path, which a tree builder at the top can read.
 
 Each tree is delayed at its root, so that the macros' early clocks have room ahead of
-the registers. The flow aims the mean at SS at 320 ps for all three clocks on its own
-extraction, which makes these latencies larger than the trees alone would need
-(clocking manual, Trees).
+the registers. The flow aims the mean at SS at 312 ps for all three clocks, which
+makes these latencies larger than the trees alone would need (clocking manual,
+Trees).
 
 In shift mode the three trees all run on scan_clk, and the mean is dominated by the
-core_clk registers. The chan_clk registers, among them the return port registers, are
-then clocked up to 25.6 ps earlier at SS and the host_clk registers up to 8.6 ps
-earlier, which the 2 ns shift budgets absorb.
+core_clk registers. In run r14 the chan_clk and host_clk trees lie within 6 ps of
+core_clk's mean at SS, and the farthest port register 16.4 ps from the mean, which
+the 2 ns shift budgets absorb.
 
 Macro clock offsets
 ~~~~~~~~~~~~~~~~~~~
@@ -259,15 +285,18 @@ inputs at the fast corner.
 
    * - macro clock pins
      - offset (ps)
-   * - banks of lanes 0 to 2, reorder banks, scoreboard macro, rclk of the read-return
-       buffer
+   * - banks of lanes 0 and 1, scoreboard macro
      - 80
-   * - banks of lane 3
-     - 65
-   * - rclk of the host buffer
+   * - rclk of the read-return buffer
      - 60
+   * - reorder banks
+     - 55
    * - wclk of the read-return and host buffers
      - 55
+   * - rclk of the host buffer
+     - 25
+   * - banks of lanes 2 and 3
+     - 10
 
 An offset is counted from the mean arrival at the registers of the pin's own tree.
 The offsets are internal to the block. They are already in its timing, its Liberty
@@ -275,7 +304,15 @@ models and its port budgets, and the top has nothing to do for them beyond the
 latency above. A flat timing run at the top reads the block's clock network as
 routed, with its SPEF, and sets no latency of its own on the block's inner pins. The
 offset table among the hand-off views gives the routed arrival of each of the 25
-pins. In run r13 every pin lands within 4.0 ps of its schedule at SS.
+pins. In run r14 every pin lands within 4.0 ps of its schedule at SS.
+
+Every macro clock pin is driven by a clock gate inside its memory wrapper, which
+passes the clock only in cycles in which the macro reads or writes, with its test
+enable on ``scan_en``. The top sees nothing of it at the ports: the gates, their
+enables and their clock-gating checks lie inside the block and were signed off with
+it. In shift mode ``scan_en`` opens every gate. The offsets hold at the macro pins
+behind the gates, and the macros farthest from the clock pins take smaller offsets
+since release 1.2 (clocking manual, Offset table).
 
 Port timing
 -----------
@@ -397,7 +434,7 @@ reset synchronizers. Each chain stays within one clock domain, and chain n runs 
 ``scan_in[n]`` to ``scan_out[n]``. On the south edge ``scan_in[0]`` to ``scan_in[15]``
 lie in that order from west to east, and so do ``scan_out[0]`` to ``scan_out[15]``.
 
-.. list-table:: Scan chains, run r13
+.. list-table:: Scan chains, runs r13 and r14
    :header-rows: 1
 
    * - chains
@@ -533,13 +570,17 @@ them from the routed netlist, the SPEF and the SDC of each mode.
 Open items
 ----------
 
-The status list in the README is the current one. For run r13 these items are open:
+The status list in the README is the current one. For run r14 these items are open:
 
 - Mutants 24, 31 and 94 of the main draw are proved equivalent only under three rules
-  of the lanes, the reorder buffer and the return path that are not proved themselves,
-  and mutants 4, 5, 22, 29 and 93 of the draw with seed 2 are argued equivalent
-  without a proof (Tests, section Mutants).
-- The bench's twelve runs took 42.4 s together in the whole sign-off run of r13,
-  against the 40 s that the plan gives them, and 34.8 s in the release run.
+  of the lanes, the reorder buffer and the return path. Of these, parts of the rule on
+  fresh queries are now proved and the rest is not, and mutants 4, 5, 22, 29 and 93
+  of the draw with seed 2 (on the RTL of release 1.1) are argued equivalent without a
+  proof (Tests, section Mutants).
+- The read path must deliver or drop a return within 126 generation advances of its
+  request (interface manual); the earlier text allowed 127, which would let a return
+  become current after one more advance.
 - The sign-off DRC deck runs on 100 of the die's 496 windows per draw; run r12's run
   with another seed checked a second draw.
+- The logic of lanes 0 and 1 lies in the middle row, 131 and 115 um from the centre of
+  its banks in the south row. Timing is met.

@@ -109,9 +109,12 @@ Every codeword that the engine requests carries a 16-bit tag.
 
 The generation is 7 bits. It advances by one at every assertion of ``core_rst_n`` and
 at every assertion of ``chan_rst_n`` (by one only, where both begin in the same core_clk
-cycle), and it returns to 0 only when all three resets are asserted together. The read path must deliver or drop every return within 127
-generation advances of its request, and must not deliver a return that was requested
-before all three resets were last asserted together.
+cycle), and it returns to 0 only when all three resets are asserted together. The
+read path must deliver or drop every return within 126 generation advances of its
+request, and must not deliver a return that was requested before all three resets
+were last asserted together. The count wraps at 128, so a return after 127 advances
+carries the generation that follows the current one, and an advance while it waits
+in the read-return buffer would make it current.
 
 Read requests
 -------------

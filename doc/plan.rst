@@ -623,12 +623,18 @@ measures the sustained rate at the specified 1250 ps, which the return port boun
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen from commit 8f7d68e, which the README declares. It was first frozen
-at df2685e and reopened for three changes that the design review and the closure
-work list: the shift law with a step every 64 column blocks (P1, reviewed as L1 to
-L3), the removal of 268 register bits that nothing read, and of 32 scoreboard flops
-that always held 0. From the freeze on, a change in rtl/ needs a new entry in the
-design review and a new run of the whole flow and sign-off.
+The RTL of release 1.2 is frozen from commit 01b38d5, which the README declares.
+Release 1.2 reopened the freeze of 8f7d68e (release 1.1) for power: every macro
+clock pin is gated by its accesses (Macro clock gating), and nine clock gates cover
+the holding registers of the scoreboard's state arrays, entries, held job and
+request, the reorder buffer's write data and the egress's output and reply
+registers. Each gate's enable is exactly the load condition of its group, so every
+register holds the same value in every cycle as before. The RTL was first frozen at
+df2685e and reopened for three changes that the design review and the closure work
+list: the shift law with a step every 64 column blocks (P1, reviewed as L1 to L3),
+the removal of 268 register bits that nothing read, and of 32 scoreboard flops that
+always held 0. From the freeze on, a change in rtl/ needs a new entry in the design
+review and a new run of the whole flow and sign-off.
 
 The die outline is a fixed figure of this plan, locked as a goal, and the floorplan
 takes it as given rather than sizing it from the netlist:

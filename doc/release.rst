@@ -1,34 +1,47 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 of the fold engine is the block of run r13: the RTL of commit 8f7d68e,
-the flow of commit add17f2 and the testbench of commit cad802e, built by
-``make signoff`` from committed files. The release's documents are those of the
-commit that the README names. Commits after add17f2 change the testbench, tests, the
-equivalence self-tests and documents, and none of them the layout.
+Release 1.2 of the fold engine is the block of run r14: the RTL of commit 01b38d5,
+the flow of commit 5c47cbd and the testbench of commit cad802e, built by
+``make signoff`` from committed files in a clean checkout. The release's documents
+are those of the commit that the README names.
 
-Release 1.0 was run r12. Release 1.1 differs from it in the layout only by the route
-repair's hold margin at the macros' clock pins (24 ps in place of 18 ps, 124 more hold
-buffers), and in the testbench, whose errors run now walks every wordline entry and
-whose workload run measures the sustained rate at chan_clk 1250 ps.
+Release 1.2 is the power release. On the same outline and with the same function and
+testbench, the block draws 80.6 mW on the workload at TT against release 1.1's
+146.9 mW (estimates). Against release 1.1 it differs in:
+
+- RTL: every macro clock pin is gated by its macro's accesses, and nine more clock
+  gates cover holding register groups of the scoreboard, the reorder buffer and the
+  egress (Fold engine plan, Macro clock gating; design review G1 to G5).
+- Flow: placement keeps none of the placer's trial repairs (placed cells 77,510
+  against 82,634); the macros' gates take ICGx8DC and their chains aim 10 ps before
+  schedule; the registers' mean is 312 ps at SS; the far macros take smaller offsets;
+  the flow extracts as sign-off does for the chains' trim and the final parasitics,
+  and the route repair holds the macros' clock pins to 40 ps of hold uncertainty.
+- Interface manual: the read path's bound is 126 generation advances of a request,
+  not 127.
+
+Release 1.1 (run r13) stays buildable from its commit: ``git checkout 8c3d2ce`` in a
+clean clone, with build/ a link to an empty folder outside it, and ``make signoff``
+rebuild its layout, whose DEF and netlist CI reproduced bit for bit.
 
 Contents
 --------
 
 - RTL of the fold engine at four lanes, with the shift law that steps every 64
-  column blocks (minimum distance 6), frozen at 8f7d68e.
+  column blocks (minimum distance 6), frozen at 01b38d5.
 - Specification (the plan, the interface manual, clocking), the design review
-  (R1 to R16, S1 to S6, P1, L1 to L3) and the integration notes.
+  (R1 to R16, S1 to S6, P1, L1 to L3, G1 to G5) and the integration notes.
 - Reference model with the code's distance searches, Murphi models, unit tests, the
   top-level testbench of twelve runs, mutant probes and proofs.
 - Constraints for the func and shift modes, and the flow from synthesis to GDS with
   its hand-off views (``make views``).
 - Sign-off configuration with the locked limits, and the runs' record in runs/.
 
-Figures of run r13
+Figures of run r14
 ------------------
 
-All figures are from run r13's whole sign-off and the project's own checks on the
+All figures are from run r14's whole sign-off and the project's own checks on the
 same build; power, drop and timing at the macros rest on the macros' typical-only
 views and are estimates.
 
@@ -37,67 +50,71 @@ views and are estimates.
 
    * - figure
      - target
-     - run r13
+     - run r14 (run r13)
+   * - power on the workload at TT
+     - at most 125 mW, 15% under r13
+     - 80.6 mW: macros 57.2 (24.8 of it the analysis budgets), registers 9.5, clock
+       tree 6.0, other logic 7.9 (146.9: 115.2, 14.8, 8.6, 8.3)
    * - setup at SS with OCV, func and shift
      - met
-     - +12.6 ps, +5.35 ns
+     - +19.3 ps, +4.55 ns (+12.6 ps, +5.35 ns)
    * - hold at SS, TT and FF
      - met
-     - +19.8, +11.7 and +5.4 ps in both modes
-   * - core_clk insertion at SS
+     - func +21.9, +13.8 and +6.7 ps; shift +17.8, +13.7 and +6.1 ps (+19.8, +11.7,
+       +5.4)
+   * - core_clk insertion at SS, on sign-off's extraction
      - at most 380 ps
-     - 362.2 ps (func), 366.8 ps (shift)
+     - 354.8 ps (func), 361.0 ps (shift) (371.7, 377.3)
    * - skew at the registers
      - at most 60 ps
-     - 19.5 ps (core_clk), 35.8 ps (scan_clk over all trees)
-   * - macro clock pins against the offset table at SS
+     - 33.5 ps (core_clk and scan_clk over all trees) (19.5, 35.8 on the router's
+       extraction)
+   * - macro clock pins against the offset table at SS, on sign-off's extraction
      - within 15 ps
-     - within 4.0 ps
+     - within 3.9 ps (12.9)
    * - hold buffers, SLVT share
      - under 7% of cell area, at most 35% of cells
-     - 0.83%, 7.00%
+     - 1.16%, 7.44% (0.83%, 7.00%)
    * - static IR drop
      - at most 3% per rail
-     - 2.61% (VDD), 2.27% (VSS)
+     - 1.82% (VDD), 1.30% (VSS) (2.61%, 2.27%)
    * - router violations, deck markers
      - 0
      - 0, 0 (100 of 496 windows)
    * - placed cells, die area
      - about 82,000; 47,700 to 47,702 um2
-     - 82,634; 47,701 um2
+     - 77,510; 47,701 um2 (82,634)
    * - throughput at two iterations (chan_clk at 1000 ps)
      - at most 225 core cycles per codeword
      - 195
    * - sustained rate at chan_clk 1250 ps
      - the return port's 225.7, at most 227.4 by the interface manual
      - 226
+   * - throughput with three-iteration codewords
+     - not specified
+     - 229
    * - east output latency
      - at most 5 core cycles
      - 3 (unit test)
-   * - power on the workload at TT
-     - not specified
-     - 146.9 mW, 115.2 mW in the macros
    * - coverage, mutants
      - sign-off's bars
-     - 98.3% of lines, 96.1% of branches; 26 of 30 and 16 of 20 (seed 2: 26 of 30
-       and 18 of 20)
+     - 98.3% of lines, 96.1% of branches; 26 of 30 and 16 of 20
 
-``make ci`` in a clean clone of ebb0eb3 passed in 1,086 s, and its flow gave a DEF
-and netlist identical to run r13's.
-
-Runs on the release build: ``make signoff`` (run r13, SIGNOFF PASS, own checks pass)
-and the release run with sign-off's release bars (SIGNOFF PASS, 29 items, the record compared).
+Runs on the release build: ``make signoff RUN=r14 SIGNOFF_ARGS=--record`` (SIGNOFF
+PASS, 28 items, own checks pass) and the release run with sign-off's release bars
+(RELEASE_RESULT).
 
 Open items
 ----------
 
-- The bench's twelve runs take 34.8 s (release run) to 42.4 s (run r13, with the other
-  checks loading the machine) together, against the plan's 40 s.
-- Mutants 24, 31 and 94 of the main draw are proved equivalent only under three
-  unproved rules of the lanes, the reorder buffer and the return path; 92 and 106
-  change only what the interface manual leaves free; 105 is never reached. In the
-  draw with seed 2, mutants 4, 5, 22, 29 and 93 are argued equivalent without a
-  proof.
+- Mutants 24, 31 and 94 of the main draw are proved equivalent only under three rules
+  of the lanes, the reorder buffer and the return path. The rule on fresh queries is
+  proved in two of its three parts; the lane and head rules are not proved
+  (Tests, section Mutants). 92 and 105 (106 in release 1.1's numbering) change only what
+  the interface manual leaves free; 104 (105) is never reached. The draw with seed 2
+  was not run on this RTL.
+- The holding registers of the return dispatcher, the host parser and the buffers'
+  write sides stay ungated (about 0.9 mW), because their modules take no test enable.
 - Sign-off's DRC deck samples 100 of 496 windows in each draw.
 
 Known weaknesses
@@ -109,12 +126,18 @@ Known weaknesses
   thresholds; most failures end on a pair of columns that share two checks, which a
   bit-flipping decoder never corrects.
 - The placer puts the logic of lanes 0 and 1 in the middle row, away from their banks
-  in the south row.
-- The tightest setup paths (+12.6 ps) are the load's syndrome absorb into the zero
-  flag; the tightest hold paths (+5.4 ps) are scan links at FF.
-- On sign-off's parasitics the shift-mode insertion is 377.3 ps, 2.7 ps under the
-  limit, and the macro pins lie up to 12.9 ps off schedule, against 4.0 ps on the
-  flow's.
+  in the south row; fencing the lanes at their banks raised the rebuffering.
+- The tightest setup path (+19.3 ps) is lane 1's flip select into the syndrome's zero
+  flag; the tightest hold paths (+6.1 to +6.7 ps at FF) are scan links.
+- The macros of lanes 2 and 3 are clocked only 10 ps before the registers' mean, as
+  far as their gated chains reach, so their inputs hold by hold buffers (1,911 in all,
+  1.16% of cell area).
+- The route repair still reads the router's own extraction, which sees the macro
+  clock pins up to 15.2 ps earlier at FF than sign-off's on r14; its 40 ps margin
+  covers the largest difference seen (about 27 ps on a trial route).
+- A macro that is not clocked holds its read data, so a capture made a cycle late
+  would read correct-looking data; the captures were checked with ungated macros in
+  release 1.1 (design review G4).
 - The place-and-route tool reports the fakeram masters as no macros, so within its
   sessions the port budgets may count from a macro clock pin; sign-off's timing and
   the views' constraints, written by OpenROAD, are not affected (tools/README.rst).
@@ -123,3 +146,4 @@ Known weaknesses
 - The hand-off SPEF is one extraction for all three corners, as the kit's rules hold
   one model; the timing models leave out the shift mode and the resets' and
   crossings' max-delay bounds.
+
