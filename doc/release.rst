@@ -102,7 +102,7 @@ views and are estimates.
 
 Runs on the release build: ``make signoff RUN=r14 SIGNOFF_ARGS=--record`` (SIGNOFF
 PASS, 28 items, own checks pass) and the release run with sign-off's release bars
-(RELEASE_RESULT).
+(SIGNOFF PASS, 29 items, the record compared).
 
 Open items
 ----------

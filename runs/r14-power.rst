@@ -180,6 +180,16 @@ Sign-off
    SIGNOFF PASS fold_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    own checks exit 0, sign-off exit 0
 
+The release run on the same build, ``signoff run signoff/fold_engine.toml --release``:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fold_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its bench runs took 29.4 s. An early run (``--early``) on the placed DEF of the same
+build passed its five checks, and the floorplan check passed.
+
 Worst paths by mode and corner, from sign-off's slack check:
 
 .. list-table::
