@@ -30,7 +30,7 @@ of M5, and every tree net that drives no register or macro pin routes on M5 to M
 nets that reach the clock pins route on M2 to M7 with the signals.
 
 Each tree is then delayed at its root, between the mux and the tree, by BUFx4f (LVT)
-buffers, to a mean arrival at its registers of 305 ps at SS. The delay leaves room
+buffers, to a mean arrival at its registers of 312 ps at SS. The delay leaves room
 for the macros' offsets: a macro clock chain from the south edge reaches the north
 row about 250 ps after the clock enters, and the offsets count back from the
 registers' mean. For core_clk the delay is bounded by the insertion limit of 380 ps.
@@ -38,8 +38,9 @@ Up to release 1.1 the mean was 320 ps. With the register gates and the placement
 release 1.2 the latest branches (the lanes' syndromes, behind their gates) lie about
 20 ps after the mean, and a mean of 320 ps gave 375.5 ps of insertion on the flow's
 parasitics (379.6 ps in shift mode), which sign-off's extraction reads about 10 ps
-later. The mean is therefore 305 ps, and the macros farthest from the root take
-smaller offsets (see Offset table).
+later. The mean is therefore 312 ps, measured as 307.6 ps on sign-off's extraction in
+run r14, and the macros farthest from the root take smaller offsets (see Offset
+table).
 The foreign trees meet core_clk's mean, because in shift mode scan_clk clocks the
 registers of all three trees, which must then lie within the 60 ps of skew. With
 the foreign trees 30 to 40 ps earlier, run r11 read 62.8 ps over all of scan_clk's
@@ -91,37 +92,45 @@ delays of the tree.
    * - macro clock pins
      - offset (ps)
      - reason
-   * - lane banks of lanes 0 and 1, reorder banks, scoreboard macro, rclk of the
-       read-return buffer
+   * - lane banks of lanes 0 and 1, scoreboard macro
      - 80
      - The macros' 55 ps hold (with the 10% derate of their typical views) exceeds
        the clock-to-output of the registers that drive them at FF. 80 ps at SS keeps
        about 30 to 40 ps at FF over 30 ps of local skew.
-   * - lane 2 banks
-     - 50
-     - As above, as far as the chain reaches. Lane 2 lies in the north row, and its
-       chain passes the macro's clock gate (about 25 ps at SS), so with the
-       registers' mean at 305 ps it leads them by about 50 ps at most. The hold
-       repair covers the rest at the bank's inputs.
-   * - lane 3 banks
-     - 35
-     - As for lane 2. Lane 3 lies in the north-east corner, the farthest from the
-       core_clk root.
+   * - rclk of the read-return buffer
+     - 60
+     - As above, as far as the chain reaches. Each chain passes its macro's clock
+       gate (about 25 ps at SS), and on sign-off's extraction the chains from the
+       macro root beside the core_clk mux reach these pins about 65 to 80 ps before
+       the registers' mean of 312 ps. The hold repair covers the rest at the
+       macro's inputs.
+   * - reorder banks
+     - 55
+     - As for the read-return buffer. The reorder pairs lie in the middle row, and
+       their chains reached 57 to 80 ps on the routes tried.
    * - rclk of the host buffer
-     - 40
-     - As for lane 2. The host buffer lies in the north-west corner, the farthest in
-       the west band from the core_clk root.
+     - 25
+     - As above. The host buffer lies in the north-west corner, the farthest in the
+       west band from the core_clk root, and its chains reached 28 to 40 ps.
+   * - lane 2 and lane 3 banks
+     - 10
+     - As above. Lanes 2 and 3 lie in the north row, about 300 um from the core_clk
+       root, and their chains reached 9 to 32 ps on the routes tried. With 10 ps the
+       inputs of these banks hold by hold buffers.
    * - wclk of the read-return and host buffers
      - 55
      - The same hold on the write side, at the longer periods of chan_clk and
        host_clk.
 
-Release 1.1 had 65 ps for lane 3, 60 ps for the host buffer's rclk and 80 ps for
-lane 2, with ungated macro clocks and a mean of 320 ps.
+Release 1.1 had 80 ps for lanes 0 to 2, the reorder banks and the read-return rclk,
+65 ps for lane 3 and 60 ps for the host buffer's rclk, with ungated macro clocks, the
+registers' mean at 320 ps and the router's own extraction. Release 1.2's chains end
+at the gates, aim 10 ps before their schedule on the placement estimates, and are
+trimmed on sign-off's extraction (see Extraction).
 
 A macro pin on the routed tree must land within 15 ps of its schedule at SS. The
 clock check (``make check-clocks``) writes the routed offset of every macro clock pin,
-and the table below is its output for run r13.
+and the table below is its output for run r14, on sign-off's extraction.
 
 .. include:: offset_table.rst
 
