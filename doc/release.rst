@@ -100,6 +100,9 @@ views and are estimates.
      - sign-off's bars
      - 98.3% of lines, 96.1% of branches; 26 of 30 and 16 of 20
 
+``make ci`` in a clean clone of 7770c54 passed every step in 1,263 s, with the
+equivalence check proving the routed netlist equal to the RTL.
+
 Runs on the release build: ``make signoff RUN=r14 SIGNOFF_ARGS=--record`` (SIGNOFF
 PASS, 28 items, own checks pass) and the release run with sign-off's release bars
 (SIGNOFF PASS, 29 items, the record compared).

@@ -62,7 +62,7 @@ parentheses where it moved.
 | mutants caught | sign-off's bars | 26 of 30 (1 proved equivalent, 1 set aside), 16 of 20 | sign-off |
 | bench run time, twelve runs | under 40 s (plan) | 34.6 s (29.4 s in the release run) | sign-off |
 | code's minimum distance | not specified | 6 (no codeword of weight 4; 42,496 of weight 6) | model tests, `python3 -m model.distance --six` |
-| CI time | aimed at 30 minutes | 1,086 s for `make ci` in a clean clone of ebb0eb3 (release 1.1); not timed on release 1.2 | `time make ci` |
+| CI time | aimed at 30 minutes | 1,263 s for `make ci` in a clean clone of 7770c54, every step passed (installs not counted); 1,086 s for release 1.1 | `time make ci` |
 | sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (r14), and SIGNOFF PASS of the release run on the same build | sign-off |
 
 The block is one level, so flat timing across levels does not apply to it: sign-off's
@@ -135,8 +135,6 @@ Open, each with its reason:
 - The equivalence self-test that changes one deep gate of the netlist ends
   undecided (exit 2 at 600 s on r13), and stays listed; a second one, with the port
   buffer of `program_valid` inverted, is found not equivalent in 99 s.
-- CI was not timed on release 1.2; its flow now runs the OpenROAD extraction twice in
-  the route stage, which adds about two minutes.
 
 ## Release 1.2
 
