@@ -574,9 +574,9 @@ The status list in the README is the current one. For run r14 these items are op
 
 - Mutants 24, 31 and 94 of the main draw are proved equivalent only under three rules
   of the lanes, the reorder buffer and the return path. Of these, parts of the rule on
-  fresh queries are now proved and the rest is not, and mutants 4, 5, 22, 29 and 93
-  of the draw with seed 2 (on the RTL of release 1.1) are argued equivalent without a
-  proof (Tests, section Mutants).
+  fresh queries are now proved and the rest is not, and mutants 4, 5, 21, 28 and 93
+  of the draw with seed 2 are argued equivalent without a proof (Tests, section
+  Mutants).
 - The read path must deliver or drop a return within 126 generation advances of its
   request (interface manual); the earlier text allowed 127, which would let a return
   become current after one more advance.

@@ -115,7 +115,8 @@ Open items
   proved in two of its three parts; the lane and head rules are not proved
   (Tests, section Mutants). 92 and 105 (106 in release 1.1's numbering) change only what
   the interface manual leaves free; 104 (105) is never reached. The draw with seed 2
-  was not run on this RTL.
+  catches 26 of 30 and 18 of 20 on this RTL, and its survivors 4, 5, 21, 28 and 93
+  are argued equivalent without a proof.
 - The holding registers of the return dispatcher, the host parser and the buffers'
   write sides stay ungated (about 0.9 mW), because their modules take no test enable.
 - Sign-off's DRC deck samples 100 of 496 windows in each draw.

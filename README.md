@@ -59,7 +59,7 @@ parentheses where it moved.
 | router violations, deck markers | 0 | 0, 0 (100 of 496 windows in this draw) | sign-off |
 | static IR drop | at most 3% per rail | 1.82% on VDD, 1.30% on VSS (2.61%, 2.27%) (estimate) | sign-off |
 | line and branch coverage | sign-off's bars | 98.3% of lines, 96.1% of branches | sign-off |
-| mutants caught | sign-off's bars | 26 of 30 (1 proved equivalent, 1 set aside), 16 of 20 | sign-off |
+| mutants caught | sign-off's bars | 26 of 30 (1 proved equivalent, 1 set aside), 16 of 20; another draw (`--seed 2`, function checks alone): 26 of 30, 18 of 20 | sign-off |
 | bench run time, twelve runs | under 40 s (plan) | 34.6 s (29.4 s in the release run) | sign-off |
 | code's minimum distance | not specified | 6 (no codeword of weight 4; 42,496 of weight 6) | model tests, `python3 -m model.distance --six` |
 | CI time | aimed at 30 minutes | 1,263 s for `make ci` in a clean clone of 7770c54, every step passed (installs not counted); 1,086 s for release 1.1 | `time make ci` |
@@ -116,8 +116,9 @@ Open, each with its reason:
   proved (an induction over the dispatcher, four lanes and the scoreboard stopped on
   missing invariants; the head rule rests on drain timing rather than an interlock).
   92 and 105 reached and free; 104 never reached (105 and 106 in release 1.1's
-  numbering). The draw with seed 2 (4, 5, 22, 29 and 93 argued equivalent without a
-  proof) was run on release 1.1's RTL and not again.
+  numbering). The draw with seed 2 on this RTL catches 26 of 30 and 18 of
+  20; its survivors 4, 5, 21, 28 and 93 are argued equivalent without a proof, and
+  105 is never reached.
 - The holding registers of the return dispatcher, the host parser and both buffer
   write sides stay ungated (about 0.9 mW), because their modules take no test enable.
 - The logic of lanes 0 and 1 stays in the middle row, 131 and 115 um from its banks;
