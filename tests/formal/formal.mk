@@ -96,7 +96,7 @@ formal-loading:
 	cd $(FORMAL_BUILD)/loading && MAKEFLAGS= sby -j 3 -f scoreboard_states_miter.sby $(STATES_PARTS)
 
 # the fresh rule on the block with every unit but the return path cut, with two tasks
-# that must fail; the take and counts parts stop undecided after fifteen minutes
+# that must fail; the take part stops undecided after fifteen minutes
 FRESH_FILES = fold_pkg fold_engine clock_mux reset_sync sync_cell return_ingress return_write return_dispatch \
               cdc_ram_128x64 fold_scoreboard decode_lane reorder_buffer egress host_ingress host_write \
               host_parser lane_syndrome clock_gate sram_128x64 sram_256x128
