@@ -211,4 +211,4 @@ the content of its inputs changes.
 | doc/ | the plan, the interface manual, clocking, integration notes, the design review and the release note |
 | runs/ | the run table, a record of each run that decided something, the layout picture, and signoff.csv, which the sign-off command writes with `--record` |
 
-The documents of release 1.2 are those of commit 6ee8cf8. The documents of release 1.1 are those of commit c87c02e.
+The documents of release 1.2 are those of commit c358f06. The documents of release 1.1 are those of commit c87c02e.
