@@ -245,12 +245,17 @@ pages per wordline is 3.
      - interleave ratio: fold units per host unit
      - 1 to 15
      - 4
+   * - 27:20
+     - fold spacing, in units of 16 core cycles (release 1.3 on)
+     - 0 to 255
+     - 0
 
 Other configuration bits are ignored. Packets take effect in their order on the
 stream. Pages per wordline binds every fold job that follows the configuration packet.
 The iteration limit and thresholds bind a codeword whose decode starts after the
 packet is parsed, and whether a codeword already loaded starts before or after it is
-free. The interleave ratio binds from the next unit boundary on the east stream.
+free. The interleave ratio and the fold spacing bind from the next unit boundary on
+the east stream.
 
 Packets are parsed one at a time in stream order. A fold job waits in the host buffer
 while all 32 wordline entries are in use, and a host write waits at the head until it
@@ -298,7 +303,7 @@ wordline's status reply reports it.
    * - 63:0
      - failed mask in 15:0 (bit ``4 page + codeword``), dropped returns in 31:16,
        errored returns in 47:32, bad host packets in 63:48
-     - the configuration fields as applied, in bits 19:0
+     - the configuration fields as applied, in bits 27:0
    * - others
      - 0
      - 0
@@ -312,8 +317,46 @@ At a unit boundary the egress chooses in this order: a waiting wordline-complete
 reply; a waiting configuration reply; a fold unit, if fewer than ratio fold units have
 left since the last host unit; a host unit; a fold unit. Status replies do not count
 toward the ratio. A fold unit is ready when its codeword has been decoded and wholly moved
-into the reorder buffer, and a host unit when its whole packet is in the host buffer.
-So either side goes alone while the other is empty.
+into the reorder buffer and the fold spacing allows it to start, and a host unit when its
+whole packet is in the host buffer. So either side goes alone while the other is empty.
+
+Fold spacing
+------------
+
+The fold spacing ``S`` lets the controller throttle fold traffic (NAND program
+bandwidth, power and heat) without holding host writes back. The egress starts a fold
+unit no sooner than ``16 S`` core cycles after it started the previous fold unit,
+counted from the read of one unit's first beat to the read of the next unit's first
+beat. Since every beat leaves exactly three cycles after its read while credits are in
+hand, the same interval separates the two units' first beats on the east port. With
+``S`` = 0 fold units are not spaced, and the east stream is exactly that of release
+1.2.
+
+At a unit boundary a fold unit counts as ready only if its first beat, read in the
+next cycle, would come at least ``16 S`` cycles after the previous fold unit's first
+beat, with ``S`` the field in force at that boundary. A fold unit that the spacing holds
+counts as not ready, so a waiting host unit goes in its place, and that host unit
+resets the count of fold units since the last host unit as any host unit does. With no
+host unit waiting the egress waits at the boundary and chooses again each cycle. Status
+replies are never held by the spacing, and the spacing never moves a fold unit's
+beats once its first beat is read.
+
+A configuration packet that changes ``S`` is applied when it is parsed, and its reply
+leaves at the next unit boundary, ahead of any fold unit. Every fold unit chosen after
+that reply is judged against the new ``S``, measured from the start of the previous
+fold unit, whichever value was in force then. A change therefore shortens or lengthens
+the interval already running: a change from 255 to 0 releases a held fold unit at the
+next boundary, and a change from 0 to 255 holds the next fold unit until 4,080 cycles
+after the last one started. ``core_rst_n`` sets ``S`` to 0 and ends the interval, so
+after the reset the first fold unit is never held, whatever ``S`` is then configured.
+
+The spacing bounds fold traffic to at most one unit per ``16 S`` core cycles, and never
+sends fold units more often than release 1.2 does with the same traffic. A fold unit
+takes at least 128 beats and two cycles of gap, so ``S`` of 8 or less never holds one.
+While the spacing holds fold units, decoded codewords wait in the reorder buffer, the
+lanes wait for reorder slots, and the read-return buffer stays full, so ``return_ready``
+stays low just as when credits are withheld. No fold job, codeword, host write or reply
+is lost or reordered, and the egress order is unchanged.
 
 Credits
 -------
