@@ -10,6 +10,7 @@ CONFIG := signoff/fold_engine.toml
 -include model/murphi/model.mk
 -include scripts/checks.mk
 -include tests/formal/formal.mk
+-include eco/eco.mk
 
 .PHONY: help test model-test unit-test bench bench-mutants early check-floorplan ci signoff check-views check-views-selftest
 
