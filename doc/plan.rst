@@ -620,6 +620,80 @@ the throughput run clocks chan_clk at 1000 ps to keep the lanes saturated, and t
 225-cycle figure is read for the lanes at that faster return clock. The workload run
 measures the sustained rate at the specified 1250 ps, which the return port bounds.
 
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 adds the fold spacing (Interface, section Fold spacing) to release 1.2
+without reopening its RTL, testbench or layout scripts. The change is kept as two
+patches, one to the RTL and one to the testbench and unit tests, which the build
+applies to a copy of the sources. The patched copy is synthesized with the same
+script and settings as release 1.2, and the ECO stage then carries the difference
+into release 1.2's routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - host parser
+     - ``config_spacing``, 8 flops, loaded from configuration bits 27:20 with the
+       other fields, cleared by the core reset; the reply fields widen to 28 bits
+   * - egress
+     - ``fold_elapsed``, 12 flops, counting core cycles since the read of the last
+       fold unit's first beat and saturating at 4,095, set to 4,095 by the core
+       reset; ``spacing_open``, 1 flop, set when ``fold_elapsed + 1`` in the next
+       cycle reaches ``16 S``; a fold unit is ready at a boundary only with
+       ``spacing_open`` set; the reply register's bits 27:20 take the spacing
+   * - top and host ingress
+     - the new field wired from the parser to the egress
+
+The unit choice sees only the register ``spacing_open``, so the new logic adds one
+flop output and one AND term to the choice path. The comparison with ``16 S`` sits
+ahead of that register, in a path of its own from ``fold_elapsed`` and the parser's
+field. Because a new field is always followed by its configuration reply, which
+takes the next unit boundary, a fold unit is never chosen in the cycle after a
+change, and the register's one cycle of delay is never seen at the port. The 21 new
+flops are scan flops on the ungated core clock, like their neighbours.
+
+ECO method
+~~~~~~~~~~
+
+No tool computes a functional patch, so the stage builds one from three netlists:
+release 1.2's synthesized netlist, the patched copy's synthesized netlist and
+release 1.2's routed netlist.
+
+- Every register input, clock-gate enable, macro input and output port of the
+  patched netlist is simulated from the same random values at the register
+  outputs, macro outputs and input ports of both synthesized netlists, which carry
+  the same register names. An input whose value differs, or whose register is new,
+  is changed.
+- The cone of each changed input is copied from the patched netlist down to its
+  register outputs. A gate of the cone is not copied where release 1.2 already
+  computes the same function: the same gate on the same inputs, or a gate found by
+  its simulated value and then shown equal by exhaustive simulation over the
+  leaves of both (at most 18). The routed database provides that gate's output.
+- The new registers take their synthesized drive and threshold voltage as scan
+  flops. Each is clocked from the clock net of the nearest released register on
+  the same clock, which is a leaf of the core_clk tree, and joins the scan chain of
+  the nearest flop that heads no chain, just ahead of it, with that flop's scan
+  enable.
+- The changed register inputs are moved to the new cones, and every gate that is
+  left without a load is swept, back from those inputs.
+- The new cells start at the middle of their placed neighbours. Fill gives way
+  within 2 um of each, and detailed placement then places them with every cell of
+  release 1.2 locked, so that no start cell moves.
+- Repair of slew, setup and hold works on the new cells and nets only: every start
+  cell and every net that the change leaves alone is marked untouchable.
+- Routing is incremental: the wires of every net whose pins changed or moved are
+  removed, global routing runs on those nets, and detailed routing completes them.
+  Fill, the supply connections, the GDS and the hand-off views follow as in
+  release 1.2's flow.
+
+The stage reports cells added, removed, resized and moved, nets rerouted, the worst
+setup and hold slack by mode and corner before and after, and the chains' new
+lengths. Its own targets, from the first trial of the stage, are given in the
+ECO's sign-off configuration as goals.
+
 RTL freeze and outline
 ----------------------
 
