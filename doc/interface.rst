@@ -324,13 +324,18 @@ Fold spacing
 ------------
 
 The fold spacing ``S`` lets the controller throttle fold traffic (NAND program
-bandwidth, power and heat) without holding host writes back. The egress starts a fold
-unit no sooner than ``16 S`` core cycles after it started the previous fold unit,
-counted from the read of one unit's first beat to the read of the next unit's first
-beat. Since every beat leaves exactly three cycles after its read while credits are in
-hand, the same interval separates the two units' first beats on the east port. With
-``S`` = 0 fold units are not spaced, and the east stream is exactly that of release
-1.2.
+bandwidth, power and heat) without holding host units at the east port's unit
+boundaries. The egress starts a fold unit no sooner than ``16 S`` core cycles after it
+started the previous fold unit, counted from the previous unit's first beat to the next
+unit's first beat on the east port. The egress reads a buffer only with a credit in
+hand, and every beat leaves exactly three cycles after its read, so the interval is the
+same between the two reads. With ``S`` = 0 fold units are not spaced, and the east
+stream is exactly that of release 1.2.
+
+When a fold unit is ready, is held by the spacing alone, a credit is in hand and
+nothing else waits, its first beat leaves exactly ``16 S`` cycles after the previous
+fold unit's first beat. If a host unit or a reply takes the boundary meanwhile, the fold
+unit goes at the first boundary after that unit at which the interval has passed.
 
 At a unit boundary a fold unit counts as ready only if its first beat, read in the
 next cycle, would come at least ``16 S`` cycles after the previous fold unit's first
@@ -342,9 +347,11 @@ replies are never held by the spacing, and the spacing never moves a fold unit's
 beats once its first beat is read.
 
 A configuration packet that changes ``S`` is applied when it is parsed, and its reply
-leaves at the next unit boundary, ahead of any fold unit. Every fold unit chosen after
-that reply is judged against the new ``S``, measured from the start of the previous
-fold unit, whichever value was in force then. A change therefore shortens or lengthens
+leaves at the next unit boundary, ahead of any fold unit. The field in force for a fold
+unit is the one given by the last configuration reply that left east before it (0 if
+none has left since ``core_rst_n``). Every fold unit after the reply is judged against
+the new ``S``, measured from the start of the previous fold unit, whichever value was in
+force then. A change therefore shortens or lengthens
 the interval already running: a change from 255 to 0 releases a held fold unit at the
 next boundary, and a change from 0 to 255 holds the next fold unit until 4,080 cycles
 after the last one started. ``core_rst_n`` sets ``S`` to 0 and ends the interval, so
@@ -352,11 +359,23 @@ after the reset the first fold unit is never held, whatever ``S`` is then config
 
 The spacing bounds fold traffic to at most one unit per ``16 S`` core cycles, and never
 sends fold units more often than release 1.2 does with the same traffic. A fold unit
-takes at least 128 beats and two cycles of gap, so ``S`` of 8 or less never holds one.
+takes 128 beats, two cycles of gap and a cycle of choice, so ``S`` of 8 or less never
+holds one. With host units always waiting, a spacing that holds fold units at all lets
+a host unit go at every boundary where a fold unit is held, so the east stream then
+carries about one fold unit per host unit whatever the ratio, and fold traffic can fall
+below one unit per ``16 S`` cycles.
 While the spacing holds fold units, decoded codewords wait in the reorder buffer, the
 lanes wait for reorder slots, and the read-return buffer stays full, so ``return_ready``
 stays low just as when credits are withheld. No fold job, codeword, host write or reply
 is lost or reordered, and the egress order is unchanged.
+
+Packets are still parsed in stream order, so a fold job that waits for a wordline entry
+holds the host writes and configuration packets behind it. With ``S`` = 255 an entry
+frees only after its wordline's 12 or 16 fold units, up to 65,280 cycles (46 us). A
+controller that sets a spacing keeps at most 32 wordlines outstanding whenever host
+writes or a later configuration must not wait behind fold jobs (an integration rule).
+Bits 27:20 were ignored before release 1.3, so a controller that fills them with
+anything but the wanted spacing gets that spacing.
 
 Credits
 -------
@@ -419,3 +438,6 @@ Integration rules
 - The read path keeps the return-order rule above and the generation rules under
   codewords and tags.
 - ``scan_en`` and ``test_mode`` are held low in functional operation.
+- With a fold spacing set, at most 32 wordlines are outstanding whenever host writes
+  or configuration packets must not wait behind fold jobs, and configuration bits 27:20
+  carry the wanted spacing (0 for none).

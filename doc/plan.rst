@@ -638,12 +638,13 @@ into release 1.2's routed database.
    * - host parser
      - ``config_spacing``, 8 flops, loaded from configuration bits 27:20 with the
        other fields, cleared by the core reset; the reply fields widen to 28 bits
-   * - egress
-     - ``fold_elapsed``, 12 flops, counting core cycles since the read of the last
-       fold unit's first beat and saturating at 4,095, set to 4,095 by the core
-       reset; ``spacing_open``, 1 flop, set when ``fold_elapsed + 1`` in the next
-       cycle reaches ``16 S``; a fold unit is ready at a boundary only with
-       ``spacing_open`` set; the reply register's bits 27:20 take the spacing
+      * - egress
+     - ``fold_elapsed``, 12 flops, 1 in the cycle after the read of a fold unit's
+       first beat, then counting up each cycle and saturating at 4,095, and 4,095
+       after the core reset; ``spacing_open``, 1 flop, loaded in every cycle with
+       ``S = 0 or next(fold_elapsed) >= 16 S - 1`` and set by the core reset; a
+       fold unit is ready at a boundary only with ``spacing_open`` set; the reply
+       register's bits 27:20 take the spacing
    * - top and host ingress
      - the new field wired from the parser to the egress
 
@@ -652,7 +653,10 @@ flop output and one AND term to the choice path. The comparison with ``16 S`` si
 ahead of that register, in a path of its own from ``fold_elapsed`` and the parser's
 field. Because a new field is always followed by its configuration reply, which
 takes the next unit boundary, a fold unit is never chosen in the cycle after a
-change, and the register's one cycle of delay is never seen at the port. The 21 new
+change, and the register's one cycle of delay is never seen at the port. With
+``fold_elapsed`` at ``c - r`` in cycle ``c`` after a first read in cycle ``r``, the
+choice in cycle ``c`` is open exactly when ``c - r >= 16 S - 1``, so the next first
+read, one cycle after the choice, comes at ``r + 16 S`` at the earliest. The 21 new
 flops are scan flops on the ungated core clock, like their neighbours.
 
 ECO method
@@ -673,10 +677,16 @@ release 1.2's routed netlist.
   its simulated value and then shown equal by exhaustive simulation over the
   leaves of both (at most 18). The routed database provides that gate's output.
 - The new registers take their synthesized drive and threshold voltage as scan
-  flops. Each is clocked from the clock net of the nearest released register on
-  the same clock, which is a leaf of the core_clk tree, and joins the scan chain of
-  the nearest flop that heads no chain, just ahead of it, with that flop's scan
-  enable.
+  flops. Each is clocked from the clock net of the nearest released register that
+  shares its clock net in the patched netlist, which is a leaf of the ungated
+  core_clk tree. A leaf takes at most two new sinks, and a leaf that clocks a clock
+  gate or a register behind a port takes none, so the arrivals that the offset table
+  and the port budgets rest on stay put. The stage traces each chosen leaf back
+  through buffers and inverters to the test clock mux and stops if it meets a gate.
+- Each new register joins the chain of the nearest flop on the same clock that
+  heads no chain, just ahead of it, with that flop's scan enable, and a chain takes
+  at most two new flops, so the 16 chains stay within one clock domain each and
+  within a few flops of one another.
 - The changed register inputs are moved to the new cones, and every gate that is
   left without a load is swept, back from those inputs.
 - The new cells start at the middle of their placed neighbours. Fill gives way
@@ -690,8 +700,15 @@ release 1.2's routed netlist.
   release 1.2's flow.
 
 The stage reports cells added, removed, resized and moved, nets rerouted, the worst
-setup and hold slack by mode and corner before and after, and the chains' new
-lengths. Its own targets, from the first trial of the stage, are given in the
+setup and hold slack by mode and corner before and after, the place, clock leaf and
+chain of each new register, and the chains' new lengths.
+
+Random simulation can miss an input that differs only in a rare state, and a gate
+reused in error would also leave release 1.2's function in place. Neither passes
+unseen: the equivalence check proves the ECO's routed netlist equal to the patched
+RTL, and sign-off's equiv and rtl checks compare it with the patched netlist and RTL.
+The simulation uses 4,096 vectors from a fixed seed, so every build gives the same
+plan. Its own targets, from the first trial of the stage, are given in the
 ECO's sign-off configuration as goals.
 
 RTL freeze and outline
