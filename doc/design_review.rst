@@ -319,6 +319,127 @@ checked against the RTL.
        tree power.
      - sign-off power on the workload of the release run
 
+Review of the fold spacing of release 1.3 (Interface, section Fold spacing, and the
+plan's Functional ECO of release 1.3), by a reviewer who had no part in it and had
+only the statement of work, the changed specification and the ECO plan. The reviewer
+worked changes of the field mid-interval and at a boundary, withheld credits,
+waiting replies and host units, the ratio, core resets, spacing 255 with a full
+reorder buffer and every wordline entry in use, scan and reset of the new registers,
+the choice path's timing and the ECO method itself, partly with a small model of the
+unit choice. Nothing was found in the reset behaviour, status replies, host
+starvation, loss or reordering, deadlock, the five-cycle east rule or the four-state
+start of the new registers. The reviewer read no RTL, testbench or flow script, so
+E1 was then checked against the RTL patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - E1
+     - The plan said ``spacing_open`` is set "when ``fold_elapsed + 1`` reaches
+       ``16 S``". Read as a sticky flag, a flag set on equality or a 12-bit sum, it
+       releases one or two cycles late, ignores a longer spacing, holds a fold unit
+       for ever after a shorter one, or never opens after a reset.
+     - serious
+     - The plan now gives the exact equation: ``spacing_open`` is reloaded every
+       cycle with ``S = 0 or next(fold_elapsed) >= 16 S - 1``, with no sum, and
+       ``fold_elapsed`` is 4,095 after the reset and saturates there. The RTL patch
+       already computed exactly this.
+     - unit test ``tb_egress`` (exact first-read interval for ``S`` of 9 and more,
+       changes mid-interval both ways, a reset mid-interval); ``test=spacing``
+   * - E2
+     - A new flop clocked from the nearest released register can take a gated
+       clock (the egress output register's), so the count stops while fold units
+       are held and fold traffic stops for ever.
+     - serious
+     - A new register takes only a clock net that its patched netlist shares, and
+       the ECO stage traces each chosen leaf to the test clock mux and stops on a
+       gate.
+     - ECO stage (clock leaf of each register in its report); equivalence;
+       sign-off's timing on the ECO layout
+   * - E3
+     - The nearest flop can be on host_clk, so a core_clk flop enters a host_clk
+       chain, and one chain can take all 13 egress flops.
+     - serious
+     - Only flops on the same clock net, at most two new flops a chain.
+     - scan shift through the 16 chains of the ECO layout; chain lengths in the ECO
+       report
+   * - E4
+     - A fold job waiting for a wordline entry holds the host writes and the
+       configuration behind it, up to 46 us at ``S`` = 255, so the packet that lifts
+       the spacing can be stuck behind the jobs that it throttles.
+     - serious
+     - The specification now says so, and an integration rule keeps at most 32
+       wordlines outstanding with a spacing set whenever host writes or a later
+       configuration must not wait. The parser's order is that of release 1.2.
+     - none in the bench, since one such wait takes about 65,000 cycles; listed
+       as open in the README
+   * - E5
+     - The rule was stated on the buffer read, and the credit rule allows a beat to
+       leave up to five cycles after its read, so the port cannot tell a late start
+       from a correct one.
+     - serious
+     - The rule is stated at the east port. The egress reads only with a credit in
+       hand and every beat leaves exactly three cycles after its read, and the
+       exact release cycle is given for a fold unit held by the spacing alone.
+     - ``test=spacing`` (every fold start against the field in force);
+       ``tb_egress`` (credits withheld across the interval)
+   * - E6
+     - Random simulation can miss a rarely different input, and a reused gate could
+       be wrong, so the ECO could keep release 1.2's function somewhere.
+     - serious
+     - The plan fixes 4,096 vectors and the seed, and says what catches a wrong
+       patch: the equivalence check of the ECO's routed netlist against the patched
+       RTL, and sign-off's equiv and rtl checks.
+     - equivalence in CI and in ``make signoff``; sign-off's equiv and rtl
+   * - E7
+     - Many new sinks on one clock leaf, or on a leaf of a clock gate or a port
+       register, move arrivals that the offset table and the port budgets rest on.
+     - serious
+     - At most two new sinks a leaf, none on a leaf of a clock gate or of a
+       register behind a port.
+     - clock check of ``make signoff`` on the ECO layout (insertion, skew, offsets,
+       clock slew at SS and FF)
+   * - E8
+     - With host units always waiting, a spacing that holds fold units at all gives
+       about one fold unit per host unit whatever the ratio.
+     - minor
+     - Kept, and stated in the specification.
+     - none
+   * - E9
+     - "Applied when parsed" and "the field in force at the boundary" disagree for a
+       boundary in the cycle of the parse.
+     - minor
+     - The field in force is now the one of the last configuration reply that left
+       east, which the port shows.
+     - ``test=spacing`` (its checker follows the replies)
+   * - E10
+     - Bits 27:20 were ignored before, so a controller that filled them gets a
+       spacing.
+     - minor
+     - Stated in the specification and in the integration rules.
+     - ``test=spacing`` (reply bits 27:20 at 255)
+   * - E11
+     - A new register placed at the middle of its neighbours can land in the macro
+       columns, far from its loads.
+     - minor
+     - The first place takes the drivers of a cell's inputs and the loads of its
+       outputs, each input takes the nearest buffered copy of its net, and the ECO
+       report gives each register's place.
+     - ECO report
+   * - E12
+     - "One flop and one AND term on the choice path" holds for the RTL, not for the
+       copied cones.
+     - minor
+     - The ECO report gives the choice registers' worst setup and hold before and
+       after.
+     - ECO report
+
 Not changed, with the reason:
 
 - The planned size in the limits is 164,000 cells, a ceiling at twice the estimate,

@@ -332,9 +332,9 @@ hand, and every beat leaves exactly three cycles after its read, so the interval
 same between the two reads. With ``S`` = 0 fold units are not spaced, and the east
 stream is exactly that of release 1.2.
 
-When a fold unit is ready, is held by the spacing alone, a credit is in hand and
-nothing else waits, its first beat leaves exactly ``16 S`` cycles after the previous
-fold unit's first beat. If a host unit or a reply takes the boundary meanwhile, the fold
+When a fold unit is ready, is held by the spacing alone, a credit is in hand, nothing
+else waits and no drain writes the head's reorder pair, its first beat leaves exactly
+``16 S`` cycles after the previous fold unit's first beat (``S`` of 9 or more). If a host unit or a reply takes the boundary meanwhile, the fold
 unit goes at the first boundary after that unit at which the interval has passed.
 
 At a unit boundary a fold unit counts as ready only if its first beat, read in the
