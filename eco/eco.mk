@@ -99,3 +99,25 @@ $(ECO_FLOW_BUILD)/final.gds: $(ECO_FLOW_BUILD)/final.def flow/merge_gds.py flow/
 	klayout -zz -r flow/picture.py -rd def=$(ECO_FLOW_BUILD)/final.def -rd out=$(ECO_FLOW_BUILD)/layout.png \
 	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(ECO_FLOW_BUILD)/6_picture.log 2>&1
 	mv $(ECO_FLOW_BUILD)/final.new.gds $@
+
+# The views and the project's own checks of the ECO's layout run in a second
+# make on its folder, with its patched sources, and its stage outputs are taken
+# as built.
+ECO_XCHECK_SOURCES := $(patsubst %,$(ECO_SRC)/%,$(RTL_FILES) $(sort $(wildcard macros/*.sv)))
+ECO_LAYOUT_VARS := FLOW_BUILD=$(ECO_FLOW_BUILD) VIEWS_BUILD=$(ECO_BUILD)/views SCAN_BUILD=$(ECO_BUILD)/scan \
+    XCHECK_BUILD=$(ECO_BUILD)/xcheck XCHECK_SOURCES="$(ECO_XCHECK_SOURCES)" \
+    -o $(ECO_FLOW_BUILD)/final.def -o $(ECO_FLOW_BUILD)/final.gds
+
+# equivalence of the ECO's routed netlist with the patched RTL, and the check
+# seen to fail on release 1.2's routed netlist against the same RTL
+.PHONY: eco-equiv eco-equiv-selftest
+ECO_EQUIV_VARS = EQUIV_BUILD=$(ECO_BUILD)/equiv EQUIV_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_FLOW_BUILD=$(ECO_FLOW_BUILD)
+
+eco-equiv: $(ECO_FLOW_BUILD)/final.def $(ECO_SRC)/applied
+	$(MAKE) $(ECO_EQUIV_VARS) -o $(ECO_FLOW_BUILD)/final.def equiv
+
+eco-equiv-selftest: $(FLOW_BUILD)/final.def $(ECO_SRC)/applied
+	$(MAKE) EQUIV_BUILD=$(ECO_BUILD)/equiv_selftest EQUIV_RTL_FILES="$(ECO_RTL_FILES)" \
+	    EQUIV_NETLIST=$(FLOW_BUILD)/final.v -o $(FLOW_BUILD)/final.def equiv; \
+	    test $$? -ne 0 && test "$$(cat $(ECO_BUILD)/equiv_selftest/netlist/status)" -eq $(EQUIV_DIFFERS) \
+	    && echo "PASS: the check finds release 1.2's netlist unequal to the patched RTL"
