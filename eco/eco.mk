@@ -97,7 +97,8 @@ $(ECO_FLOW_BUILD)/final.gds: $(ECO_FLOW_BUILD)/final.def flow/merge_gds.py flow/
 	    -rd out=$(ECO_FLOW_BUILD)/final.new.gds -rd platform=$(FLOW_HOME)/platforms/asap7 -rd 'empty=fake.*' \
 	    > $(ECO_FLOW_BUILD)/6_gds.log 2>&1
 	klayout -zz -r flow/picture.py -rd def=$(ECO_FLOW_BUILD)/final.def -rd out=$(ECO_FLOW_BUILD)/layout.png \
-	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(ECO_FLOW_BUILD)/6_picture.log 2>&1
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd mark=$(ECO_FLOW_BUILD)/eco_cells.txt \
+	    > $(ECO_FLOW_BUILD)/6_picture.log 2>&1
 	mv $(ECO_FLOW_BUILD)/final.new.gds $@
 
 # The views and the project's own checks of the ECO's layout run in a second

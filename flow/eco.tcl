@@ -698,6 +698,7 @@ write_choice_slack final
 
 # before and after
 set added 0
+set added_names {}
 set resized 0
 set moved 0
 foreach inst [$block getInsts] {
@@ -708,6 +709,7 @@ foreach inst [$block getInsts] {
     }
     if {![dict exists $start_cells $name]} {
         incr added
+        lappend added_names $name
         continue
     }
     lassign [dict get $start_cells $name] location start_master
@@ -720,6 +722,9 @@ foreach inst [$block getInsts] {
 }
 puts $report "cells added $added removed [llength $swept] resized $resized moved $moved nets rerouted $rerouted"
 puts $report "fill cells removed [llength $fill_removed]"
+set added_file [open $build/eco_cells.txt w]
+puts $added_file [join [lsort $added_names] \n]
+close $added_file
 close $report
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

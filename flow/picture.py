@@ -1,4 +1,4 @@
-# klayout -zz -r flow/picture.py -rd def=DEF -rd out=PNG -rd platform=DIR
+# klayout -zz -r flow/picture.py -rd def=DEF -rd out=PNG -rd platform=DIR [-rd mark=NAMES]
 import collections
 import glob
 import re
@@ -219,6 +219,7 @@ pin_colours = {"request": "#2a9d8f", "return": "#8c5a2b", "host": "#c62828", "pr
                "clocks": "#000000", "resets": "#ff7f0e", "scan in": "#7f7f7f", "scan out": "#7f7f7f",
                "scan enable, test mode": "#7f7f7f"}
 pin_layers = {group: layer(colour) for group, colour in pin_colours.items()}
+mark_layer = layer("#d00000", "#d00000", 1)
 halo_layer = layer("#ffffff")
 mux_layer = layer("#000000")
 text_layer = layer("#202020")
@@ -268,6 +269,16 @@ for name, unit in cells.items():
 for box, label in macros:
     macro_layer.insert(box)
     fitted(label, box)
+
+# cells that an ECO added, drawn larger than they are so that they show
+marked = []
+if "mark" in globals():
+    with open(globals()["mark"]) as handle:
+        marked = [line.strip() for line in handle if line.strip()]
+    for name in marked:
+        if name not in components:
+            fail(f"marked cell {name} is not in the layout")
+        mark_layer.insert(outline(*components[name]).enlarged(0.6, 0.6))
 
 # pins as ticks outside the die, every clock pin named and the interfaces
 # labelled at their middle
@@ -326,7 +337,10 @@ write(f"fold_engine {die.width():.2f} x {die.height():.2f} um", pya.DPoint(x, y)
 entries = ["", "cells by unit"]
 placed_units = set(unit or "top level" for unit in cells.values())
 entries += [(unit_layers[unit], unit) for unit in unit_colours if unit in placed_units]
-entries += ["", (macro_layer, "macro"), (mux_layer, "clock mux"), "", "pins"]
+entries += ["", (macro_layer, "macro"), (mux_layer, "clock mux")]
+if marked:
+    entries += [(mark_layer, f"ECO cells ({len(marked)})")]
+entries += ["", "pins"]
 entries += [(pin_layers[group], group) for group in ("request", "return", "host", "program", "clocks", "resets")]
 entries += [(pin_layers["scan in"], "scan and test")]
 for entry in entries:
