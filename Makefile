@@ -11,6 +11,7 @@ CONFIG := signoff/fold_engine.toml
 -include scripts/checks.mk
 -include tests/formal/formal.mk
 -include eco/eco.mk
+-include tests/capture/capture.mk
 
 .PHONY: help test model-test unit-test bench bench-mutants early check-floorplan ci signoff check-views check-views-selftest
 
@@ -57,7 +58,7 @@ ci:
 	$(MAKE) eco-src
 	$(MAKE) -j 2 -o $(ECO_SRC)/applied ci-function ci-layout
 
-ci-function: test xcheck eco-test
+ci-function: test xcheck eco-test capture-check
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco_function -j 6
 
