@@ -393,10 +393,15 @@ E1 was then checked against the RTL patch.
      - Random simulation can miss a rarely different input, and a reused gate could
        be wrong, so the ECO could keep release 1.2's function somewhere.
      - serious
-     - The plan fixes 4,096 vectors and the seed, and says what catches a wrong
-       patch: the equivalence check of the ECO's routed netlist against the patched
-       RTL, and sign-off's equiv and rtl checks.
-     - equivalence in CI and in ``make signoff``; sign-off's equiv and rtl
+     - Found true on the first trials: gates of the routed netlist rebuilt by
+       release 1.2's repair under their old names were reused, and 4,096 vectors
+       missed one changed input, so sign-off's equiv found 18 registers that
+       differed. The plan now takes the routed netlist as its reference, uses
+       65,536 vectors from fixed seeds, and checks itself by applying the patch to
+       the routed netlist in simulation under another seed; the equivalence checks
+       stay the proof.
+     - the plan's own check (fails with one changed input left out); sign-off's
+       equiv and rtl; equivalence of the routed netlist in CI
    * - E7
      - Many new sinks on one clock leaf, or on a leaf of a clock gate or a port
        register, move arrivals that the offset table and the port budgets rest on.

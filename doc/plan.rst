@@ -642,7 +642,8 @@ into release 1.2's routed database.
      - ``fold_elapsed``, 12 flops, 1 in the cycle after the read of a fold unit's
        first beat, then counting up each cycle and saturating at 4,095, and 4,095
        after the core reset; ``spacing_open``, 1 flop, loaded in every cycle with
-       ``S = 0 or next(fold_elapsed) >= 16 S - 1`` and set by the core reset; a
+       ``S = 0 or (fold_elapsed >= 16 S - 2 and no first beat read now)``, which
+       is ``next(fold_elapsed) >= 16 S - 1``, and set by the core reset; a
        fold unit is ready at a boundary only with ``spacing_open`` set; the reply
        register's bits 27:20 take the spacing
    * - top and host ingress
@@ -651,7 +652,9 @@ into release 1.2's routed database.
 The unit choice sees only the register ``spacing_open``, so the new logic adds one
 flop output and one AND term to the choice path. The comparison with ``16 S`` sits
 ahead of that register, in a path of its own from ``fold_elapsed`` and the parser's
-field. Because a new field is always followed by its configuration reply, which
+field, and it is made on the count itself, so that the read of a first beat, which
+comes late in the cycle from the credit and the reorder buffer, only clears the
+result. Because a new field is always followed by its configuration reply, which
 takes the next unit boundary, a fold unit is never chosen in the cycle after a
 change, and the register's one cycle of delay is never seen at the port. With
 ``fold_elapsed`` at ``c - r`` in cycle ``c`` after a first read in cycle ``r``, the
@@ -662,20 +665,27 @@ flops are scan flops on the ungated core clock, like their neighbours.
 ECO method
 ~~~~~~~~~~
 
-No tool computes a functional patch, so the stage builds one from three netlists:
-release 1.2's synthesized netlist, the patched copy's synthesized netlist and
-release 1.2's routed netlist.
+No tool computes a functional patch, so the stage builds one from two netlists: the
+patched copy's synthesized netlist and release 1.2's routed netlist. The routed
+netlist is the reference rather than release 1.2's synthesized one, because the
+layout's timing repair rebuilt some gates under their old names, so that a gate
+name no longer stands for the same function (2 of 3,956 gates in a sample of
+release 1.2).
 
 - Every register input, clock-gate enable, macro input and output port of the
   patched netlist is simulated from the same random values at the register
-  outputs, macro outputs and input ports of both synthesized netlists, which carry
-  the same register names. An input whose value differs, or whose register is new,
-  is changed.
+  outputs, macro outputs and input ports of both netlists, which carry the same
+  register names, over 65,536 vectors. An input whose value differs, or whose
+  register is new, is changed. The scan outputs, which the layout rewired, are not
+  compared.
 - The cone of each changed input is copied from the patched netlist down to its
-  register outputs. A gate of the cone is not copied where release 1.2 already
-  computes the same function: the same gate on the same inputs, or a gate found by
-  its simulated value and then shown equal by exhaustive simulation over the
-  leaves of both (at most 18). The routed database provides that gate's output.
+  register outputs. A gate of the cone is not copied where the routed netlist
+  already computes the same function: the same gate on the same inputs, or a gate
+  found by its simulated value and then shown equal by exhaustive simulation over
+  the leaves of both (at most 20).
+- The plan is then applied to the routed netlist in simulation, and every input
+  must give the patched netlist's value under vectors of another seed, or the stage
+  stops. With one changed input left out on purpose it stops.
 - The new registers take their synthesized drive and threshold voltage as scan
   flops. Each is clocked from the clock net of the nearest released register that
   shares its clock net in the patched netlist, which is a leaf of the ungated
@@ -707,8 +717,7 @@ Random simulation can miss an input that differs only in a rare state, and a gat
 reused in error would also leave release 1.2's function in place. Neither passes
 unseen: the equivalence check proves the ECO's routed netlist equal to the patched
 RTL, and sign-off's equiv and rtl checks compare it with the patched netlist and RTL.
-The simulation uses 4,096 vectors from a fixed seed, so every build gives the same
-plan. Its own targets, from the first trial of the stage, are given in the
+The simulation uses fixed seeds, so every build gives the same plan. Its own targets, from the first trial of the stage, are given in the
 ECO's sign-off configuration as goals.
 
 RTL freeze and outline

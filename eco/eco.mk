@@ -49,11 +49,14 @@ eco-bench: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
 
 # The ECO on release 1.2's routed database, as the flow builds it: the patch
-# plan from the two netlists and the routed one, then the stage itself.
+# plan from the patched netlist and the routed one, then the stage itself.
 ECO_FLOW_BUILD := $(ECO_BUILD)/flow
 ECO_PREFIX := eco1
+
+# setup margin of the first repair, on estimated wires, for the extraction
+export ECO_SETUP_MARGIN := 15
 ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_TT_nldm_2*.lib*))
-ECO_PLAN_INPUTS := $(SYNTH_NETLIST) $(ECO_SYNTH_BUILD)/fold_engine.v $(FLOW_BUILD)/final.v scripts/eco_cones.py
+ECO_PLAN_INPUTS := $(ECO_SYNTH_BUILD)/fold_engine.v $(FLOW_BUILD)/final.v scripts/eco_cones.py
 ECO_STAGE_INPUTS := $(ECO_FLOW_BUILD)/plan.txt $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/chains.txt \
     constraints/func.sdc constraints/shift.sdc flow/corners.tcl flow/clocks.tcl flow/extract.tcl flow/eco.tcl $(FLOW_HOOKS)
 ECO_TIMED = /usr/bin/time -f '$(1) %e s %M kB' -a -o $(ECO_FLOW_BUILD)/runtime.txt
@@ -62,11 +65,11 @@ ECO_TIMED = /usr/bin/time -f '$(1) %e s %M kB' -a -o $(ECO_FLOW_BUILD)/runtime.t
 
 eco-plan: $(ECO_FLOW_BUILD)/plan.txt
 
-$(ECO_FLOW_BUILD)/plan.hash: FORCE $(SYNTH_NETLIST) $(ECO_SYNTH_BUILD)/fold_engine.v $(FLOW_BUILD)/final.def
+$(ECO_FLOW_BUILD)/plan.hash: FORCE $(ECO_SYNTH_BUILD)/fold_engine.v $(FLOW_BUILD)/final.def
 	$(call content_hash,$(ECO_PLAN_INPUTS),$(ECO_PREFIX))
 
 $(ECO_FLOW_BUILD)/plan.txt: $(ECO_FLOW_BUILD)/plan.hash
-	$(call ECO_TIMED,plan) $(PYTHON) scripts/eco_cones.py --released $(SYNTH_NETLIST) \
+	$(call ECO_TIMED,plan) $(PYTHON) scripts/eco_cones.py \
 	    --patched $(ECO_SYNTH_BUILD)/fold_engine.v --routed $(FLOW_BUILD)/final.v \
 	    --liberty $(ECO_LIBERTY) --prefix $(ECO_PREFIX) \
 	    --plan $@.new --report $(ECO_FLOW_BUILD)/plan.json > $(ECO_FLOW_BUILD)/plan.log 2>&1
@@ -75,13 +78,12 @@ $(ECO_FLOW_BUILD)/plan.txt: $(ECO_FLOW_BUILD)/plan.hash
 eco: $(ECO_FLOW_BUILD)/final.gds
 
 $(ECO_FLOW_BUILD)/eco.hash: FORCE $(ECO_FLOW_BUILD)/plan.txt
-	$(call content_hash,$(ECO_STAGE_INPUTS),$(THREADS) $(ECO_PREFIX) $(ROUTE_SETTINGS))
+	$(call content_hash,$(ECO_STAGE_INPUTS),$(THREADS) $(ECO_PREFIX) $(ECO_SETUP_MARGIN) $(ROUTE_SETTINGS))
 
 $(ECO_FLOW_BUILD)/final.def: $(ECO_FLOW_BUILD)/eco.hash
 	cp $(FLOW_BUILD)/4_cts_macros.txt $(ECO_FLOW_BUILD)/4_cts_macros.txt
 	FLOW_BUILD=$(ECO_FLOW_BUILD) ECO_START=$(FLOW_BUILD) ECO_PLAN=$(ECO_FLOW_BUILD)/plan.txt ECO_PREFIX=$(ECO_PREFIX) \
 	    $(call ECO_TIMED,eco) $(PNR_RUN) flow/eco.tcl > $(ECO_FLOW_BUILD)/eco.log 2>&1
-	$(ECO_FROZEN_CHECK)
 
 # the configuration's [frozen] exceptions against the cells that the stage swept
 # and the registers that it added to the tree
@@ -92,7 +94,8 @@ ECO_FROZEN_CHECK = $(PYTHON) scripts/eco_frozen_check.py --config $(ECO_CONFIG) 
 eco-frozen-check: $(ECO_FLOW_BUILD)/final.def
 	$(ECO_FROZEN_CHECK)
 
-$(ECO_FLOW_BUILD)/final.gds: $(ECO_FLOW_BUILD)/final.def flow/merge_gds.py flow/picture.py
+$(ECO_FLOW_BUILD)/final.gds: $(ECO_FLOW_BUILD)/final.def flow/merge_gds.py flow/picture.py $(ECO_CONFIG)
+	$(ECO_FROZEN_CHECK)
 	$(call ECO_TIMED,gds) klayout -zz -r flow/merge_gds.py -rd def=$(ECO_FLOW_BUILD)/final.def \
 	    -rd out=$(ECO_FLOW_BUILD)/final.new.gds -rd platform=$(FLOW_HOME)/platforms/asap7 -rd 'empty=fake.*' \
 	    > $(ECO_FLOW_BUILD)/6_gds.log 2>&1

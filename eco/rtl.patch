@@ -12,7 +12,7 @@
    output logic         config_reply_taken,
  
    input  logic         host_unit_ready,
-@@ -86,6 +87,30 @@
+@@ -86,6 +87,37 @@
    assign beat_issue = fold_issue || host_issue || status_issue;
    assign issue_last = status_issue || beat == final_beat;
  
@@ -22,28 +22,35 @@
 +  // always followed by its reply, which takes the next boundary.
 +  logic        fold_first_read;
 +  logic [11:0] fold_elapsed;
-+  logic [11:0] fold_elapsed_next;
++  logic        spacing_reached;
 +  logic        spacing_open;
 +  logic        fold_ready;
 +
 +  assign fold_first_read = fold_issue && beat == 7'd0;
-+  assign fold_elapsed_next = fold_first_read ? 12'd1 : fold_elapsed + 12'(fold_elapsed != 12'hfff);
 +  assign fold_ready = head_ready && spacing_open;
++
++  // next count at least 16 S - 1, compared on the count itself so that the
++  // read of a first beat, late in the cycle, only clears the result
++  assign spacing_reached = fold_elapsed >= {config_spacing - 8'd1, 4'he};
 +
 +  always_ff @(posedge clk) begin
 +    if (core_reset) begin
 +      fold_elapsed <= 12'hfff;
 +      spacing_open <= 1'b1;
 +    end else begin
-+      fold_elapsed <= fold_elapsed_next;
-+      spacing_open <= config_spacing == 8'd0 || fold_elapsed_next >= {config_spacing - 8'd1, 4'hf};
++      if (fold_first_read) begin
++        fold_elapsed <= 12'd1;
++      end else if (fold_elapsed != 12'hfff) begin
++        fold_elapsed <= fold_elapsed + 12'd1;
++      end
++      spacing_open <= config_spacing == 8'd0 || (spacing_reached && !fold_first_read);
 +    end
 +  end
 +
    always_ff @(posedge clk) begin
      if (core_reset) begin
        credit_return <= 1'b0;
-@@ -119,7 +144,7 @@
+@@ -119,7 +151,7 @@
            end else if (config_reply_valid) begin
              unit <= UNIT_STATUS;
              reply_wordline <= 1'b0;
@@ -52,7 +59,7 @@
              unit <= UNIT_FOLD;
              final_beat <= 7'd127;
              await_status <= head_wordline_last;
-@@ -232,7 +257,7 @@
+@@ -232,7 +264,7 @@
        end else begin
          reply_type <= REPLY_CONFIG;
          reply_id <= config_reply_id;

@@ -117,9 +117,11 @@ global_route -start_incremental
 
 # nets whose pins change, for rerouting
 set touched [dict create]
+set changeable [dict create]
 proc touch {net} {
     if {$net ne "NULL"} {
         dict set ::touched [$net getName] 1
+        dict set ::changeable [$net getName] 1
     }
 }
 
@@ -579,78 +581,83 @@ detailed_placement
 
 # Repair reaches only what the change added: the start's cells and the nets
 # that the change left alone are untouchable. Nets keep the start's extraction,
-# and those whose pins changed take estimates.
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
-foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
-        $net setDoNotTouch 1
-    }
-}
-set before [lsort [lmap inst [$block getInsts] { $inst getName }]]
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
-repair_timing -setup -skip_last_gasp
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-set_dont_use {HB*xp67_ASAP7_75t_*}
-set repair_insts {}
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-    if {[lsearch -exact -sorted $before [$inst getName]] < 0} {
-        lappend new_insts $inst
-        lappend repair_insts $inst
-        foreach iterm [$inst getITerms] {
-            touch [$iterm getNet]
+# and those whose pins changed take estimates until they are extracted.
+proc repair_new {setup_margin hold_margin} {
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
         }
     }
+    foreach net [$::block getNets] {
+        if {![dict exists $::changeable [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+            $net setDoNotTouch 1
+        }
+    }
+    set before [lsort [lmap inst [$::block getInsts] { $inst getName }]]
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use {HB*xp67_ASAP7_75t_*}
+    set added {}
+    foreach inst [$::block getInsts] {
+        $inst setDoNotTouch 0
+        if {[lsearch -exact -sorted $before [$inst getName]] < 0} {
+            lappend ::new_insts $inst
+            lappend added $inst
+            foreach iterm [$inst getITerms] {
+                touch [$iterm getNet]
+            }
+        }
+    }
+    foreach net [$::block getNets] {
+        $net setDoNotTouch 0
+    }
+    puts $::report "repair added [llength $added] cells"
+    clear_fill $added 1.0
+    detailed_placement
 }
-foreach net [$block getNets] {
-    $net setDoNotTouch 0
+
+# wires only on nets whose pins changed or moved
+proc reroute_touched {} {
+    dict for {name flag} $::touched {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set ::rerouted $name 1
+    }
+    global_route -end_incremental
+    detailed_route \
+        -output_drc $::build/eco_route_drc.rpt \
+        -bottom_routing_layer M2 \
+        -top_routing_layer M7 \
+        -or_seed 1
 }
-puts $report "repair added [llength $repair_insts] cells"
-clear_fill $repair_insts 1.0
-detailed_placement
+
+set rerouted [dict create]
+repair_new $::env(ECO_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN)
+reroute_touched
+
+# A second round repairs what the new wires, now extracted as sign-off
+# extracts, still miss.
+write_def $build/eco_round.def
+extract_as_signoff $build/eco_round.def $build/eco_round.spef
+write_slacks round
+set touched [dict create]
+global_route -start_incremental
+repair_new 0 $::env(ROUTE_HOLD_MARGIN)
+reroute_touched
+
 foreach name $locked {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
         $inst setPlacementStatus PLACED
     }
 }
-
-# wires only on nets whose pins changed or moved
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_cells $name]} {
-        continue
-    }
-    lassign [dict get $start_cells $name] location master
-    if {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} {
-        foreach iterm [$inst getITerms] {
-            touch [$iterm getNet]
-        }
-    }
-}
-set rerouted 0
-dict for {name flag} $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-global_route -end_incremental
-
-detailed_route \
-    -output_drc $build/eco_route_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -or_seed 1
 
 filler_placement {DECAPx* FILLER*}
 global_connect
@@ -720,7 +727,7 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
-puts $report "cells added $added removed [llength $swept] resized $resized moved $moved nets rerouted $rerouted"
+puts $report "cells added $added removed [llength $swept] resized $resized moved $moved nets rerouted [dict size $rerouted]"
 puts $report "fill cells removed [llength $fill_removed]"
 set added_file [open $build/eco_cells.txt w]
 puts $added_file [join [lsort $added_names] \n]

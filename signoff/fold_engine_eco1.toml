@@ -74,13 +74,15 @@ start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     "u_egress.fold_elapsed*", "u_egress.spacing_open*", "u_host_ingress.u_parser.config_spacing*",
-    "_088547_", "_088595_", "_088596_", "_088597_", "_088598_", "_088599_", "_088600_",
-    "_088601_", "_088602_", "_103685_", "_104175_", "_114838_", "_114839_", "_114904_",
-    "_115030_", "_115031_", "_115032_", "_115033_", "_115034_", "_115497_", "_115498_",
-    "_115499_", "_115500_", "_115501_", "_115502_", "_115503_", "_115504_", "_115505_",
-    "_115506_", "_115507_", "_115508_", "_115509_", "_115510_", "_115656_", "_115657_",
-    "_120357_", "_120358_", "_120359_", "_120360_", "load_slew61549", "load_slew61550",
-    "load_slew61552", "remap68033", "remap68120", "remap68146", "remap68147"
+    "_088595_", "_088596_", "_088597_", "_088598_", "_088599_", "_088600_", "_088601_",
+    "_088602_", "_103684_", "_103685_", "_104175_", "_114838_", "_114839_", "_114869_",
+    "_114870_", "_114873_", "_114904_", "_115029_", "_115030_", "_115031_", "_115032_",
+    "_115033_", "_115034_", "_115035_", "_115037_", "_115497_", "_115498_", "_115499_",
+    "_115500_", "_115501_", "_115502_", "_115503_", "_115504_", "_115505_", "_115506_",
+    "_115507_", "_115508_", "_115509_", "_115510_", "_115656_", "_115657_", "_120357_",
+    "_120358_", "_120359_", "_120360_", "load_slew61549", "load_slew61550",
+    "load_slew61552", "rebuffer66354", "remap67925", "remap68033", "remap68055",
+    "remap68056", "remap68120", "remap68146", "remap68147"
 ]
 reason = "The 21 registers of the fold spacing join the core_clk tree as new sinks, and the gates listed by name are the cones of the changed register inputs that the change leaves without a load, swept by the ECO stage (its report lists them; make eco checks this list against it)."
 
