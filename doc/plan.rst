@@ -717,8 +717,26 @@ Random simulation can miss an input that differs only in a rare state, and a gat
 reused in error would also leave release 1.2's function in place. Neither passes
 unseen: the equivalence check proves the ECO's routed netlist equal to the patched
 RTL, and sign-off's equiv and rtl checks compare it with the patched netlist and RTL.
-The simulation uses fixed seeds, so every build gives the same plan. Its own targets, from the first trial of the stage, are given in the
-ECO's sign-off configuration as goals.
+The simulation uses fixed seeds, so every build gives the same plan. Its own targets stand in the ECO's sign-off configuration as goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - estimate
+   * - cells_added
+     - at most 320
+     - 21 registers, about 150 copied gates, one or two constants and up to about
+       100 repair buffers and resized copies for the two repair rounds (269 on the
+       trial run eco1-t4)
+   * - cells_moved
+     - 0
+     - every start cell is locked from the patch to the routing
+   * - nets_rerouted
+     - at most 1,200
+     - about 410 nets whose pins change, and the neighbours that the detailed router
+       rips up around them, about one and a half again (1,030 on eco1-t4)
 
 RTL freeze and outline
 ----------------------

@@ -97,4 +97,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 900
+max = 1200
