@@ -16,6 +16,37 @@ was built by ``make signoff`` from the files of commit 5c47cbd with the RTL froz
 pin order, the LEF's supply pins and the scan check's chain table of both runs were
 compared and are the same. Each table of figures names its run.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the fold spacing (interface manual, Fold spacing) to release 1.2 by a
+functional ECO on release 1.2's routed database. For the top level nothing changes at
+the block's edge: the outline, the pins and their order, the supply pins, the LEF
+abstract and the port budgets are those of release 1.2, and sign-off's frozen check
+holds the pins, pin order, outline, placement and clock tree to release 1.2's
+database. The ECO adds 269 cells and 21 registers in the channel between the reorder
+pairs and the south lanes, removes 56, and moves none.
+
+What the top level takes anew:
+
+- the netlist, GDS and parasitics of the ECO's layout, and the Liberty views of SS, TT
+  and FF written from it, whose arcs move by the new logic's few picoseconds at the
+  egress;
+- the configuration field in bits 27:20, which release 1.2 ignored. A controller
+  that filled those bits must clear them, or it gets that spacing. With a spacing
+  set, at most 32 wordlines may be outstanding whenever host writes or a later
+  configuration packet must not wait behind fold jobs (interface manual, Integration
+  rules);
+- the east stream's fold rate, which the spacing bounds: the east receiver sees
+  fold units at least ``16 S`` core cycles apart, and ``return_ready`` stays low while
+  they are held, as when credits are withheld.
+
+The new registers are core_clk scan flops. Each joined a core_clk chain ahead of a
+flop beside it, so chains 3 to 13 are one or two flops longer (735 flops at most,
+against 733), and the scan check's chain table is that of the ECO's layout. The
+clock tree gained 21 sinks on leaves that clock neither a gate nor a port register.
+
+
 Placement
 ---------
 

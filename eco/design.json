@@ -88,9 +88,8 @@
    "+test=errors",
    "+test=returns",
    "+test=window",
-   "+test=host",
-   "+test=test_mode",
-   "+test=spacing"
+   "+test=host +spacing",
+   "+test=test_mode"
   ]
  },
  "spec": "doc/plan.rst",

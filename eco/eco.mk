@@ -22,7 +22,6 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/src.hash
 	mkdir -p $(ECO_SRC)
 	tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do \
-	    test -s $$patch || continue; \
 	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; \
 	done
 	touch $@
