@@ -729,14 +729,14 @@ The simulation uses fixed seeds, so every build gives the same plan. Its own tar
      - at most 320
      - 21 registers, about 150 copied gates, one or two constants and up to about
        100 repair buffers and resized copies for the two repair rounds (269 on the
-       trial run eco1-t4)
+       trial run eco1-t6)
    * - cells_moved
      - 0
      - every start cell is locked from the patch to the routing
    * - nets_rerouted
      - at most 1,200
      - about 410 nets whose pins change, and the neighbours that the detailed router
-       rips up around them, about one and a half again (1,030 on eco1-t4)
+       rips up around them, about one and a half again (1,030 on eco1-t6)
 
 RTL freeze and outline
 ----------------------
