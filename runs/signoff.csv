@@ -15,3 +15,20 @@ fold_engine,setup_slack_ns,0.019324
 fold_engine,synth_cells,67612
 fold_engine,timed_endpoints,48934
 fold_engine,wire_length_um,1.20332e+06
+fold_engine_eco1,bench_codeword_cycles,195
+fold_engine_eco1,bench_fold_spacing_cycles,256
+fold_engine_eco1,bench_mixed_codeword_cycles,229
+fold_engine_eco1,bench_sustained_codeword_cycles,226
+fold_engine_eco1,cell_area_um2,11109.9
+fold_engine_eco1,core_area_um2,45722.9
+fold_engine_eco1,die_area_um2,47701.1
+fold_engine_eco1,excepted_endpoints,154
+fold_engine_eco1,exceptions,21
+fold_engine_eco1,hold_slack_ns,0.006271
+fold_engine_eco1,max_delays_ns,12.959
+fold_engine_eco1,period_ns,0.709
+fold_engine_eco1,power_mw,80.7326
+fold_engine_eco1,setup_slack_ns,0.019201
+fold_engine_eco1,synth_cells,67916
+fold_engine_eco1,timed_endpoints,49018
+fold_engine_eco1,wire_length_um,1.20735e+06
