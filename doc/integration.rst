@@ -24,8 +24,11 @@ functional ECO on release 1.2's routed database. For the top level nothing chang
 the block's edge: the outline, the pins and their order, the supply pins, the LEF
 abstract and the port budgets are those of release 1.2, and sign-off's frozen check
 holds the pins, pin order, outline, placement and clock tree to release 1.2's
-database. The ECO adds 269 cells and 21 registers in the channel between the reorder
-pairs and the south lanes, removes 56, and moves none.
+database. The ECO adds 269 cells, 21 of them registers, in the channel between the
+reorder pairs and the south lanes, removes 56, and moves none (run r15). Run r15's
+figures that the tables below give for run r14 are the same or within a few tenths of
+a picosecond: insertion 354.8 and 361.0 ps, skew 33.4 ps, every macro clock pin within
+4.2 ps of schedule, IR drop 1.82% and 1.30%, power 80.7 mW (estimates).
 
 What the top level takes anew:
 

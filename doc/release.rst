@@ -1,5 +1,107 @@
+Release notes
+=============
+
+Release 1.3
+-----------
+
+Release 1.3 of the fold engine is the block of run r15: commit 2e423c1, built by
+``make signoff`` from committed files in a clean checkout. It is release 1.2 with one
+function added, the fold spacing (interface manual, Fold spacing), by a functional ECO
+on release 1.2's routed database. The release's documents are those of the commit that
+the README names.
+
+Against release 1.2 it differs in:
+
+- Function: configuration bits 27:20 set the fold spacing ``S``, and the egress starts
+  a fold unit no sooner than ``16 S`` core cycles after the previous one, without
+  holding host units or status replies. The configuration-applied reply carries bits
+  27:0. With ``S`` = 0 the east stream is that of release 1.2.
+- RTL: unchanged in rtl/. The change is eco/rtl.patch (host parser, host ingress,
+  top, egress: 21 new registers), applied to a copy and synthesized with release
+  1.2's script.
+- Testbench and unit tests: unchanged in tb/ and tests/. eco/bench.patch keeps every
+  run and check of release 1.2 and appends the spacing scenario to the host run,
+  since sign-off allows twelve runs; the egress unit test covers every boundary case.
+- Layout: release 1.2's routed database with 269 cells added and 56 swept, none
+  moved or resized, the new registers on core_clk leaves and chains, 1,030 nets
+  rerouted (the plan, Functional ECO of release 1.3; runs/eco1-r15.rst).
+- Sign-off: signoff/fold_engine_eco1.toml, with the same locked limits, a frozen table
+  on release 1.2's database and the ECO's goals.
+- Tests: a capture check of the macros' read data (tests/capture/, design review G4).
+
+Release 1.2 rebuilds from the same checkout (``make signoff RELEASE=1.2``), and release
+1.1 from commit 8c3d2ce.
+
+Figures of run r15
+~~~~~~~~~~~~~~~~~~
+
+All figures are from run r15's whole sign-off of the ECO's configuration and the
+project's own checks on the same build; power, drop and timing at the macros rest on
+the macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - run r15 (run r14)
+   * - fold spacing, smallest interval at ``S`` = 16
+     - 256 core cycles
+     - 256 (144 at 9, 4,080 at 255)
+   * - power on the workload at TT, spacing 0
+     - within 2% of 80.6 mW
+     - 80.7 mW (80.6)
+   * - setup at SS with OCV, func and shift
+     - met
+     - +19.2 ps, +4.55 ns (+19.3 ps, +4.55 ns)
+   * - hold at SS, TT and FF
+     - met
+     - func +21.8, +14.0 and +6.7 ps; shift +18.2, +14.0 and +6.3 ps (func +21.9,
+       +13.8, +6.7; shift +17.8, +13.7, +6.1)
+   * - core_clk insertion at SS, skew, offsets
+     - at most 380 ps, 60 ps, within 15 ps of schedule
+     - 354.8 ps (func), 361.0 ps (shift), 33.4 ps, within 4.2 ps (354.8, 361.0, 33.5,
+       3.9)
+   * - hold buffers, SLVT share
+     - under 7% of cell area, at most 35% of cells
+     - 1.16%, 7.53% (1.16%, 7.44%)
+   * - static IR drop
+     - at most 3% per rail
+     - 1.82% (VDD), 1.30% (VSS)
+   * - router violations, deck markers
+     - 0
+     - 0, 0 (100 of 496 windows)
+   * - ECO: cells added, moved; nets rerouted
+     - at most 320, 0; at most 1,200
+     - 269, 0; 1,030
+   * - placed cells
+     - about 82,000
+     - 77,723 (77,510)
+   * - throughput, sustained rate, three-iteration codewords
+     - at most 225; the return port's rate; not specified
+     - 195, 226, 229
+   * - coverage, mutants
+     - sign-off's bars
+     - 98.3% of lines, 96.2% of branches; 26 of 30 and 16 of 20
+
+``make ci`` in a clean clone of 3d6f5ec passed every step in 2,136 s, with a whole
+sign-off sharing the machine; the equivalence check proved the ECO's routed netlist
+equal to the patched RTL.
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Those of release 1.2 below, apart from design review G4, which the capture check
+  now covers.
+- With a spacing set, a fold job waiting for a wordline entry holds the host writes and
+  configuration packets behind it; the specification states it with an integration
+  rule, and no bench run waits that long (design review E4).
+- The holding registers of the return dispatcher, the host parser and both buffer
+  write sides stay ungated; a later base revision can give those modules a test
+  enable.
+
 Release 1.2
-===========
+-----------
 
 Release 1.2 of the fold engine is the block of run r14: the RTL of commit 01b38d5,
 the flow of commit 5c47cbd and the testbench of commit cad802e, built by
@@ -26,7 +128,7 @@ clean clone, with build/ a link to an empty folder outside it, and ``make signof
 rebuild its layout, whose DEF and netlist CI reproduced bit for bit.
 
 Contents
---------
+~~~~~~~~
 
 - RTL of the fold engine at four lanes, with the shift law that steps every 64
   column blocks (minimum distance 6), frozen at 01b38d5.
@@ -39,7 +141,7 @@ Contents
 - Sign-off configuration with the locked limits, and the runs' record in runs/.
 
 Figures of run r14
-------------------
+~~~~~~~~~~~~~~~~~~
 
 All figures are from run r14's whole sign-off and the project's own checks on the
 same build; power, drop and timing at the macros rest on the macros' typical-only
@@ -108,7 +210,7 @@ PASS, 28 items, own checks pass) and the release run with sign-off's release bar
 (SIGNOFF PASS, 29 items, the record compared).
 
 Open items
-----------
+~~~~~~~~~~
 
 - Mutants 24, 31 and 94 of the main draw are proved equivalent only under three rules
   of the lanes, the reorder buffer and the return path. The rule on fresh queries is
@@ -122,7 +224,7 @@ Open items
 - Sign-off's DRC deck samples 100 of 496 windows in each draw.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - Three errors on one of the 42,496 codewords of weight 6 can converge to it without a
   failed flag; in 20,000 random patterns each of 8 and 16 errors none did.

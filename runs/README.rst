@@ -161,6 +161,24 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - 0
      - 0 router, 0 deck markers
      - 29,984 (77,510 cells)
+   * - eco1-t6
+     - working checkout of dc330c5 (the ECO on r14's database)
+     - ECO stage, GDS, sign-off's layout checks
+     - +19.2
+     - 0
+     - +6.3 (FF, shift)
+     - 0
+     - 0 router, 0 deck markers
+     - 30,010 (77,723 cells)
+   * - r15
+     - 2e423c1 (RTL 01b38d5 with eco/rtl.patch, flow 5c47cbd with the ECO stage)
+     - routed, ECO, GDS, views, whole sign-off, release run
+     - +19.2
+     - 0
+     - +6.3 (FF, shift)
+     - 0
+     - 0 router, 0 deck markers
+     - 30,010 (77,723 cells)
 
 Records:
 
@@ -184,3 +202,6 @@ Records:
 - r14-power.rst (runs r14-t1 to r14-t5 and r14): release 1.2, the macro clocks gated by their accesses, the holding
   registers gated, placement without trial repairs and the extraction that agrees
   with sign-off's, with the power before and after and the release run of r14.
+- eco1-r15.rst (trials eco1-t1 to eco1-t6 and r15): release 1.3, the fold spacing by
+  ECO on r14's routed database, with the plan's faults that sign-off's equivalence
+  found, the cells and nets it changed, and the timing before and after.

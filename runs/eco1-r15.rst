@@ -113,8 +113,54 @@ Trials
 Sign-off of r15
 ---------------
 
-See the README's table for the run's figures; sign-off's lines:
+The whole sign-off of the ECO's configuration, and the project's own checks on the
+ECO's layout (scan shift through the 16 chains, four-state reset of the patched RTL
+and of the ECO's netlist, clock check with 0 misses, area check, views check), all
+pass. Sign-off's summary lines, in the order they ended:
 
 ::
 
-   (filled from the run's output below)
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 50 s
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  grid         7 of 7 items passed, 63 s
+   PASS  structure    6 of 6 items passed, 78 s
+   PASS  design       14 of 14 items passed, 196 s
+   PASS  frozen       7 of 7 items passed, 365 s
+           note: placement: frozen.except allows 56 changes
+           note: clock_tree: frozen.except allows 21 changes
+   PASS  equiv        6 of 6 items passed, 367 s
+   PASS  bench        18 of 18 items passed, 457 s
+   PASS  rtl          6 of 6 items passed, 458 s
+   PASS  parasitics   3 of 3 items passed, 467 s
+   PASS  electrical   13 of 13 items passed, 468 s
+   PASS  slack        42 of 42 items passed, 475 s
+   PASS  corners      11 of 11 items passed, 481 s
+   PASS  crossings    6 of 6 items passed, 506 s
+   PASS  lvs          7 of 7 items passed, 531 s
+   PASS  macros       15 of 15 items passed, 787 s
+   PASS  coverage     3 of 3 items passed, 885 s
+   PASS  routing      6 of 6 items passed, 1126 s
+   PASS  power        6 of 6 items passed, 1599 s
+   PASS  gatesim      24 of 24 items passed, 1816 s
+   PASS  clocks       16 of 16 items passed, 1846 s
+   PASS  exceptions   3 of 3 items passed, 1846 s
+   PASS  constrained  19 of 19 items passed, 1846 s
+   PASS  sdc          23 of 23 items passed, 1847 s
+   PASS  ir           2 of 2 items passed, 1873 s
+   PASS  drc          3 of 3 items passed, 1972 s
+   PASS  mutants      2 of 2 items passed, 2199 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fold_engine_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   own checks exit 0, sign-off exit 0
+
+Power on the workload at TT is 80.73 mW against release 1.2's 80.64 mW (+0.1%, at
+spacing 0): macros 57.23, registers 9.52, clock tree 6.08, other logic 7.91, leakage
+2.58 (estimates). The mutant draw is that of release 1.2, with the same survivors (2,
+24, 27 and 31 over all modules, 92, 94, 104 and 105 in control logic); no mutant fell
+on the new logic, whose faults eco/README.rst lists with the tests that catch them.

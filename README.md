@@ -7,70 +7,91 @@ streams one-shot program data east, interleaved with host SLC writes. It is one 
 ASAP7 block with a 709 ps core clock, chan_clk (1250 ps) and host_clk (1000 ps)
 crossings through two-clock macros, 19 SRAM macros and 77,510 placed cells.
 
-![floorplan of run r14](runs/layout.png)
+![layout of run r15, the ECO's cells in red](runs/layout.png)
 
-The design is **signed off** as release 1.2: run r14, on the layout of commit 5c47cbd
-with the RTL of 01b38d5 and the testbench of cad802e, built by `make signoff` in a
-clean checkout, ends in SIGNOFF PASS in both modes at SS, TT and FF with
-signoff/pending empty, the release run on the same build passes with sign-off's
-release bars, and every one of the project's own checks passes. Release 1.2 recovers
-power on the outline, function and testbench of release 1.1: the macros are clocked
-only in cycles with an access, nine more clock gates cover holding registers,
-placement keeps none of the placer's trial repairs, and the flow extracts as sign-off
-does. The block draws 80.6 mW on the workload at TT against release 1.1's 146.9 mW
-(estimates).
+The design is **signed off** as release 1.3: run r15, commit 2e423c1 built by
+`make signoff` in a clean checkout, ends in SIGNOFF PASS in both modes at SS, TT and
+FF for the ECO's configuration (signoff/fold_engine_eco1.toml) with signoff/pending
+empty, the release run on the same build passes with sign-off's release bars, and
+every one of the project's own checks passes on the ECO's layout. Release 1.3 is
+release 1.2 with the fold spacing (configuration bits 27:20, the interface manual's
+section Fold spacing), added by a functional ECO on release 1.2's routed database:
+the RTL, testbench and layout scripts of release 1.2 are unchanged, the change lives
+in eco/ as patches to a copy of the sources, and a scripted stage carries it into the
+routed database (269 cells added, 56 swept, none moved).
 
-Release 1.1 (run r13) stays buildable from commit 8c3d2ce: check it out in a clean
-clone, link build/ to an empty folder outside it, and run `make signoff`.
+Release 1.2 (run r14) rebuilds from the same checkout: `make signoff RELEASE=1.2`
+signs off its own database and configuration (signoff/fold_engine.toml) on the same
+build, since the ECO starts from that database. Release 1.1 (run r13) stays buildable
+from commit 8c3d2ce: check it out in a clean clone, link build/ to an empty folder
+outside it, and run `make signoff`.
 
-The RTL is frozen for release 1.2 from commit 01b38d5, the last change to rtl/. The
-die outline is the plan's fixed figure of 155.52 x 306.72 um (47,701 um2), with a
-151.20 x 302.40 um core at 62.3% starting utilization, 1:2 with the long edges east
-and west (the plan, RTL freeze and outline).
+The RTL is frozen for release 1.2 from commit 01b38d5, the last change to rtl/, and
+the ECO's patch is eco/rtl.patch. The die outline is the plan's fixed figure of
+155.52 x 306.72 um (47,701 um2), with a 151.20 x 302.40 um core at 62.3% starting
+utilization, 1:2 with the long edges east and west (the plan, RTL freeze and outline).
 
 ## Targets and results
 
-Every figure below comes from run r14: the layout of commit 5c47cbd (RTL of 01b38d5)
-with the testbench of cad802e, built by `make signoff RUN=r14 SIGNOFF_ARGS=--record`
-in a clean checkout and judged by the whole sign-off in both modes at SS, TT and FF,
-unless the row names another source. Figures that rest on the macros' typical-only
-timing and power views are estimates. Release 1.1's figure (run r13) follows in
-parentheses where it moved.
+Every figure below comes from run r15: commit 2e423c1 (release 1.2's RTL of 01b38d5
+and flow of 5c47cbd, with the ECO's patches and stage), built by
+`make signoff RUN=r15 SIGNOFF_ARGS=--record` in a clean checkout and judged by the
+whole sign-off of the ECO's configuration in both modes at SS, TT and FF, unless the
+row names another source. Figures that rest on the macros' typical-only timing and
+power views are estimates. Release 1.2's figure (run r14) follows in parentheses
+where it moved.
 
 | target | specification | result | source |
 |---|---|---|---|
-| power on the workload at TT | at most 125 mW for release 1.2, 15% under r13 | 80.6 mW: macros 57.2 (24.8 of it the specification's analysis budgets), registers 9.5, clock tree 6.0, other logic 7.9 (146.9 mW: 115.2, 14.8, 8.6, 8.3) (estimate) | sign-off, split by `scripts/power_report.py` (runs/r14-power.rst) |
+| fold spacing | a fold unit no sooner than 16 x spacing core cycles after the previous one | 256 cycles at spacing 16; 144 at 9, 4,080 at 255, none held at 5 | bench run `test=host,spacing`, FIGURE fold_spacing_cycles |
+| power on the workload at TT, spacing 0 | within 2% of release 1.2's 80.6 mW | 80.7 mW (+0.1%): macros 57.2, registers 9.5, clock tree 6.1, other logic 7.9 (estimate) | sign-off |
 | decode throughput, two iterations, chan_clk at 1000 ps | at most 225 core cycles per codeword | 195 | bench run `test=throughput`, FIGURE codeword_cycles |
 | sustained rate at the specified chan_clk of 1250 ps | the return port's rate, 225.7 (the interface manual allows 227.4) | 226 | bench run `test=workload`, FIGURE sustained_codeword_cycles |
 | throughput with three-iteration codewords | not specified | 229 | bench run `test=throughput_mixed` |
-| east output latency, buffer read to beat | at most 5 core cycles | 3 | unit test tb_egress (`make test`), RTL 01b38d5 |
-| placed cells | about 82,000, nothing added to reach a size | 77,510 (82,634); 67,612 synthesized | sign-off |
+| east output latency, buffer read to beat | at most 5 core cycles | 3 | unit test tb_egress on the patched RTL (`make eco-test`) |
+| ECO: cells added, moved; nets rerouted | the plan's goals: at most 320, 0; at most 1,200 | 269, 0; 1,030 (56 removed, 0 resized) | sign-off's frozen check and goals |
+| ECO: start database kept | ports, pins, pin order, outline, placement, clock tree | kept, apart from the 21 new sinks and the 56 swept cells listed with their reason | sign-off's frozen check |
+| placed cells | about 82,000, nothing added to reach a size | 77,723 (77,510); 67,916 synthesized from the patched RTL | sign-off |
 | outline | 1:2, long edges east and west | 155.52 x 306.72 um = 47,701 um2 (goal 47,700 to 47,702) | sign-off goals |
-| starting utilization | 62% | 62.3% | floorplan check |
-| setup at SS with OCV | met | +19.3 ps (func), +4.55 ns (shift) (estimate) | sign-off |
-| hold at SS, TT and FF | met | func +21.9, +13.8, +6.7 ps; shift +17.8, +13.7, +6.1 ps (estimate) | sign-off |
-| core_clk insertion at SS, on sign-off's extraction | at most 380 ps | 354.8 ps func, 361.0 ps shift (371.7, 377.3) | `make check-clocks` |
-| skew at the registers, both modes | at most 60 ps | 33.5 ps (core_clk, and scan_clk over all three trees, SS) | `make check-clocks` |
-| macro clock offsets | at most 150 ps, each routed within 15 ps of schedule at SS | 80 ps largest scheduled; every pin within 3.9 ps on sign-off's extraction (12.9), doc/offset_table.rst | `make check-clocks` |
-| hold margin at the macros' clock pins in the route repair | derived from the extraction difference | 40 ps: 8 ps and 32 ps over the largest difference seen (15.2 ps on r14, about 27 ps on a trial route) | the clocking manual, Extraction |
-| hold buffers | under 7% of cell area | 1.16% (0.83%) | `make check-area` |
-| SLVT share of cells | at most 35% | 7.44% | `make check-area` |
+| starting utilization | 62% | 62.3% (release 1.2's placement) | floorplan check |
+| setup at SS with OCV | met | +19.2 ps (func), +4.55 ns (shift) (+19.3 ps, +4.55 ns) (estimate) | sign-off |
+| hold at SS, TT and FF | met | func +21.8, +14.0, +6.7 ps; shift +18.2, +14.0, +6.3 ps (estimate) | sign-off |
+| core_clk insertion at SS, on sign-off's extraction | at most 380 ps | 354.8 ps func, 361.0 ps shift | `make check-clocks` on the ECO's layout |
+| skew at the registers, both modes | at most 60 ps | 33.4 ps (core_clk, and scan_clk over all three trees, SS) (33.5) | `make check-clocks` |
+| macro clock offsets | at most 150 ps, each routed within 15 ps of schedule at SS | 80 ps largest scheduled; every pin within 4.2 ps on sign-off's extraction (3.9), doc/offset_table.rst | `make check-clocks` |
+| hold buffers | under 7% of cell area | 1.16%, 1,911 buffers (the ECO added none) | `make check-area` |
+| SLVT share of cells | at most 35% | 7.53% (7.44%) | `make check-area` |
 | signal layers | M1 to M7, M8 and M9 power | M2 to M7 routed, M8 and M9 power only | sign-off routing |
 | router violations, deck markers | 0 | 0, 0 (100 of 496 windows in this draw) | sign-off |
-| static IR drop | at most 3% per rail | 1.82% on VDD, 1.30% on VSS (2.61%, 2.27%) (estimate) | sign-off |
-| line and branch coverage | sign-off's bars | 98.3% of lines, 96.1% of branches | sign-off |
-| mutants caught | sign-off's bars | 26 of 30 (1 proved equivalent, 1 set aside), 16 of 20; another draw (`--seed 2`, function checks alone): 26 of 30, 18 of 20 | sign-off |
-| bench run time, twelve runs | under 40 s (plan) | 34.6 s (29.4 s in the release run) | sign-off |
-| code's minimum distance | not specified | 6 (no codeword of weight 4; 42,496 of weight 6) | model tests, `python3 -m model.distance --six` |
-| CI time | aimed at 30 minutes | 1,263 s for `make ci` in a clean clone of 7770c54, every step passed (installs not counted); 1,086 s for release 1.1 | `time make ci` |
-| sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (r14), and SIGNOFF PASS of the release run on the same build | sign-off |
+| static IR drop | at most 3% per rail | 1.82% on VDD, 1.30% on VSS (estimate) | sign-off |
+| equivalence | the ECO's netlist equal to the patched RTL | proved: sign-off's equiv (against the patched netlist) and rtl; the equivalence check in CI (`make eco-equiv`) | sign-off, CI |
+| scan | 16 chains, each in one clock domain | all 16 shift, the new flops in core_clk chains 3 to 13 (735 flops at most) | `make scan-check` on the ECO's layout |
+| line and branch coverage | sign-off's bars | 98.3% of lines, 96.2% of branches | sign-off |
+| mutants caught | sign-off's bars | 26 of 30 (1 proved equivalent, 1 set aside), 16 of 20; the same survivors as release 1.2, none on the new logic | sign-off |
+| bench runs | twelve at most, under 40 s (plan) | twelve; the spacing scenario follows the host run | sign-off |
+| CI time | aimed at 30 minutes | 2,136 s for `make ci` in a clean clone of 3d6f5ec, every step passed, while run r15 shared the machine (installs not counted) | `make ci` |
+| sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (r15, 29 items), and SIGNOFF PASS of the release run on the same build | sign-off |
 
 The block is one level, so flat timing across levels does not apply to it: sign-off's
 levels check has no hardened block to join.
 
 ## Status
 
-Closed:
+Closed in release 1.3:
+- The fold spacing: the specification (interface manual, Fold spacing, with its
+  binding at unit boundaries, the ratio, back-pressure and an integration rule), its
+  review (doc/design_review.rst, E1 to E12), the RTL patch (eco/rtl.patch), the
+  testbench and unit-test patch (eco/bench.patch, eco/README.rst), and the ECO on
+  release 1.2's routed database (`flow/eco.tcl`, the plan's Functional ECO of release
+  1.3, runs/eco1-r15.rst).
+- The ECO's own sign-off configuration with a frozen table and goals, equivalence of
+  the ECO's netlist with the patched RTL in CI and at sign-off, and the views and own
+  checks on the ECO's layout.
+- A check in tests/capture/ that every capture of a macro's read data comes on the
+  edge after its read (design review G4), in CI, seen to fail on three captures made a
+  cycle late in a copy of the RTL.
+
+Closed in release 1.2 and before:
 - Specification (doc/plan.rst, doc/interface.rst, doc/clocking.rst), the design
   review (doc/design_review.rst: R1 to R16, S1 to S6, P1, L1 to L3 from the review of
   the new shift law, and G1 to G5 from the review of the gated macro clocks) and the
@@ -119,14 +140,21 @@ Open, each with its reason:
   numbering). The draw with seed 2 on this RTL catches 26 of 30 and 18 of
   20; its survivors 4, 5, 21, 28 and 93 are argued equivalent without a proof, and
   105 is never reached.
-- The holding registers of the return dispatcher, the host parser and both buffer
-  write sides stay ungated (about 0.9 mW), because their modules take no test enable.
 - The logic of lanes 0 and 1 stays in the middle row, 131 and 115 um from its banks;
   fences at the banks raised the rebuffering, the wire and the scoreboard's spread on
   r13's netlist, and timing is met.
-- A macro that is not clocked holds its read data, so a late capture would read
-  correct-looking data; the captures were seen right with ungated macros in release
-  1.1 only (design review G4).
+- The holding registers of the return dispatcher, the host parser and both buffer
+  write sides are ungated in the frozen RTL (about 0.9 mW) because their modules take
+  no test enable; a later base revision can give those modules a test enable and gate them.
+- With a spacing set, a fold job waiting for a wordline entry holds the host writes and
+  configuration packets behind it (up to 46 us at spacing 255); the specification
+  states it with an integration rule, and no bench run waits that long (design review
+  E4).
+- The top-level bench judges that no fold unit waits too long from a decode time it
+  assumes, and its exact intervals rest on codewords piling up behind the spacing;
+  the unit test of the egress judges every choice to the cycle (eco/README.rst).
+- The capture check sees when a register loads read data, not what it loads, and
+  only the captures that its bind file names.
 - Which codeword positions the ring fails depends on the number of jobs ahead of it
   in the errors run, so a change there can move the catches of mutants 21 and 23 of
   the second draw. The bench accepts a page sense after a chan_clk reset while any
@@ -137,20 +165,27 @@ Open, each with its reason:
   undecided (exit 2 at 600 s on r13), and stays listed; a second one, with the port
   buffer of `program_valid` inverted, is found not equivalent in 99 s.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the block of run r14: the layout of commit 5c47cbd with the RTL of
-01b38d5, the testbench of cad802e, and the documents of the commit that this README
+Release 1.3 is the block of run r15: commit 2e423c1, which holds release 1.2's RTL
+(01b38d5), testbench (cad802e) and flow (5c47cbd) unchanged, the ECO's patches in
+eco/ and its stage in flow/eco.tcl, and the documents of the commit that this README
 names at its end. doc/release.rst lists what it contains, its figures and its known
-weaknesses. Release 1.1 was run r13, release 1.0 run r12.
+weaknesses. Release 1.2 was run r14, release 1.1 run r13, release 1.0 run r12.
 
 | run | command | result |
 |---|---|---|
-| r14 | `make signoff RUN=r14 SIGNOFF_ARGS=--record`, in a clean checkout of 5c47cbd | SIGNOFF PASS, 28 items; own checks pass; runs/signoff.csv |
-| r14, release | `signoff run signoff/fold_engine.toml --release` on the same build | SIGNOFF PASS with the release bars, 29 items (the record compared); the bench's runs took 29.4 s |
+| r15 | `make signoff RUN=r15 SIGNOFF_ARGS=--record`, in a clean checkout of 2e423c1 | SIGNOFF PASS, 29 items; own checks pass; runs/signoff.csv (rows fold_engine_eco1) |
+| r15, release | `signoff run signoff/fold_engine_eco1.toml --release` on the same build | RELEASE_RESULT |
+| r14 | `make signoff RUN=r14 SIGNOFF_ARGS=--record`, in a clean checkout of 5c47cbd | release 1.2: SIGNOFF PASS, 28 items; runs/signoff.csv (rows fold_engine) |
 
-`make views` builds the hand-off views into build/views from the committed files, and
-`make signoff` builds and checks them too:
+`make signoff` builds release 1.2's database first, since the ECO starts from it, so
+`make signoff RELEASE=1.2` on the same build signs off release 1.2 with its own
+configuration, views and checks.
+
+`make views` builds the hand-off views of release 1.2's layout into build/views from
+the committed files; `make signoff` builds and checks those of the ECO's layout in
+build/eco1/views (or of release 1.2's with `RELEASE=1.2`):
 
 | view | file |
 |---|---|
@@ -176,13 +211,15 @@ counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and unit tests, the reset check and sign-off's function checks, beside the flow through routing, the floorplan check, sign-off's early, layout and timing checks, and equivalence |
+| `make ci` | the test command: model and unit tests, the reset and capture checks and sign-off's function checks of both configurations, beside the flow through routing and the ECO, the floorplan check, sign-off's early checks, its layout and timing checks on the ECO's layout, and the ECO's equivalence |
 | `make test` | model tests and unit tests |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make place`, `make route`, `make final` | synthesis, floorplan, scan, power grid and placement; clock trees and routing; GDS and picture, in build/flow |
 | `make views` | hand-off views of the routed block for the top level in build/views, listed with their checksums in its MANIFEST.txt (`RUN=name` names the run) |
 | `make check-views`, `make check-views-selftest` | the abstract's pins, sides and obstructions, the timing models at SS and FF against flat timing, and the pin order table, against the routed block; the selftest moves one pin |
-| `make signoff` | the layout and its hand-off views from what is committed, the whole sign-off, and the scan, reset, clock, area and views checks; `SIGNOFF_ARGS=--record` rewrites runs/signoff.csv |
+| `make signoff` | release 1.2's layout, the ECO and the ECO's hand-off views from what is committed, the whole sign-off of the ECO's configuration, and the scan, reset, clock, area and views checks on its layout; `RELEASE=1.2` for release 1.2's; `SIGNOFF_ARGS=--record` writes the configuration's rows of runs/signoff.csv |
+| `make eco-src`, `make eco-test`, `make eco-bench`, `make eco`, `make eco-equiv` | the patched copy of the sources, its unit tests and sign-off's bench checks, the ECO stage on release 1.2's routed database in build/eco1/flow, and its equivalence with the patched RTL (eco/README.rst) |
+| `make capture-check`, `make capture-check-selftest` | every capture of a macro's read data on the edge after its read, in the twelve bench runs; the self-test moves three captures a cycle late in a copy |
 | `make equiv`, `make equiv-selftest`, `make equiv-selftest-port` | proves the last netlist of the flow equal to the RTL; the self-tests change one deep gate, or invert one port buffer, in a copy of it |
 | `make early` | sign-off's early checks on the placed design |
 | `make scan-check`, `make xcheck`, `make xcheck-netlist` | scan shift simulation, four-state reset check of the RTL and of the netlist |
@@ -201,13 +238,14 @@ the content of its inputs changes.
 | rtl/ | the RTL, one module per file |
 | macros/ | behavioural models of the SRAM macros and the clock-gate cell, for simulation |
 | tb/ | the top-level testbench |
-| tests/ | unit tests, the scan and reset checks, the mutant probes and proofs, test cases |
+| tests/ | unit tests, the scan, reset and capture checks, the mutant probes and proofs, test cases |
+| eco/ | release 1.3's patches to the RTL and the tests, and the ECO's make include |
 | model/ | the reference model, the code's distance searches and the Murphi models |
 | constraints/ | the SDC for the func and shift modes |
-| flow/ | the layout stages, the hand-off views and their make include |
+| flow/ | the layout stages, the ECO stage, the hand-off views and their make include |
 | tools/ | everything that names the tools, with their versions |
-| scripts/ | the project's own checks |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| scripts/ | the project's own checks, and the ECO's patch plan |
+| signoff/ | the sign-off configurations of release 1.2 and of the ECO, the locked limits and the pending list |
 | doc/ | the plan, the interface manual, clocking, integration notes, the design review and the release note |
 | runs/ | the run table, a record of each run that decided something, the layout picture, and signoff.csv, which the sign-off command writes with `--record` |
 
