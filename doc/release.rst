@@ -88,6 +88,10 @@ the macros' typical-only views and are estimates.
 sign-off sharing the machine; the equivalence check proved the ECO's routed netlist
 equal to the patched RTL.
 
+Runs on the release build: ``make signoff RUN=r15 SIGNOFF_ARGS=--record`` (SIGNOFF
+PASS, 29 items, own checks pass) and the release run with sign-off's release bars
+(SIGNOFF PASS, 30 items, the record compared, the bench's runs 34.8 s).
+
 Open items of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -68,7 +68,7 @@ where it moved.
 | scan | 16 chains, each in one clock domain | all 16 shift, the new flops in core_clk chains 3 to 13 (735 flops at most) | `make scan-check` on the ECO's layout |
 | line and branch coverage | sign-off's bars | 98.3% of lines, 96.2% of branches | sign-off |
 | mutants caught | sign-off's bars | 26 of 30 (1 proved equivalent, 1 set aside), 16 of 20; the same survivors as release 1.2, none on the new logic | sign-off |
-| bench runs | twelve at most, under 40 s (plan) | twelve; the spacing scenario follows the host run | sign-off |
+| bench runs | twelve at most, under 40 s (plan) | twelve, 34.8 s in the release run; the spacing scenario follows the host run | sign-off |
 | CI time | aimed at 30 minutes | 2,136 s for `make ci` in a clean clone of 3d6f5ec, every step passed, while run r15 shared the machine (installs not counted) | `make ci` |
 | sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (r15, 29 items), and SIGNOFF PASS of the release run on the same build | sign-off |
 
@@ -176,7 +176,7 @@ weaknesses. Release 1.2 was run r14, release 1.1 run r13, release 1.0 run r12.
 | run | command | result |
 |---|---|---|
 | r15 | `make signoff RUN=r15 SIGNOFF_ARGS=--record`, in a clean checkout of 2e423c1 | SIGNOFF PASS, 29 items; own checks pass; runs/signoff.csv (rows fold_engine_eco1) |
-| r15, release | `signoff run signoff/fold_engine_eco1.toml --release` on the same build | RELEASE_RESULT |
+| r15, release | `signoff run signoff/fold_engine_eco1.toml --release` on the same build | SIGNOFF PASS with the release bars, 30 items (the record compared); the bench's twelve runs took 34.8 s |
 | r14 | `make signoff RUN=r14 SIGNOFF_ARGS=--record`, in a clean checkout of 5c47cbd | release 1.2: SIGNOFF PASS, 28 items; runs/signoff.csv (rows fold_engine) |
 
 `make signoff` builds release 1.2's database first, since the ECO starts from it, so
