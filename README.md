@@ -249,4 +249,4 @@ the content of its inputs changes.
 | doc/ | the plan, the interface manual, clocking, integration notes, the design review and the release note |
 | runs/ | the run table, a record of each run that decided something, the layout picture, and signoff.csv, which the sign-off command writes with `--record` |
 
-The documents of release 1.2 are those of commit c358f06. The documents of release 1.1 are those of commit c87c02e.
+The documents of release 1.3 are those of the commit that holds this line; run r15 was built from 2e423c1, and the later commits change documents and the run record alone. The documents of release 1.2 are those of commit c358f06, and those of release 1.1 of commit c87c02e.
