@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 PYTHON ?= python3
 CONFIG := signoff/fold_engine.toml
+CONFIG_1500 := signoff/fold_engine_1500.toml
 
 -include tools/tools.mk
 -include flow/flow.mk
@@ -17,7 +18,7 @@ CONFIG := signoff/fold_engine.toml
 
 help:
 	@echo "make test        model tests and unit tests"
-	@echo "make bench       sign-off's lock, design and bench checks"
+	@echo "make bench       sign-off's lock, design and bench checks at both grades' periods"
 	@echo "make model       the Murphi models (not in CI)"
 	@echo "make formal      the proofs behind the equivalent mutants (not in CI)"
 	@echo "make place       synthesis, floorplan and placement at full size"
@@ -26,6 +27,15 @@ help:
 	@echo "make views       hand-off views of the routed block, in build/views"
 	@echo "make check-views the views against the routed block"
 	@echo "make ci          everything that CI runs"
+
+# The 1.5 GHz grade's design is design.json with core_clk at 667 ps, written by
+# a script and committed, since sign-off hands the bench the design's period.
+.PHONY: design-1500 design-1500-check
+design-1500:
+	$(PYTHON) scripts/grade_design.py
+
+design-1500-check:
+	$(PYTHON) scripts/grade_design.py --check
 
 # model and unit tests
 model-test:
@@ -44,65 +54,50 @@ test: model-test unit-test
 # sign-off checks on the sources
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG_1500) --only lock,design,bench --out build/signoff/bench_1500
 
 bench-mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
-# CI: the function checks on the sources run beside the flow at full size
-# through routing and the ECO, which sign-off's layout and timing checks then
-# judge on the ECO's layout; what fails there must stand in signoff/pending.
-# Thread counts are pinned (sign-off 6 jobs, the flow 8 threads), so that
-# results repeat.
+# CI: the function checks on the sources, at both grades' periods and at the
+# clock ratios of the ratio subset, run beside the flow at full size through
+# routing at the 1.41 GHz grade, which sign-off's layout and timing checks then
+# judge; what fails there must stand in signoff/pending. Thread counts are
+# pinned (sign-off 6 jobs, the flow 8 threads), so that results repeat.
 .PHONY: ci-function ci-layout
 ci:
-	$(MAKE) eco-src
-	$(MAKE) -j 2 -o $(ECO_SRC)/applied ci-function ci-layout
+	$(MAKE) -j 2 ci-function ci-layout
 
-ci-function: test xcheck eco-test capture-check
+ci-function: design-1500-check test xcheck capture-check
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco_function -j 6
+	signoff run $(CONFIG_1500) --only lock,design,bench --out build/signoff/ci_function_1500 -j 6
 
 # The constraint checks (unconstrained endpoints, unmatched constraints and the
 # exceptions) run once, in the early run on the placed and stitched design,
-# because the tree, the repairs and the ECO add no register that the SDC names
-# and the SDC names only ports and the scan flops. On the routed design they
-# took more than half of the layout run's time.
+# because the tree and the repairs add no register that the SDC names and the
+# SDC names only ports and the scan flops. On the routed design they took more
+# than half of the layout run's time.
 ci-layout:
 	$(MAKE) route THREADS=8
 	$(MAKE) check-floorplan
 	signoff run $(CONFIG) --early build/flow/3_place.def --out build/signoff/ci_early -j 6
-	$(MAKE) eco THREADS=8
-	signoff run $(ECO_CONFIG) --only placement,macros,grid,routing,corners,parasitics,slack --out build/signoff/ci_layout -j 6
-	$(MAKE) eco-equiv
+	signoff run $(CONFIG) --only placement,macros,grid,routing,corners,parasitics,slack --out build/signoff/ci_layout -j 6
+	$(MAKE) equiv
 
-# whole sign-off: the layout to GDS from what is committed (content hashes rebuild
-# every stage whose inputs changed), sign-off in both modes at SS, TT and FF, and the
-# project's own checks on the routed design: scan shift, four-state reset of the RTL
-# and of the netlist, clock trees, hold buffers, SLVT and utilization, and the
-# hand-off views against the block. Release 1.3 is release 1.2's routed database
-# with the fold spacing added by the ECO, and RELEASE=1.2 signs off release 1.2's
-# own layout and configuration from the same build.
+# whole sign-off of the 1.41 GHz grade: the layout to GDS from what is committed
+# (content hashes rebuild every stage whose inputs changed), sign-off in both
+# modes at SS, TT and FF, and the project's own checks on the routed design:
+# scan shift, four-state reset of the RTL and of the netlist, clock trees, hold
+# buffers, SLVT and utilization, and the hand-off views against the block.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-RELEASE ?= 1.3
-ifeq ($(RELEASE),1.2)
-SIGNOFF_CONFIG := $(CONFIG)
-SIGNOFF_OUT := build/signoff/full
-SIGNOFF_LAYOUT := final
-SIGNOFF_VARS :=
-else
-SIGNOFF_CONFIG := $(ECO_CONFIG)
-SIGNOFF_OUT := build/signoff/eco1_full
-SIGNOFF_LAYOUT := eco
-SIGNOFF_VARS := $(ECO_LAYOUT_VARS)
-endif
 
 signoff:
-	$(MAKE) $(SIGNOFF_LAYOUT)
-	$(MAKE) $(SIGNOFF_VARS) views
-	$(MAKE) -k $(SIGNOFF_VARS) scan-check xcheck xcheck-netlist check-clocks check-area check-views; own=$$?; \
-	    signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); whole=$$?; \
+	$(MAKE) final
+	$(MAKE) views
+	$(MAKE) -k scan-check xcheck xcheck-netlist check-clocks check-area check-views; own=$$?; \
+	    signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); whole=$$?; \
 	    echo "own checks exit $$own, sign-off exit $$whole"; test $$own -eq 0 -a $$whole -eq 0
 
 # hand-off views against the routed block: abstract pins and obstructions, the

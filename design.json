@@ -88,7 +88,7 @@
    "+test=errors",
    "+test=returns",
    "+test=window",
-   "+test=host",
+   "+test=host +spacing",
    "+test=test_mode"
   ]
  },

@@ -1,11 +1,15 @@
-# Release 1.3 is release 1.2 with the fold spacing added by a functional ECO.
-# The patches apply to a copy of the sources under ECO_BUILD, never in place,
-# so that the flow still rebuilds release 1.2's database from rtl/.
-ECO_BUILD ?= build/eco1
+# A functional ECO on the routed database: the RTL and test changes stand as
+# patches in eco/ that apply to a copy of the sources under ECO_BUILD, never in
+# place, so that the flow still rebuilds the released database from rtl/. Each
+# ECO has its own configuration, signoff/fold_engine_ECO_NAME.toml, with a
+# [frozen] table and goals.
+ECO_NAME ?= eco1
+ECO_BUILD ?= build/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_SYNTH_BUILD := $(ECO_BUILD)/synth
-ECO_CONFIG := signoff/fold_engine_eco1.toml
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_CONFIG := signoff/fold_engine_$(ECO_NAME).toml
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_UNIT_TESTS ?=
 ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv macros/*.sv tests/control/* tests/lane/* tests/cases/*))
 ECO_RTL_FILES := $(patsubst %,$(ECO_SRC)/%,$(RTL_FILES))
 
@@ -28,7 +32,7 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/src.hash
 
 $(ECO_RTL_FILES): $(ECO_SRC)/applied
 
-# synthesis of the patched copy, with release 1.2's script and settings
+# synthesis of the patched copy, with the released script and settings
 eco-synth: $(ECO_SYNTH_BUILD)/fold_engine.v
 
 $(ECO_SYNTH_BUILD)/synth.hash: FORCE $(ECO_SRC)/applied
@@ -41,16 +45,16 @@ $(ECO_SYNTH_BUILD)/fold_engine.v: $(ECO_SYNTH_BUILD)/synth.hash
 
 # unit tests of the changed units on the patched copy
 eco-test: $(ECO_SRC)/applied
-	CONTROL_BUILD=$(abspath $(ECO_BUILD)/control) sh $(ECO_SRC)/tests/control/run.sh tb_egress tb_control
+	CONTROL_BUILD=$(abspath $(ECO_BUILD)/control) sh $(ECO_SRC)/tests/control/run.sh $(ECO_UNIT_TESTS)
 
 # sign-off's lock, design and bench checks of the patched sources
 eco-bench: $(ECO_SRC)/applied
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/$(ECO_NAME)_bench
 
-# The ECO on release 1.2's routed database, as the flow builds it: the patch
+# The ECO on the released routed database, as the flow builds it: the patch
 # plan from the patched netlist and the routed one, then the stage itself.
 ECO_FLOW_BUILD := $(ECO_BUILD)/flow
-ECO_PREFIX := eco1
+ECO_PREFIX := $(ECO_NAME)
 
 # setup margin of the first repair, on estimated wires, for the extraction
 export ECO_SETUP_MARGIN := 15
@@ -112,9 +116,7 @@ ECO_LAYOUT_VARS := FLOW_BUILD=$(ECO_FLOW_BUILD) VIEWS_BUILD=$(ECO_BUILD)/views S
     -o $(ECO_FLOW_BUILD)/final.def -o $(ECO_FLOW_BUILD)/final.gds
 
 # equivalence of the ECO's routed netlist with the patched RTL, and the check
-# seen not to pass release 1.2's routed netlist against the same RTL; there it
-# ends undecided (exit 2) with the 21 new registers unpaired, rather than with a
-# counterexample
+# seen not to pass the released netlist against the same RTL
 .PHONY: eco-equiv eco-equiv-selftest
 ECO_EQUIV_VARS = EQUIV_BUILD=$(ECO_BUILD)/equiv EQUIV_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_FLOW_BUILD=$(ECO_FLOW_BUILD)
 
@@ -124,5 +126,5 @@ eco-equiv: $(ECO_FLOW_BUILD)/final.def $(ECO_SRC)/applied
 eco-equiv-selftest: $(FLOW_BUILD)/final.def $(ECO_SRC)/applied
 	$(MAKE) EQUIV_BUILD=$(ECO_BUILD)/equiv_selftest EQUIV_RTL_FILES="$(ECO_RTL_FILES)" \
 	    EQUIV_NETLIST=$(FLOW_BUILD)/final.v -o $(FLOW_BUILD)/final.def equiv; \
-	    status=$$(cat $(ECO_BUILD)/equiv_selftest/netlist/status); echo "exit $$status on release 1.2's netlist"; \
-	    test "$$status" -ne 0 && echo "PASS: the check does not pass release 1.2's netlist against the patched RTL"
+	    status=$$(cat $(ECO_BUILD)/equiv_selftest/netlist/status); echo "exit $$status on the released netlist"; \
+	    test "$$status" -ne 0 && echo "PASS: the check does not pass the released netlist against the patched RTL"

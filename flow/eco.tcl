@@ -336,7 +336,7 @@ proc nearest_copy {inst net} {
         }
         foreach iterm [$current getITerms] {
             set load [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^BUF} [[$load getMaster] getName]] && ![string match eco1_* [$load getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$load getMaster] getName]] && ![string match $::env(ECO_PREFIX)_* [$load getName]]} {
                 lappend nets [[$load findITerm Y] getNet]
             }
         }

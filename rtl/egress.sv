@@ -26,9 +26,10 @@ module egress
   output logic         status_taken,
 
   input  logic [3:0]   config_ratio,
+  input  logic [7:0]   config_spacing,
   input  logic         config_reply_valid,
   input  logic [15:0]  config_reply_id,
-  input  logic [19:0]  config_reply_fields,
+  input  logic [27:0]  config_reply_fields,
   output logic         config_reply_taken,
 
   input  logic         host_unit_ready,
@@ -86,6 +87,37 @@ module egress
   assign beat_issue = fold_issue || host_issue || status_issue;
   assign issue_last = status_issue || beat == final_beat;
 
+  // fold spacing
+  // The open flag is a register, so the unit choice sees one flop. It is
+  // computed from the field of the cycle before the choice, and a new field is
+  // always followed by its reply, which takes the next boundary.
+  logic        fold_first_read;
+  logic [11:0] fold_elapsed;
+  logic        spacing_reached;
+  logic        spacing_open;
+  logic        fold_ready;
+
+  assign fold_first_read = fold_issue && beat == 7'd0;
+  assign fold_ready = head_ready && spacing_open;
+
+  // next count at least 16 S - 1, compared on the count itself so that the
+  // read of a first beat, late in the cycle, only clears the result
+  assign spacing_reached = fold_elapsed >= {config_spacing - 8'd1, 4'he};
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      fold_elapsed <= 12'hfff;
+      spacing_open <= 1'b1;
+    end else begin
+      if (fold_first_read) begin
+        fold_elapsed <= 12'd1;
+      end else if (fold_elapsed != 12'hfff) begin
+        fold_elapsed <= fold_elapsed + 12'd1;
+      end
+      spacing_open <= config_spacing == 8'd0 || (spacing_reached && !fold_first_read);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       credit_return <= 1'b0;
@@ -119,7 +151,7 @@ module egress
           end else if (config_reply_valid) begin
             unit <= UNIT_STATUS;
             reply_wordline <= 1'b0;
-          end else if (head_ready && (folds_since_host < config_ratio || !host_unit_ready)) begin
+          end else if (fold_ready && (folds_since_host < config_ratio || !host_unit_ready)) begin
             unit <= UNIT_FOLD;
             final_beat <= 7'd127;
             await_status <= head_wordline_last;
@@ -232,7 +264,7 @@ module egress
       end else begin
         reply_type <= REPLY_CONFIG;
         reply_id <= config_reply_id;
-        reply_fields <= {44'd0, config_reply_fields};
+        reply_fields <= {36'd0, config_reply_fields};
       end
     end
   end

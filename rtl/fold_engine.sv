@@ -153,9 +153,10 @@ module fold_engine #(
   logic [2:0]               config_threshold_first;
   logic [2:0]               config_threshold_later;
   logic [3:0]               config_ratio;
+  logic [7:0]               config_spacing;
   logic                     config_reply_valid;
   logic [15:0]              config_reply_id;
-  logic [19:0]              config_reply_fields;
+  logic [27:0]              config_reply_fields;
   logic                     config_reply_taken;
 
   logic                     host_unit_ready;
@@ -262,6 +263,7 @@ module fold_engine #(
     .config_threshold_first (config_threshold_first),
     .config_threshold_later (config_threshold_later),
     .config_ratio           (config_ratio),
+    .config_spacing         (config_spacing),
     .config_reply_valid     (config_reply_valid),
     .config_reply_id        (config_reply_id),
     .config_reply_fields    (config_reply_fields),
@@ -393,6 +395,7 @@ module fold_engine #(
     .status_failed       (status_failed),
     .status_taken        (status_taken),
     .config_ratio        (config_ratio),
+    .config_spacing      (config_spacing),
     .config_reply_valid  (config_reply_valid),
     .config_reply_id     (config_reply_id),
     .config_reply_fields (config_reply_fields),

@@ -21,9 +21,10 @@ module host_parser
   output logic [2:0]   config_threshold_first,
   output logic [2:0]   config_threshold_later,
   output logic [3:0]   config_ratio,
+  output logic [7:0]   config_spacing,
   output logic         config_reply_valid,
   output logic [15:0]  config_reply_id,
-  output logic [19:0]  config_reply_fields,
+  output logic [27:0]  config_reply_fields,
   input  logic         config_reply_taken,
   output logic         host_unit_ready,
   output logic [6:0]   host_unit_beats,
@@ -97,7 +98,7 @@ module host_parser
   assign job_pages = data;
 
   // no configuration is applied while a reply waits, so the reply reads the registers
-  assign config_reply_fields = {config_ratio, 3'd0, config_pages_per_wordline, 1'b0,
+  assign config_reply_fields = {config_spacing, config_ratio, 3'd0, config_pages_per_wordline, 1'b0,
                                 config_threshold_later, 1'b0, config_threshold_first,
                                 config_iteration_limit};
 
@@ -256,6 +257,7 @@ module host_parser
       config_threshold_later <= 3'd3;
       config_pages_per_wordline <= 1'b0;
       config_ratio <= 4'd4;
+      config_spacing <= 8'd0;
       config_reply_valid <= 1'b0;
       config_reply_id <= 16'd0;
       host_unit_ready <= 1'b0;
@@ -302,6 +304,7 @@ module host_parser
                 config_threshold_later <= data[10:8];
                 config_pages_per_wordline <= data[12];
                 config_ratio <= data[19:16];
+                config_spacing <= data[27:20];
                 config_reply_valid <= 1'b1;
                 config_reply_id <= packet_id;
                 head <= head + 8'd1;

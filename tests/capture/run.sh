@@ -9,7 +9,7 @@ macros=${CAPTURE_MACROS:-19}
 jobs=${CAPTURE_JOBS:-4}
 runs=${*:-$(python3 -c '
 import json
-print(" ".join(arg.replace("+test=", "") for arg in json.load(open("design.json"))["bench"]["plusargs"]))
+print(" ".join(arg.replace("+test=", "").replace(" +", ",") for arg in json.load(open("design.json"))["bench"]["plusargs"]))
 ')}
 
 # bench sources, the RTL taken from source_root
@@ -35,14 +35,15 @@ if ! verilator --binary --timing --assert -j "$jobs" --top-module fold_engine_tb
   exit 1
 fi
 
-# Runs go side by side, one per job. The simulator exits 0 after failed
-# assertions below its error limit, so every verdict is read from the log.
+# Runs go side by side, one per job, a run named by its plusargs with commas
+# between them (host,spacing). The simulator exits 0 after failed assertions
+# below its error limit, so every verdict is read from the log.
 rm -f "$build/counts.new"
 for run in $runs; do
   rm -f "$build/$run.log" "$build/$run.exit"
 done
 printf '%s\n' $runs | xargs -P "$jobs" -I RUN sh -c \
-  'timeout 900 "$1/obj/bench" "+test=$2" +verilator+error+limit+1000 > "$1/$2.log" 2>&1; echo $? > "$1/$2.exit"' \
+  'timeout 900 "$1/obj/bench" $(echo "+test=$2" | sed "s/,/ +/g") +verilator+error+limit+1000 > "$1/$2.log" 2>&1; echo $? > "$1/$2.exit"' \
   run "$build" RUN
 
 status=0

@@ -59,9 +59,10 @@ module tb_control;
   logic                  program_last;
   logic                  program_credit;
   logic [3:0]            config_ratio;
+  logic [7:0]            config_spacing;
   logic                  config_reply_valid;
   logic [15:0]           config_reply_id;
-  logic [19:0]           config_reply_fields;
+  logic [27:0]           config_reply_fields;
   logic                  config_reply_taken;
   logic                  host_unit_ready;
   logic [6:0]            host_unit_beats;
@@ -88,7 +89,7 @@ module tb_control;
     .head_ready, .head_wordline_last,
     .head_read_valid, .head_read_beat, .head_read_ready, .head_read_data, .head_done,
     .status_valid, .status_id, .status_failed, .status_taken,
-    .config_ratio, .config_reply_valid, .config_reply_id, .config_reply_fields, .config_reply_taken,
+    .config_ratio, .config_spacing, .config_reply_valid, .config_reply_id, .config_reply_fields, .config_reply_taken,
     .host_unit_ready, .host_unit_beats, .host_read_valid, .host_read_data, .host_unit_done,
     .return_dropped, .return_errored, .host_bad_packet);
 
@@ -534,6 +535,8 @@ module tb_control;
     chan_reset_previous = 1'b0;
     last_unit_kind = KIND_FOLD;
     config_ratio = 4'd3;
+    // release 1.3: no fold spacing here, so the stream is that of release 1.2
+    config_spacing = 8'd0;
     chan_reset_seen = 1'b0;
     job_valid = 1'b0;
     config_reply_id = '0;
