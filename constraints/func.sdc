@@ -1,7 +1,15 @@
 # times in ps, loads in fF
 
-# core_clk
-create_clock -name core_clk -period 709 [get_ports core_clk]
+# core_clk, at 709 ps unless a faster grade gives its period in ps as
+# CORE_CLK_PERIOD, a Tcl or environment variable
+if {[info exists ::CORE_CLK_PERIOD]} {
+    set core_period $::CORE_CLK_PERIOD
+} elseif {[info exists ::env(CORE_CLK_PERIOD)]} {
+    set core_period $::env(CORE_CLK_PERIOD)
+} else {
+    set core_period 709
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -77,7 +85,7 @@ set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock chan_clk 0 [get_ports chan_rst_n]
 set_input_delay -clock host_clk 0 [get_ports host_rst_n]
 # core_rst_n is asynchronous, so it is bounded at the core_clk period and its synchronizer takes the release
-set_max_delay -ignore_clock_latency 709 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # chan_rst_n is asynchronous, so it is bounded at the chan_clk period and its synchronizer takes the release
 set_max_delay -ignore_clock_latency 1250 -from [get_ports chan_rst_n]
 # host_rst_n is asynchronous, so it is bounded at the host_clk period and its synchronizer takes the release
@@ -86,19 +94,19 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports host_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n chan_rst_n host_rst_n}]
 
 # crossings between chan_clk and core_clk pass Gray pointers, reset states and qualified tags through synchronizers
-set_max_delay -ignore_clock_latency 709 -from [get_clocks chan_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks chan_clk] -to [get_clocks core_clk]
 # chan_clk and core_clk are asynchronous, so no hold relation holds across them
 set_false_path -hold -from [get_clocks chan_clk] -to [get_clocks core_clk]
 # read pointers and reset states return to chan_clk through synchronizers
-set_max_delay -ignore_clock_latency 709 -from [get_clocks core_clk] -to [get_clocks chan_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks chan_clk]
 # core_clk and chan_clk are asynchronous, so no hold relation holds across them
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks chan_clk]
 
 # crossings between host_clk and core_clk pass Gray pointers and reset states through synchronizers
-set_max_delay -ignore_clock_latency 709 -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks host_clk] -to [get_clocks core_clk]
 # host_clk and core_clk are asynchronous, so no hold relation holds across them
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 # read pointers and reset states return to host_clk through synchronizers
-set_max_delay -ignore_clock_latency 709 -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks host_clk]
 # core_clk and host_clk are asynchronous, so no hold relation holds across them
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]

@@ -11,6 +11,7 @@ gds = "build/grade1500/flow/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_CLK_PERIOD = "667" }
 
 [[mode]]
 name = "shift"
