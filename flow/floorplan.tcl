@@ -174,12 +174,21 @@ set north_y [expr {$core_y1 - $bank_height}]
 if {$middle_y - $south_y - $bank_height < $channel_min || $north_y - $middle_y - $bank_height < $channel_min} {
     error "the core is too short for three bank rows and their channels"
 }
-foreach {row_y pairs} [list $south_y $south_pairs $middle_y $middle_pairs $north_y $north_pairs] {
+
+# With LANE_REGIONS the lane rows run to the east edge of the core, and their
+# pair channels share the east band, which only the middle row's egress needs.
+# Placement then holds each lane's logic in its channel.
+set lane_regions [expr {[info exists ::env(LANE_REGIONS)] && $::env(LANE_REGIONS)}]
+set lane_channel $channel
+if {$lane_regions} {
+    set lane_channel [expr {($core_x1 - $row_x0 - 4 * $bank_width) / 2}]
+}
+foreach {row_y pairs gap} [list $south_y $south_pairs $lane_channel $middle_y $middle_pairs $channel $north_y $north_pairs $lane_channel] {
     set x $row_x0
     foreach pair $pairs {
         put [lindex $pair 0] $x $row_y MY
-        put [lindex $pair 1] [expr {$x + $bank_width + $channel}] $row_y R0
-        set x [expr {$x + 2 * $bank_width + $channel}]
+        put [lindex $pair 1] [expr {$x + $bank_width + $gap}] $row_y R0
+        set x [expr {$x + 2 * $bank_width + $gap}]
     }
 }
 
@@ -286,6 +295,9 @@ set report [open $build/floorplan.txt w]
 puts $report [format "core %.2f x %.2f um, area %.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
 puts $report [format "cells %.0f um2, macros %.0f um2, utilization %.1f%%" $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "bank channel %.2f um, west and east bands %.2f um" $channel $side]
+if {$lane_regions} {
+    puts $report [format "lane pair channel %.2f um, lane rows flush with the east edge" $lane_channel]
+}
 foreach entry $placed {
     puts $report [format "macro %s %.3f %.3f %s" {*}$entry]
 }

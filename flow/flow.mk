@@ -61,6 +61,23 @@ FLOW_SETTINGS := $(THREADS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(FLOORP
     $(GRID_M6_WIDTH) $(GRID_M6_SPACING) $(GRID_M6_PITCH) $(GRID_M6_OFFSET) \
     $(GRID_M7_WIDTH) $(GRID_M7_SPACING) $(GRID_M7_PITCH) $(GRID_M7_OFFSET) $(MACRO_M5_WIDTH) $(MACRO_M5_PITCH)
 
+# A faster grade gives core_clk's period in ps, which the constraints read from
+# the environment at every stage. LANE_REGIONS=1 holds each lane's logic to
+# its bank pair during global placement. Either one left out keeps every stage
+# and its hash as they were.
+CORE_CLK_PERIOD ?=
+LANE_REGIONS ?= 0
+GRADE_SETTINGS :=
+ifneq ($(CORE_CLK_PERIOD),)
+export CORE_CLK_PERIOD
+GRADE_SETTINGS += period $(CORE_CLK_PERIOD)
+endif
+ifneq ($(LANE_REGIONS),0)
+GRADE_SETTINGS += lane regions
+endif
+export LANE_REGIONS
+FLOW_SETTINGS += $(GRADE_SETTINGS)
+
 # A stage reruns when the content of its inputs or settings changes. Its hash
 # file is rewritten only then, so its date moves only then.
 define content_hash
@@ -80,7 +97,7 @@ SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_BUILD)/synth.hash: FORCE
-	$(call content_hash,$(SYNTH_INPUTS),$(THREADS) $(NUM_LANES))
+	$(call content_hash,$(SYNTH_INPUTS),$(THREADS) $(NUM_LANES)$(if $(CORE_CLK_PERIOD), period $(CORE_CLK_PERIOD)))
 
 $(SYNTH_NETLIST): $(SYNTH_BUILD)/synth.hash
 	@mkdir -p $(FLOW_BUILD)
