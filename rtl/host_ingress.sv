@@ -57,6 +57,7 @@ module host_ingress (
   host_write u_write (
     .clk           (host_clk),
     .reset         (host_reset),
+    .scan_enable   (scan_enable),
     .host_valid    (host_valid),
     .host_data     (host_data),
     .host_last     (host_last),
@@ -134,6 +135,7 @@ module host_ingress (
   host_parser u_parser (
     .clk                    (core_clk),
     .reset                  (core_reset),
+    .scan_enable            (scan_enable),
     .packet_count           (packet_count_core),
     .bad_count              (bad_count_core),
     .partner_request        (request_core),

@@ -3,6 +3,7 @@ module host_parser
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_enable,
   input  logic [7:0]   packet_count,
   input  logic [3:0]   bad_count,
   input  logic         partner_request,
@@ -226,9 +227,20 @@ module host_parser
     if (issue) begin
       read_address <= issue_row;
     end
-    if (fetch_valid) begin
-      data <= read_data;
-    end
+  end
+
+  // data has no reset, so the gate enable takes no reset term
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (fetch_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data <= read_data;
   end
 
   // read pointer steps up to the rows already fetched

@@ -3,6 +3,7 @@ module host_write
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_enable,
   input  logic         host_valid,
   input  logic [127:0] host_data,
   input  logic         host_last,
@@ -206,21 +207,41 @@ module host_write
   end
 
   // input stage
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_enable),
+    .gated_clk   (beat_clk)
+  );
+
   always_ff @(posedge clk) begin
     beat_valid <= accept;
-    if (accept) begin
-      beat_data <= host_data;
-      beat_last <= host_last;
-    end
+  end
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= host_data;
+    beat_last <= host_last;
   end
 
   // macro write stage
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (store),
+    .test_enable (scan_enable),
+    .gated_clk   (write_clk)
+  );
+
   always_ff @(posedge clk) begin
     write_enable <= store;
-    if (store) begin
-      write_address <= fill[6:0];
-      write_data <= beat_data;
-    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_address <= fill[6:0];
+    write_data <= beat_data;
   end
 
   // pointers and counts

@@ -3,6 +3,7 @@ module return_dispatch #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_enable,
   input  logic [7:0]           write_pointer,
   input  logic                 partner_request,
   input  logic                 partner_held,
@@ -160,9 +161,20 @@ module return_dispatch #(
       read_address <= read_count[6:0];
     end
     fetch_beat <= read_address;
-    if (fetch_valid) begin
-      load_data <= read_data;
-    end
+  end
+
+  // load data has no reset, so the gate enable takes no reset term
+  logic load_clk;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (fetch_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_data <= read_data;
   end
 
   // dispatcher

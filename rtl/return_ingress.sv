@@ -64,6 +64,7 @@ module return_ingress #(
   return_write u_write (
     .clk           (chan_clk),
     .reset         (chan_reset),
+    .scan_enable   (scan_enable),
     .return_valid  (return_valid),
     .return_data   (return_data),
     .return_tag    (return_tag),
@@ -137,6 +138,7 @@ module return_ingress #(
   ) u_dispatch (
     .clk                 (core_clk),
     .reset               (core_reset),
+    .scan_enable         (scan_enable),
     .write_pointer       (write_pointer_core),
     .partner_request     (request_core),
     .partner_held        (held_core),

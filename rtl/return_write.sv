@@ -1,6 +1,7 @@
 module return_write (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_enable,
   input  logic             return_valid,
   input  logic [255:0]     return_data,
   input  logic [15:0]      return_tag,
@@ -147,16 +148,22 @@ module return_write (
   end
 
   // macro write stage
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_now),
+    .test_enable (scan_enable),
+    .gated_clk   (write_clk)
+  );
+
   always_ff @(posedge clk) begin
     write_enable <= write_now;
-    if (write_now) begin
-      write_address <= fill[6:0];
-    end
-    if (take) begin
-      write_data <= return_data;
-    end else if (pad_write) begin
-      write_data <= '0;
-    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_address <= fill[6:0];
+    write_data <= take ? return_data : '0;
   end
 
   // pointers and tag buffer
