@@ -251,6 +251,28 @@ check-clocks: $(FLOW_BUILD)/final.def
 check-area: $(FLOW_BUILD)/final.def
 	python3 scripts/area_report.py $(FLOW_BUILD)/final.def
 
+# Path classes of the placement before and after its setup repair, and after
+# the clock trees, with the macros' read paths apart and a global route of the
+# clocked layout for congestion. A failed step or an endpoint without a class
+# stops the target.
+CLASSES_BUILD := $(FLOW_BUILD)/classes
+.PHONY: path-classes
+
+path-classes: $(FLOW_BUILD)/4_cts.def
+	@mkdir -p $(CLASSES_BUILD)
+	rm -f $(FLOW_BUILD)/3_place_unrepaired.odb
+	$(PNR_RUN) scripts/place_unrepaired.tcl > $(CLASSES_BUILD)/place_unrepaired.log 2>&1
+	test -f $(FLOW_BUILD)/3_place_unrepaired.odb
+	for stage in 3_place_unrepaired 3_place 4_cts; do \
+	    LAYOUT=$(FLOW_BUILD)/$$stage.odb OUT=$(CLASSES_BUILD)/$$stage.tsv \
+	    CLOCKED=$$(test $$stage = 4_cts && echo 1 || echo 0) GLOBAL_ROUTE=$$(test $$stage = 4_cts && echo 1 || echo 0) \
+	    $(PNR_RUN) scripts/endpoint_paths.tcl > $(CLASSES_BUILD)/$$stage.log 2>&1 || exit 1; \
+	    for report in $$stage $$stage.reads; do \
+	        $(PYTHON) scripts/path_classes.py $(CLASSES_BUILD)/$$report.tsv --worst $(CLASSES_BUILD)/$$report.worst.tsv \
+	            > $(CLASSES_BUILD)/$$report.classes.txt || { cat $(CLASSES_BUILD)/$$report.classes.txt; exit 1; }; \
+	    done; \
+	done
+
 early: $(FLOW_BUILD)/3_place.def
 	signoff run signoff/fold_engine.toml --early $(FLOW_BUILD)/3_place.def
 
