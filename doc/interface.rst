@@ -311,7 +311,9 @@ wordline's status reply reports it.
 The three counts are the events since the previous wordline-complete reply, each
 saturating at 65,535. A wordline-complete reply leaves right after the wordline's last
 codeword, and a configuration reply at the next unit boundary after the packet is
-parsed.
+parsed. A short or long return advances the errored count only when its load into a
+decode lane ends, which follows any wait at the head of the read-return buffer for
+``e`` to advance.
 
 At a unit boundary the egress chooses in this order: a waiting wordline-complete
 reply; a waiting configuration reply; a fold unit, if fewer than ratio fold units have
@@ -408,11 +410,13 @@ low for at least 16 cycles of ``scan_clk``.
        flight east without ``program_last``.
    * - ``chan_rst_n``
      - Empties the read-return buffer on both sides and drops a partly loaded
-       codeword. Every codeword that is requested or partly loaded returns to idle, and
-       the sense flag clears on every page that still has a codeword not yet loaded
-       (idle ones included), since the channel may have lost any sensed page; such
-       pages are sensed and their codewords requested again. Advances the generation.
-       Decoded codewords and everything else in core_clk stay.
+       codeword. A short or long return so emptied or dropped never advances the errored
+       count, and a return whose tag is judged after the generation has advanced is
+       stale and advances the dropped count only. Every codeword that is requested or
+       partly loaded returns to idle, and the sense flag clears on every page that still
+       has a codeword not yet loaded (idle ones included), since the channel may have
+       lost any sensed page; such pages are sensed and their codewords requested again.
+       Advances the generation. Decoded codewords and everything else in core_clk stay.
    * - ``host_rst_n``
      - Drops a partly received packet and every whole packet not yet parsed. A host
        unit already started east finishes from its latched length. The host buffer is
