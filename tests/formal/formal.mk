@@ -4,8 +4,8 @@ BASE_MUTATION ?= s/entry_base\[entry\] <= '0;/if (entry != 15) entry_base[entry]
 BASE_RESET_ONE ?= s/entry_base\[entry\] <= '0;/entry_base[entry] <= 12'(entry == 15);/
 TRANSFER_MUTATION ?= s/issue_slot_hit\[slot\] && state == STATE_IDLE) begin/issue_slot_hit[slot]) begin/
 LOADING_MUTATION ?= s/|| state == STATE_LOADING) begin/|| 1'b1) begin/
-# the scoreboard's clock gates become the load enables they stand for, since the
-# proofs run on one clock
+# the clock gates of the scoreboard and the dispatcher become the load enables
+# they stand for, since the proofs run on one clock
 UNGATE = python3 tests/formal/ungate.py
 STATES_PARTS = same_outputs registers memories codewords_low codewords_second codewords_third codewords_high \
                conditions ring behind busy freed sensed looks loads watch
@@ -20,11 +20,11 @@ formal: formal-dispatch formal-write-link formal-load-end formal-scoreboard form
 # sby parses MAKEFLAGS, where a quoted mutation given on the command line breaks it.
 formal-dispatch:
 	@mkdir -p $(FORMAL_BUILD)/dispatch
+	$(UNGATE) rtl/return_dispatch.sv > $(FORMAL_BUILD)/dispatch/return_dispatch.sv
 	sed -e 's/^module return_dispatch/module return_dispatch_mutant/' -e "$(DISPATCH_MUTATION)" \
-	    rtl/return_dispatch.sv > $(FORMAL_BUILD)/dispatch/return_dispatch_mutant.sv
-	test "$$(diff rtl/return_dispatch.sv $(FORMAL_BUILD)/dispatch/return_dispatch_mutant.sv | grep -c '^>')" = 2
-	cp rtl/return_dispatch.sv tests/formal/dispatch_reset_lane.sv tests/formal/dispatch_reset_lane.sby \
-	    $(FORMAL_BUILD)/dispatch/
+	    $(FORMAL_BUILD)/dispatch/return_dispatch.sv > $(FORMAL_BUILD)/dispatch/return_dispatch_mutant.sv
+	test "$$(diff $(FORMAL_BUILD)/dispatch/return_dispatch.sv $(FORMAL_BUILD)/dispatch/return_dispatch_mutant.sv | grep -c '^>')" = 2
+	cp tests/formal/dispatch_reset_lane.sv tests/formal/dispatch_reset_lane.sby $(FORMAL_BUILD)/dispatch/
 	cd $(FORMAL_BUILD)/dispatch && MAKEFLAGS= sby -f dispatch_reset_lane.sby
 
 # the proof, a 2.5 ns reset that must reach the condition, and a cover that the port
@@ -38,7 +38,8 @@ formal-write-link:
 # the dispatcher ends only the load that the scoreboard accepted last, in a few seconds
 formal-load-end:
 	@mkdir -p $(FORMAL_BUILD)/load_end
-	cp rtl/return_dispatch.sv tests/formal/load_end_watch.sv tests/formal/dispatch_load_end.sv \
+	$(UNGATE) rtl/return_dispatch.sv > $(FORMAL_BUILD)/load_end/return_dispatch.sv
+	cp tests/formal/load_end_watch.sv tests/formal/dispatch_load_end.sv \
 	    tests/formal/dispatch_load_end.sby $(FORMAL_BUILD)/load_end/
 	cd $(FORMAL_BUILD)/load_end && MAKEFLAGS= sby -f dispatch_load_end.sby
 
