@@ -4,7 +4,7 @@
 # CORE_CLK_PERIOD, a Tcl or environment variable
 if {[info exists ::CORE_CLK_PERIOD]} {
     set core_period $::CORE_CLK_PERIOD
-} elseif {[info exists ::env(CORE_CLK_PERIOD)]} {
+} elseif {[info exists ::env(CORE_CLK_PERIOD)] && $::env(CORE_CLK_PERIOD) ne ""} {
     set core_period $::env(CORE_CLK_PERIOD)
 } else {
     set core_period 709
