@@ -273,6 +273,18 @@ path-classes: $(FLOW_BUILD)/4_cts.def
 	    done; \
 	done
 
+# the same on the routed layout, with the flow's final parasitics
+.PHONY: path-classes-routed
+
+path-classes-routed: $(FLOW_BUILD)/final.def
+	@mkdir -p $(CLASSES_BUILD)
+	LAYOUT=$(FLOW_BUILD)/5_route.odb SPEF=$(FLOW_BUILD)/final.spef OUT=$(CLASSES_BUILD)/5_route.tsv CLOCKED=1 \
+	    $(PNR_RUN) scripts/endpoint_paths.tcl > $(CLASSES_BUILD)/5_route.log 2>&1
+	for report in 5_route 5_route.reads; do \
+	    $(PYTHON) scripts/path_classes.py $(CLASSES_BUILD)/$$report.tsv --worst $(CLASSES_BUILD)/$$report.worst.tsv \
+	        > $(CLASSES_BUILD)/$$report.classes.txt || { cat $(CLASSES_BUILD)/$$report.classes.txt; exit 1; }; \
+	done
+
 early: $(FLOW_BUILD)/3_place.def
 	signoff run signoff/fold_engine.toml --early $(FLOW_BUILD)/3_place.def
 

@@ -1,15 +1,24 @@
 # The worst setup path to every endpoint, one line each, for
-# scripts/path_classes.py. LAYOUT is a placed or clocked .odb of the flow
-# (CLOCKED=1 for the latter), and GLOBAL_ROUTE=1 routes it globally as well.
+# scripts/path_classes.py. LAYOUT is a placed, clocked or routed .odb of the
+# flow (CLOCKED=1 for the last two, and SPEF for a routed one), and
+# GLOBAL_ROUTE=1 routes it globally as well.
 read_db $::env(LAYOUT)
 source flow/libs.tcl
 set clocked [expr {[info exists ::env(CLOCKED)] && $::env(CLOCKED)}]
 if {$clocked} {
     set ::clock_tree_built 1
 }
-read_sdc constraints/func.sdc
 set_routing_layers -signal M2-M7 -clock [expr {$clocked ? "M5-M7" : "M2-M7"}]
-estimate_parasitics -placement
+
+# A routed layout's parasitics come ahead of the constraints, as in sign-off,
+# because the port budgets take their reference register when the SDC is read.
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    read_sdc constraints/func.sdc
+} else {
+    read_sdc constraints/func.sdc
+    estimate_parasitics -placement
+}
 
 # a top-level port met after the start is the path's output
 proc is_driver {pin} {
