@@ -179,6 +179,33 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - 0
      - 0 router, 0 deck markers
      - 30,010 (77,723 cells)
+   * - grade1500-709
+     - d1fa164 (RTL), a35b5f2 (flow), core_clk 709 ps
+     - clock trees
+     - +19.9 (flow)
+     - 0
+     - +8.8 (FF, flow)
+     - 0 (global route only)
+     - not routed
+     - not recorded
+   * - grade1500-base
+     - d1fa164 (RTL), a35b5f2 (flow), core_clk 667 ps
+     - routed, flow's checks only
+     - +16.3 (flow)
+     - 0
+     - +3.4 (FF, SDC's uncertainty)
+     - 0
+     - 0 router, deck not run
+     - 29,974 (77,420 cells)
+   * - grade1500-lanes
+     - d1fa164 (RTL), a35b5f2 (flow), core_clk 667 ps, LANE_REGIONS=1
+     - routed, flow's checks only
+     - +6.1 (flow)
+     - 0
+     - +1.6 (FF, SDC's uncertainty)
+     - 0
+     - 0 router, deck not run
+     - 30,009 (78,071 cells)
 
 Records:
 
@@ -205,3 +232,8 @@ Records:
 - eco1-r15.rst (trials eco1-t1 to eco1-t6 and r15): release 1.3, the fold spacing by
   ECO on r14's routed database, with the plan's faults that sign-off's equivalence
   found, the cells and nets it changed, and the timing before and after.
+- grade1500-placement.rst (grade1500-709, grade1500-base and grade1500-lanes): the
+  1.5 GHz grade at 667 ps on release 1.3's floorplan and on a floorplan with each
+  lane's logic beside its banks, its setup slack by path class before and after
+  repair, after the trees and routed, with the worst path of each class, the lanes'
+  distance to their banks, congestion and the cost in threshold voltage.
