@@ -264,9 +264,14 @@ def write_wrapper_sdc(path, budgets, references, broken):
     # the derates stay out, because the model's arcs carry them already.
     kept = ("create_clock", "set_clock_uncertainty", "set_case_analysis", "set_driving_cell", "set_load",
             "set_max_delay", "set_false_path")
+    # the lines ahead of the first clock set the period variables that the others use
     lines = []
+    clocks_seen = False
     for line in (ROOT / "constraints/func.sdc").read_text().splitlines():
-        if line.startswith(kept) or re.match(r"set_input_delay -clock \w+ 0 \[get_ports \w+_rst_n\]$", line):
+        clocks_seen = clocks_seen or line.startswith("create_clock")
+        if not clocks_seen and line.strip() and not line.lstrip().startswith("#"):
+            lines.append(line)
+        elif line.startswith(kept) or re.match(r"set_input_delay -clock \w+ 0 \[get_ports \w+_rst_n\]$", line):
             lines.append(line)
     # the model gives its clock tree's insertion, which counts only on a propagated clock
     lines.append("set_propagated_clock [all_clocks]")
