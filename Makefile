@@ -26,6 +26,8 @@ help:
 	@echo "make signoff     the layout from what is committed, the whole sign-off and the own checks"
 	@echo "make views       hand-off views of the routed block, in build/views"
 	@echo "make check-views the views against the routed block"
+	@echo "make grade-1500  the 1.5 GHz grade through routing with its path classes (grade-1500-lanes: lane floorplan)"
+	@echo "make ratio       the bench at six core_clk periods and several clock phases"
 	@echo "make ci          everything that CI runs"
 
 # The 1.5 GHz grade's design is design.json with core_clk at 667 ps, written by
@@ -36,6 +38,17 @@ design-1500:
 
 design-1500-check:
 	$(PYTHON) scripts/grade_design.py --check
+
+# The 1.5 GHz grade's layout through routing with its path classes, on release
+# 1.3's floorplan (build/grade1500/flow, the grade's configuration) and on the
+# lane floorplan (build/grade1500/flow_lanes)
+GRADE_VARS := CORE_CLK_PERIOD=667 SYNTH_BUILD=build/grade1500/synth THREADS=6
+.PHONY: grade-1500 grade-1500-lanes
+grade-1500:
+	$(MAKE) $(GRADE_VARS) FLOW_BUILD=build/grade1500/flow route path-classes path-classes-routed
+
+grade-1500-lanes:
+	$(MAKE) $(GRADE_VARS) FLOW_BUILD=build/grade1500/flow_lanes LANE_REGIONS=1 route path-classes path-classes-routed
 
 # model and unit tests
 model-test:
