@@ -17,7 +17,7 @@ that bank, and the chan_clk and host_clk muxes stand just east of the scoreboard
 macro. The nets from the ports to the muxes get one buffer each and no tree.
 
 The clock gates take their cells before the tree is built. The RTL's wrapper names
-ICGx1 in RVT. The 29 gates of register groups take ICGx4 in SLVT, because each drives
+ICGx1 in RVT. The 34 gates of register groups take ICGx4 in SLVT, because each drives
 up to 1,536 registers (the scoreboard's codeword states) and with the small gate the
 gated branches were the latest of the tree, so the tree builder padded every other
 branch to them: on one placement the core_clk tree had 11 levels and 345 ps of

@@ -620,6 +620,290 @@ the throughput run clocks chan_clk at 1000 ps to keep the lanes saturated, and t
 225-cycle figure is read for the lanes at that faster return clock. The workload run
 measures the sustained rate at the specified 1250 ps, which the return port bounds.
 
+The 1.5 GHz grade
+-----------------
+
+The 1.5 GHz grade runs core_clk at 667 ps and replaces the 1.41 GHz block in place.
+The outline (155.52 x 306.72 um), every pin and its place, chan_clk (1250 ps),
+host_clk (1000 ps) and every port budget in ns stay as they are, because the logic
+outside the block does not speed up. The grade's limits differ from the 1.41 GHz
+grade's in the core_clk period alone, and the constraints take that period from one
+variable (``CORE_CLK_PERIOD``, 709 ps when not given). Release 2.0 is to be built on
+the base revision that carries the fold spacing in its RTL and the gated ingress
+registers, with no RTL change for speed until the path classes below say where.
+
+Budgets
+~~~~~~~
+
+At SS a scan flop has about 97 ps clock-to-output and 40 ps setup, so with 20 ps
+uncertainty and 5% OCV a core_clk stage keeps about 478 ps of logic and wire, 42 ps
+less than at 709 ps. A macro read keeps about 340 ps for wire and logic after the
+macro's estimated 240 ps clock-to-output. An output port on core_clk keeps
+``667 - 320 - 20 = 327`` ps east and 347 ps west from the mean clock arrival at its
+register, and an input 367 ps (request_ready) or 387 ps (program_credit) less the
+capturing register's setup. Every budget counts cycles as before, so the lanes still
+take about 772 cycles a codeword and four lanes about 193 (225 required, at chan_clk
+1000 ps). At chan_clk 1250 ps the return port delivers one codeword per
+``129 x 1250 / 667 = 241.8`` core cycles, which bounds the sustained rate. The fold
+spacing counts core cycles, so a spacing of S holds a fold unit 10.7 S ns at 667 ps
+rather than 11.3 S ns (the integration manual, Fold spacing).
+
+Path classes at 667 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The merged RTL was synthesized at 667 ps and placed on release 1.3's floorplan
+(run grade1500-base) and on the lane floorplan below (run grade1500-lanes), and both
+were taken through the clock trees and routing by the flow of the 1.41 GHz grade
+(runs/grade1500-placement.rst, which gives every stage). Setup is timed at SS in func
+mode with scan flops, clock gates, OCV and uncertainty in. "Unrepaired" is the placed
+netlist before setup repair, with ideal clocks, and shows where logic depth binds.
+"Routed" is the flow's final extraction after repair. Slack is in ps, with failing
+endpoints in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - base, unrepaired
+     - base, routed
+     - lanes, unrepaired
+     - lanes, routed
+     - worst path, base, unrepaired (cells, cell and wire delay)
+   * - lane loop: syndrome to flips
+     - +61.4
+     - +59.8
+     - +7.2
+     - +89.7
+     - 6, 395 + 41 ps
+   * - lane loop: flips into syndrome
+     - -217.6 (486)
+     - +124.7
+     - -94.9 (278)
+     - +108.5
+     - 8, 694 + 71 ps
+   * - lane loop: zero check
+     - -390.2 (4)
+     - +16.3
+     - -259.9 (4)
+     - +6.1
+     - 14, 862 + 75 ps
+   * - lane read, flip and write data
+     - -27.2 (6)
+     - +106.7
+     - +61.6
+     - +94.6
+     - 5, 467 + 80 ps
+   * - lane bank inputs through the bank mux
+     - +152.8
+     - +65.0
+     - +245.6
+     - +197.2
+     - 2, 223 + 65 ps
+   * - lane bank read
+     - +236.9
+     - +218.8
+     - +335.2
+     - +324.1
+     - macro, 0 cells, 128 ps of wire
+   * - reorder, scoreboard page and return buffer reads
+     - +190.9
+     - +234.0
+     - +180.5
+     - +231.9
+     - macro, 2, 139 + 17 ps
+   * - host buffer read into the parser
+     - +106.5
+     - +130.9
+     - +150.4
+     - +175.3
+     - macro, 3, 166 + 80 ps
+   * - west ports (request_data)
+     - +106.6
+     - +112.7
+     - +71.5
+     - +71.4
+     - 2, 100 + 9 ps
+   * - east ports (program_data)
+     - +122.8
+     - +29.2
+     - +29.9
+     - +32.2
+     - 2, 119 + 11 ps
+   * - scoreboard
+     - -212.1 (1,340)
+     - +39.2
+     - -413.8 (2,316)
+     - +35.1
+     - 12, 714 + 43 ps
+   * - reorder buffer
+     - -139.7 (195)
+     - +38.2
+     - -506.0 (469)
+     - +47.6
+     - 9, 552 + 91 ps
+   * - lane control
+     - -291.0 (215)
+     - +40.4
+     - -334.9 (322)
+     - +61.7
+     - 8, 712 + 89 ps
+   * - egress
+     - -52.4 (133)
+     - +75.6
+     - -311.1 (220)
+     - +64.8
+     - 7, 512 + 66 ps
+   * - return dispatcher
+     - -114.9 (34)
+     - +57.6
+     - -241.8 (122)
+     - +79.6
+     - 9, 549 + 86 ps
+   * - host parser
+     - -85.5 (22)
+     - +77.9
+     - -21.9 (13)
+     - +80.0
+     - 9, 554 + 55 ps
+   * - clock gate enables
+     - -23.5 (2)
+     - +108.7
+     - -80.9 (2)
+     - +98.3
+     - 6, 423 + 58 ps
+   * - all endpoints (24,485)
+     - -390.2 (2,437)
+     - +16.3
+     - -506.0 (3,746)
+     - +6.1
+     -
+
+Crossings, resets, the scan shift inputs and the write sides in chan_clk and host_clk
+keep at least +31 ps at every stage. After repair no class fails on either floorplan,
+at placement, after the trees or after routing, with 8.2% (base) and 8.6% (lanes) of
+the cells in SLVT and about 27% in LVT, against 18% LVT at 709 ps. Hold at FF holds
+under the constraints' 8 ps uncertainty (+3.4 and +1.6 ps), with 1,868 and 1,771 hold
+buffers. The flow's own hold margin of 40 ps at the macro clock pins is missed by
+8.1 ps on 25 endpoints (base) and 6.8 ps on 48 (lanes). Sign-off has not run on
+either layout, so these are the flow's figures, not sign-off's.
+
+Fixes and budgets
+~~~~~~~~~~~~~~~~~
+
+Each class gets the cheapest fix that leaves it at least 30 ps on the flow's routed
+extraction, the margin that sign-off's extraction took on the 1.41 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - fix
+     - budget
+   * - lane loop: zero check
+     - RTL restructuring. The flag is split into 16 partial flags of 32 syndrome bits,
+       each registered from the next syndrome beside the syndrome itself, and the check
+       reads their AND. The 512-input reduction leaves the syndrome's cycle and no
+       cycle is added, so the decode schedule and the 225 cycles per codeword stand.
+     - next syndrome and a 32-input OR in at most 9 cells (about 300 ps), and the AND
+       of 16 flags plus the stop decision in at most 6 cells
+   * - lane loop: syndrome to flips, flips into syndrome
+     - Cell sizing and LVT, as now. The two-cycle loop has ``2 x 478 = 956`` ps of
+       logic and wire, and the routed paths take about 355 and 370 ps.
+     - at most 8 cells a stage, no pipeline stage, since one would break the schedule
+       by which block j + 2 decides with the flips of block j
+   * - lane read, flip and write-back through the bank mux
+     - The lane floorplan. The bank read's wire falls from 128 to 30 ps and the bank
+       mux inputs gain 132 ps routed. Read data and write data stay registered, so no
+       path runs from macro to macro in one cycle.
+     - macro read: 240 ps (estimate) plus at most 100 ps of wire into the read
+       register. Flip and write data: at most 5 cells. Bank mux: at most 3 cells and
+       60 ps of wire into the macro pins.
+   * - macro read paths (reorder pairs, scoreboard pages, return buffer, host buffer)
+     - None. The host buffer's read into the parser has the longest wire (183 ps
+       routed on release 1.3's floorplan), and the parser's first register stays
+       beside the host buffer macros.
+     - 240 ps (estimate) plus at most 3 cells and 200 ps of wire
+   * - west and east ports
+     - None in the RTL. The output registers stay against their pins with at most two
+       cells after them, and their clock stays within 30 ps of the mean arrival. The
+       east ports lose most of their margin to the tree (+122.8 ps with ideal clocks,
+       +29.2 routed), so the egress's output registers may take an early scheduled
+       offset if routing leaves less than 30 ps.
+     - 327 ps east and 347 ps west from the mean arrival. Insertion at most 380 ps,
+       with the registers' mean at 312 ps as on the 1.41 GHz grade.
+   * - scoreboard, reorder buffer, lane control, egress, dispatcher, parser
+     - Cell sizing and LVT, as now, which takes them from up to -506 ps unrepaired to
+       +35 ps and more routed. If a later change leaves the scoreboard under 30 ps, its
+       codeword-state update (look-up, decision, write) takes a pipeline stage with a
+       bypass, and the cycle model of its state table is checked again first.
+     - at most 12 cells a stage after sizing
+   * - clock gate enables
+     - None. The ingress gates' enables come from the port handshakes and the header
+       check, like the scoreboard's job gate.
+     - at most 6 cells before the gate's setup
+   * - hold at FF
+     - Hold repair to the flow's margin at the macro pins, with the faster cells in.
+     - hold buffers under 7% of cell area (about 1.2% now)
+   * - SLVT
+     - Threshold swaps by slack, after sizing.
+     - at most 15% of cells, within the specification's 35%
+   * - scheduled offsets
+     - The macro chains are tuned to the new bank places by the flow.
+     - at most 150 ps, each routed within 15 ps of schedule
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.3's floorplan the placer puts the logic of lanes 0 and 1 in the middle
+row, 141 and 107 um from their banks at 667 ps, while lanes 2 and 3 stand 37 and 40 um
+from theirs. The lane floorplan moves the north and south bank rows flush with the
+east edge of the core, where the east band served no pins, so each pair channel
+grows from 16.04 to 24.88 um. For global placement each lane's cells are fenced to
+the channel between its banks and to the half of the row channel toward the middle
+row, and the fences come off before repair (``LANE_REGIONS=1``). The middle row and
+the west band stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3's floorplan
+     - lane floorplan
+   * - lane logic to its banks, lanes 0 to 3 (um)
+     - 140.9, 107.1, 37.1, 39.8
+     - 13.7, 10.2, 13.8, 10.4
+   * - routed wire (um)
+     - 1,186,522
+     - 1,152,335
+   * - global route: overflow, share of the die over capacity
+     - 0, 13.3%
+     - 0, 12.5%
+   * - core_clk insertion, registers' mean (ps, SS, routed)
+     - 361.2, 315.9
+     - 379.6, 332.9
+   * - worst setup, routed (ps)
+     - +16.3
+     - +6.1
+
+Release 2.0 takes the lane floorplan, for the lanes' wire, the bank paths and the
+routing margin. Its cost is a later clock tree: the registers' mean lands 21 ps after
+the 312 ps aim and insertion 0.4 ps under the limit, which also takes the 10 ps of
+zero-check slack that it loses against release 1.3's floorplan. The tree's cause is
+not yet traced, and the tree must reach the 312 ps mean before that floorplan is
+closed. The scoreboard spreads over the west band on the lane floorplan and needs more
+repair (-414 ps unrepaired against -212), which its routed margin (+35.1 ps) covers.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 draws 80.7 mW on the workload at TT (run r15): 24.8 mW of macro analysis
+budgets, 2.6 mW of leakage and 53.4 mW that follows the clocks. With that last part
+scaled to 667 ps the block draws about 84.1 mW. The ingress gates save about 0.9 mW
+(the power study of run r13), and the grade's cell mix raises leakage at SS by 26
+to 32% over the 709 ps placement, about 0.8 mW at TT, so the estimate is about 84 mW.
+The next revision holds the grade to at most 88 mW at TT. All of these figures rest on
+the macros' typical-only views and are estimates.
+
 Functional ECO of release 1.3
 -----------------------------
 
@@ -753,6 +1037,13 @@ list: the shift law with a step every 64 column blocks (P1, reviewed as L1 to L3
 the removal of 268 register bits that nothing read, and of 32 scoreboard flops that
 always held 0. From the freeze on, a change in rtl/ needs a new entry in the design
 review and a new run of the whole flow and sign-off.
+
+The base revision of the 1.5 GHz grade reopens the freeze. It merges release 1.3's
+fold spacing into rtl/, and gives the return dispatcher, the host parser and both
+buffer write sides the test enable, so that five more gates cover their holding
+registers (the dispatcher's load data, the parser's data, the host write side's beat
+and write data, and the return write side's write data with its address, 911 flops
+in all). As with the nine, each enable is exactly the group's load condition.
 
 The die outline is a fixed figure of this plan, locked as a goal, and the floorplan
 takes it as given rather than sizing it from the netlist:
