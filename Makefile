@@ -13,6 +13,7 @@ CONFIG_1500 := signoff/fold_engine_1500.toml
 -include tests/formal/formal.mk
 -include eco/eco.mk
 -include tests/capture/capture.mk
+-include tests/ratio/ratio.mk
 
 .PHONY: help test model-test unit-test bench bench-mutants early check-floorplan ci signoff check-views check-views-selftest
 

@@ -518,7 +518,10 @@ enables.
 Modes are ``func`` and ``shift``. In shift mode ``test_mode`` and ``scan_en`` are high
 and every domain runs on scan_clk through its ``clock_mux``. Scan flops are swapped in
 after the floorplan and stitched by placement into 16 chains, each within one clock
-domain, balanced in length, none ending on a synchronizer's first stage. Only the
+domain and none ending on a synchronizer's first stage. The core_clk flops form 14
+chains balanced to within one flop (734 or 735 in release 1.3), and the host_clk and
+chan_clk flops one chain each (339 and 347), so the longest chain sets the shift
+time. Only the
 reset synchronizers stay off the chains.
 
 Floorplan
@@ -538,8 +541,8 @@ stripes are on M4 along one vertical edge.
 - Channels beside macros are 0 or at least 15 um wide, so every row gets its taps.
 - Rails on M1 and M2, M5 and M6 straps crossing the macros' M4 stripes, M7 straps
   (0.544 um, the widest M7 the deck allows) joining M6 to M8, and an M8 and M9 mesh
-  that carries the supply pins. The two-clock buffers and the scoreboard macro are
-  8.36 um wide and draw the most current per area, so they get wide M5 straps of
+  that carries the supply pins. The two-clock buffers (8.36 um wide) and the
+  scoreboard macro (16.72 um) draw the most current per area, so they get wide M5 straps of
   their own (0.504 um at 2.16 um). Signals stay on M1 to M7.
 
 Timing budget
@@ -638,10 +641,16 @@ Budgets
 At SS a scan flop has about 97 ps clock-to-output and 40 ps setup, so with 20 ps
 uncertainty and 5% OCV a core_clk stage keeps about 478 ps of logic and wire, 42 ps
 less than at 709 ps. A macro read keeps about 340 ps for wire and logic after the
-macro's estimated 240 ps clock-to-output. An output port on core_clk keeps
+macro's estimated 240 ps clock-to-output. That figure is the typical view with the
+plan's 10% derate. The library's own cells slow by about 1.45 times from TT to SS,
+which would give the macros about 316 ps clock-to-output and 73 ps setup and leave
+about 264 ps for a macro read, so the grade's closure includes a run with those
+figures as a sensitivity check. An output port on core_clk keeps
 ``667 - 320 - 20 = 327`` ps east and 347 ps west from the mean clock arrival at its
-register, and an input 367 ps (request_ready) or 387 ps (program_credit) less the
-capturing register's setup. Every budget counts cycles as before, so the lanes still
+register, and an input 347 ps (request_ready) or 367 ps (program_credit) less the
+capturing register's setup. The ports' reference is the registers' mean arrival, so
+the grade replaces the 1.41 GHz block in place only while that mean stays where the
+1.41 GHz grade has it: 312 ps at SS, within 10 ps. Every budget counts cycles as before, so the lanes still
 take about 772 cycles a codeword and four lanes about 193 (225 required, at chan_clk
 1000 ps). At chan_clk 1250 ps the return port delivers one codeword per
 ``129 x 1250 / 667 = 241.8`` core cycles, which bounds the sustained rate. The fold
@@ -791,7 +800,9 @@ Fixes and budgets
 ~~~~~~~~~~~~~~~~~
 
 Each class gets the cheapest fix that leaves it at least 30 ps on the flow's routed
-extraction, the margin that sign-off's extraction took on the 1.41 GHz grade.
+extraction, the margin that sign-off's extraction took on the 1.41 GHz grade. The
+routed stages of the lane loop take 418 ps (syndrome to flips) and 353 ps (flips into
+syndrome) on release 1.3's floorplan, and 388 and 370 ps on the lane floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -800,12 +811,18 @@ extraction, the margin that sign-off's extraction took on the 1.41 GHz grade.
      - fix
      - budget
    * - lane loop: zero check
-     - RTL restructuring. The flag is split into 16 partial flags of 32 syndrome bits,
-       each registered from the next syndrome beside the syndrome itself, and the check
-       reads their AND. The 512-input reduction leaves the syndrome's cycle and no
-       cycle is added, so the decode schedule and the 225 cycles per codeword stand.
-     - next syndrome and a 32-input OR in at most 9 cells (about 300 ps), and the AND
-       of 16 flags plus the stop decision in at most 6 cells
+     - RTL restructuring. 16 partial flags of 32 bits each are registered from the
+       syndrome flops, not from the next syndrome, and the check reads their AND one
+       cycle later, so a lane stops one cycle later than now. In that cycle the next
+       pass has read block 0, and with the syndrome zero every count is below every
+       threshold, so nothing flips and the write-back writes the same data. A stop at
+       the iteration limit is known ahead and keeps its cycle. A converged codeword
+       takes one cycle more, 773 cycles a lane and about 193.3 a codeword with four
+       lanes, so 225 stands. Taking the flags from the next syndrome would not fit,
+       because the flips-into-syndrome stage already takes 353 to 370 ps and a
+       32-input OR adds three levels (about 75 to 95 ps with the wire).
+     - a 32-input OR after a flop in at most 4 cells, and the AND of 16 flags plus the
+       stop decision in at most 9 cells
    * - lane loop: syndrome to flips, flips into syndrome
      - Cell sizing and LVT, as now. The two-cycle loop has ``2 x 478 = 956`` ps of
        logic and wire, and the routed paths take about 355 and 370 ps.
@@ -817,20 +834,23 @@ extraction, the margin that sign-off's extraction took on the 1.41 GHz grade.
        path runs from macro to macro in one cycle.
      - macro read: 240 ps (estimate) plus at most 100 ps of wire into the read
        register. Flip and write data: at most 5 cells. Bank mux: at most 3 cells and
-       60 ps of wire into the macro pins.
+       60 ps of wire into the macro pins, with the banks' early offsets at most 35 ps,
+       since an offset comes off the bank inputs' setup.
    * - macro read paths (reorder pairs, scoreboard pages, return buffer, host buffer)
      - None. The host buffer's read into the parser has the longest wire (183 ps
        routed on release 1.3's floorplan), and the parser's first register stays
        beside the host buffer macros.
-     - 240 ps (estimate) plus at most 3 cells and 200 ps of wire
+     - 240 ps (estimate) plus at most 2 cells and 120 ps of wire
    * - west and east ports
      - None in the RTL. The output registers stay against their pins with at most two
        cells after them, and their clock stays within 30 ps of the mean arrival. The
        east ports lose most of their margin to the tree (+122.8 ps with ideal clocks,
        +29.2 routed), so the egress's output registers may take an early scheduled
        offset if routing leaves less than 30 ps.
-     - 327 ps east and 347 ps west from the mean arrival. Insertion at most 380 ps,
-       with the registers' mean at 312 ps as on the 1.41 GHz grade.
+     - 327 ps east and 347 ps west from the mean arrival. Insertion at most 350 ps as
+       the tree's own target, under the specification's 380, with the registers' mean
+       at 312 ps within 10 ps at SS, as on the 1.41 GHz grade, so that every port keeps
+       its timing against the clock pin.
    * - scoreboard, reorder buffer, lane control, egress, dispatcher, parser
      - Cell sizing and LVT, as now, which takes them from up to -506 ps unrepaired to
        +35 ps and more routed. If a later change leaves the scoreboard under 30 ps, its
@@ -842,7 +862,10 @@ extraction, the margin that sign-off's extraction took on the 1.41 GHz grade.
        check, like the scoreboard's job gate.
      - at most 6 cells before the gate's setup
    * - hold at FF
-     - Hold repair to the flow's margin at the macro pins, with the faster cells in.
+     - Hold repair to a margin of 10 ps at every endpoint and to the flow's margin at
+       the macro pins, with the faster cells in. Hold is reported at SS and FF. An
+       offset chain in SLVT against a tree in other thresholds speeds up differently
+       from SS to FF, so the offset table is checked at both corners.
      - hold buffers under 7% of cell area (about 1.2% now)
    * - SLVT
      - Threshold swaps by slack, after sizing.
@@ -885,12 +908,13 @@ the west band stay as they are.
      - +16.3
      - +6.1
 
-Release 2.0 takes the lane floorplan, for the lanes' wire, the bank paths and the
-routing margin. Its cost is a later clock tree: the registers' mean lands 21 ps after
-the 312 ps aim and insertion 0.4 ps under the limit, which also takes the 10 ps of
-zero-check slack that it loses against release 1.3's floorplan. The tree's cause is
-not yet traced, and the tree must reach the 312 ps mean before that floorplan is
-closed. The scoreboard spreads over the west band on the lane floorplan and needs more
+Release 2.0 is to take the lane floorplan, for the lanes' wire, the bank paths and
+the routing margin. Its cost is a later clock tree: the registers' mean lands 21 ps
+after the 312 ps aim and insertion 0.4 ps under the limit, which also takes the 10 ps
+of zero-check slack that it loses against release 1.3's floorplan. The cause is not
+yet traced. Release 1.3's floorplan stays the fallback until the lane floorplan's
+tree, on sign-off's extraction, reaches at most 350 ps of insertion with its mean at
+312 ps within 10 ps. The scoreboard spreads over the west band on the lane floorplan and needs more
 repair (-414 ps unrepaired against -212), which its routed margin (+35.1 ps) covers.
 
 Power of the grade
@@ -901,8 +925,11 @@ budgets, 2.6 mW of leakage and 53.4 mW that follows the clocks. With that last p
 scaled to 667 ps the block draws about 84.1 mW. The ingress gates save about 0.9 mW
 (the power study of run r13), and the grade's cell mix raises leakage at SS by 26
 to 32% over the 709 ps placement, about 0.8 mW at TT, so the estimate is about 84 mW.
-The next revision holds the grade to at most 88 mW at TT. All of these figures rest on
-the macros' typical-only views and are estimates.
+The next revision holds the grade to at most 88 mW at TT. The static IR drop of
+release 1.3 (1.82% on VDD and 1.30% on VSS, run r15) grows with the cells' power by
+about 6 to 7%, to about 1.95% and 1.39%, within the specification's 3%. All of these
+figures rest on the macros' typical-only views and the analysis budgets, and are
+estimates.
 
 Functional ECO of release 1.3
 -----------------------------

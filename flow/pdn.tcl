@@ -45,7 +45,7 @@ define_pdn_grid -name macros -macro -voltage_domains CORE \
     -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)]
 add_pdn_connect -grid macros -layers {M4 M5}
 
-# The two-clock buffers and the scoreboard macro are 8.36 um wide and draw up
+# The two-clock buffers (8.36 um wide) and the scoreboard macro draw up
 # to 7.4 mW each, which the core's 0.12 um M5 straps at 5.4 um carried with a
 # drop over 3%: they get wide M5 straps of their own, joined to the M6 straps.
 # No halo, so that the core straps still reach the rows beside them.
