@@ -629,3 +629,24 @@ routed layouts, which the hold repair on extracted wires did not close, and was 
 looked into. Shift mode, the TT corner and power with real activity were not timed.
 The 709 ps reference was not routed. The lane floorplan was tried with one fence
 shape only, and its late core_clk tree was not traced to its cause.
+
+Clock check of both routed layouts
+----------------------------------
+
+``scripts/clock_report.py --build build/grade1500/flow_base`` (and ``flow_lanes``) on
+the flow's final extraction, with the registers' mean of core_clk now held at 312 ps
+within 10 ps at SS in func mode (design review G2-3):
+
+.. code-block:: text
+
+   grade1500-base   func SS  core_clk  insertion 358.5  mean 314.5  skew 28.0
+                    shift SS core_clk  insertion 364.3  mean 319.3
+                    0 misses
+   grade1500-lanes  func SS  core_clk  insertion 377.7  mean 331.8  skew 28.5
+                    shift SS core_clk  insertion 386.9  mean 339.8
+                    MISS: func SS: core_clk registers' mean 331.8 ps is not 312 +- 10
+                    MISS: shift SS: core_clk insertion 386.9 ps is over 380
+
+The lane floorplan's tree misses the insertion limit in shift mode as it stands, so
+release 1.3's floorplan stays the fallback until that tree is traced (the plan, The
+1.5 GHz grade).

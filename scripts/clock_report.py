@@ -16,6 +16,10 @@ INSERTION_LIMIT = 380.0  # core_clk, ps, late arrival at the slow corner
 SKEW_LIMIT = 60.0        # ps, between registers of one tree
 OFFSET_LIMIT = 150.0     # ps, largest scheduled offset
 OFFSET_TOLERANCE = 15.0  # ps, routed arrival against schedule
+# The ports' budgets count from the registers' mean arrival, so a grade that
+# replaces the block in place keeps core_clk's mean where the block has it.
+MEAN_TARGET = 312.0      # ps, core_clk registers at the slow corner, func mode
+MEAN_TOLERANCE = 10.0
 
 
 class Unreadable(Exception):
@@ -177,6 +181,9 @@ def main():
                           f"{mean:7.1f} {skew:6.1f} {span:>15} {miss:>10}")
                     if tree == "core_clk" and corner == "SS" and insertion > INSERTION_LIMIT:
                         misses.append(f"{mode} {corner}: core_clk insertion {insertion:.1f} ps is over {INSERTION_LIMIT:.0f}")
+                    if tree == "core_clk" and corner == "SS" and mode == "func" and abs(mean - MEAN_TARGET) > MEAN_TOLERANCE:
+                        misses.append(f"{mode} {corner}: core_clk registers' mean {mean:.1f} ps is not "
+                                      f"{MEAN_TARGET:.0f} +- {MEAN_TOLERANCE:.0f}")
                     if skew > SKEW_LIMIT:
                         misses.append(f"{mode} {corner}: {tree} skew {skew:.1f} ps is over {SKEW_LIMIT:.0f}")
                     if mode == "func":
