@@ -911,8 +911,9 @@ the west band stay as they are.
 Release 2.0 is to take the lane floorplan, for the lanes' wire, the bank paths and
 the routing margin. Its cost is a later clock tree: the registers' mean lands 21 ps
 after the 312 ps aim and insertion 0.4 ps under the limit, which also takes the 10 ps
-of zero-check slack that it loses against release 1.3's floorplan. The cause is not
-yet traced. Release 1.3's floorplan stays the fallback until the lane floorplan's
+of zero-check slack that it loses against release 1.3's floorplan. In shift mode the
+clock check reads 386.9 ps of insertion there, over the limit (runs/grade1500-placement.rst,
+Clock check). The cause is not yet traced. Release 1.3's floorplan stays the fallback until the lane floorplan's
 tree, on sign-off's extraction, reaches at most 350 ps of insertion with its mean at
 312 ps within 10 ps. The scoreboard spreads over the west band on the lane floorplan and needs more
 repair (-414 ps unrepaired against -212), which its routed margin (+35.1 ps) covers.
