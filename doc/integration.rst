@@ -50,6 +50,29 @@ against 733), and the scan check's chain table is that of the ECO's layout. The
 clock tree gained 21 sinks on leaves that clock neither a gate nor a port register.
 
 
+The 1.5 GHz grade
+-----------------
+
+A 1.5 GHz grade of the block (core_clk at 667 ps) is planned as release 2.0 and is
+meant to replace the 1.41 GHz block in place (the plan, The 1.5 GHz grade). It keeps
+the outline, every pin at its place, the supply pins, chan_clk, host_clk and every
+port budget in ns, so the top level takes new timing views and the new netlist, GDS
+and parasitics. To keep the ports' timing against the clock pins, the grade holds the
+mean arrival at its core_clk registers at 312 ps at SS within 10 ps, as on the
+1.41 GHz block. What changes in cycles:
+
+- The fold spacing counts core cycles, so a spacing ``S`` holds fold units
+  ``16 S x 0.667`` ns apart (10.7 ns a step against 11.3 ns). The longest spacing is
+  2.72 us on the grade against 2.89 us, so a controller that sets a spacing in time
+  scales the field by the clock, and a time above 2.72 us has no setting on the grade.
+- The return port's rate of one codeword per 129 chan_clk cycles at 1250 ps is 241.8
+  core cycles on the grade (227.4 at 709 ps), and the wait of host writes behind fold
+  jobs at spacing 255 is up to about 43.5 us (46 us at 709 ps).
+
+The base revision from which the grade is to be built is not released. Its RTL adds
+clock gates to five holding register groups of the ingress, which changes neither the
+ports nor the scan chains' domains.
+
 Placement
 ---------
 
