@@ -73,18 +73,22 @@ bench:
 bench-mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
-# CI: the function checks on the sources, at both grades' periods and at the
-# clock ratios of the ratio subset, run beside the flow at full size through
-# routing at the 1.41 GHz grade, which sign-off's layout and timing checks then
-# judge; what fails there must stand in signoff/pending. Thread counts are
-# pinned (sign-off 6 jobs, the flow 8 threads), so that results repeat.
-.PHONY: ci-function ci-layout
+# CI: the function checks on the sources at the 1.41 GHz grade's period, and at
+# the 1.5 GHz grade's with the ratio subset, run beside the flow at full size
+# through routing at the 1.41 GHz grade, which sign-off's layout and timing checks
+# then judge; what fails there must stand in signoff/pending. Thread counts are
+# pinned (sign-off 4 and 3 jobs, the ratio runs 3, the flow 8 threads), so that
+# results repeat and the three branches fill 15 cores.
+.PHONY: ci-function ci-grade ci-layout
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-grade ci-layout
 
-ci-function: design-1500-check test xcheck capture-check
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
-	signoff run $(CONFIG_1500) --only lock,design,bench --out build/signoff/ci_function_1500 -j 6
+ci-function: test xcheck capture-check
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4
+
+ci-grade: design-1500-check
+	signoff run $(CONFIG_1500) --only lock,design,bench --out build/signoff/ci_function_1500 -j 3
+	$(MAKE) ratio-ci RATIO_JOBS=3
 
 # The constraint checks (unconstrained endpoints, unmatched constraints and the
 # exceptions) run once, in the early run on the placed and stitched design,
