@@ -257,3 +257,21 @@ Known weaknesses
   one model; the timing models leave out the shift mode and the resets' and
   crossings' max-delay bounds.
 
+Found after the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The base revision of the 1.5 GHz grade ran the testbench at seven core_clk periods
+from 0.625 to 0.760 ns and four phases of chan_clk and host_clk (tests/ratio/README.rst).
+Every failure was a fault of the testbench, so release 1.3's RTL has no known issue
+from them. Release 1.3's testbench fails the returns run at 0.667 and 0.690 ns (an
+errored return that a chan_clk reset empties from the read-return buffer, which the
+interface manual now states is not counted), and would fail the core reset run at
+0.625 ns and at 0.675 ns with phases 624/999 (a reset in the same time step as a clock
+edge, and two resets in one step).
+
+The workload run at 0.620 ns, outside both grades, measured 278.3 core cycles a
+codeword against the return port's bound of 260.1 on main, because a codeword went to
+a lane that was still draining while another lane was empty. Release 1.3's dispatcher
+chooses lanes the same way and is expected to show it under the same conditions; it
+was not run there.
+

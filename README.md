@@ -5,33 +5,75 @@ reads SLC codewords back from the 16 flash channels, corrects them in four
 hard-decision bit-flipping LDPC decode lanes, puts them back in wordline order and
 streams one-shot program data east, interleaved with host SLC writes. It is one flat
 ASAP7 block with a 709 ps core clock, chan_clk (1250 ps) and host_clk (1000 ps)
-crossings through two-clock macros, 19 SRAM macros and 77,510 placed cells.
+crossings through two-clock macros, 19 SRAM macros and 77,723 placed cells (release
+1.3). A 1.5 GHz grade with a 667 ps core clock is planned as release 2.0.
 
 ![layout of run r15, the ECO's cells in red](runs/layout.png)
 
 The design is **signed off** as release 1.3: run r15, commit 2e423c1 built by
 `make signoff` in a clean checkout, ends in SIGNOFF PASS in both modes at SS, TT and
-FF for the ECO's configuration (signoff/fold_engine_eco1.toml) with signoff/pending
-empty, the release run on the same build passes with sign-off's release bars, and
-every one of the project's own checks passes on the ECO's layout. Release 1.3 is
-release 1.2 with the fold spacing (configuration bits 27:20, the interface manual's
-section Fold spacing), added by a functional ECO on release 1.2's routed database:
-the RTL, testbench and layout scripts of release 1.2 are unchanged, the change lives
-in eco/ as patches to a copy of the sources, and a scripted stage carries it into the
-routed database (269 cells added, 56 swept, none moved).
+FF for the ECO's configuration with signoff/pending empty, the release run on the same
+build passes with sign-off's release bars, and every one of the project's own checks
+passes on the ECO's layout. Release 1.3 is release 1.2 with the fold spacing
+(configuration bits 27:20, the interface manual's section Fold spacing), added by a
+functional ECO on release 1.2's routed database (269 cells added, 56 swept, none
+moved). The die outline is the plan's fixed figure of 155.52 x 306.72 um (47,701 um2),
+with a 151.20 x 302.40 um core at 62.3% starting utilization, 1:2 with the long edges
+east and west (the plan, RTL freeze and outline).
 
-Release 1.2 (run r14) rebuilds from the same checkout: `make signoff RELEASE=1.2`
-signs off its own database and configuration (signoff/fold_engine.toml) on the same
-build, since the ECO starts from that database. Release 1.1 (run r13) stays buildable
-from commit 8c3d2ce: check it out in a clean clone, link build/ to an empty folder
-outside it, and run `make signoff`.
+## What main holds
 
-The RTL is frozen for release 1.2 from commit 01b38d5, the last change to rtl/, and
-the ECO's patch is eco/rtl.patch. The die outline is the plan's fixed figure of
-155.52 x 306.72 um (47,701 um2), with a 151.20 x 302.40 um core at 62.3% starting
-utilization, 1:2 with the long edges east and west (the plan, RTL freeze and outline).
+Main is the base revision of the 1.5 GHz grade and is **not released**. Its RTL and
+testbench carry release 1.3's fold spacing, merged from the ECO's patches, so `make`
+now builds the spacing from rtl/ rather than by an ECO. Beyond release 1.3 it holds:
 
-## Targets and results
+- clock gates on the holding registers of the return dispatcher, the host parser and
+  both buffer write sides, which now take the test enable (five gates, 911 flops,
+  about 0.9 mW by the power study of run r13; the first layout of the grade measures
+  the gain);
+- the errored count under a chan_clk reset stated in the interface manual (Program
+  stream, Resets), with the testbench following it;
+- the testbench at any clock ratio and phase (`+chan_phase_ps`, `+host_phase_ps`), and
+  `make ratio`, which runs the twelve runs at seven core_clk periods (0.625 to
+  0.760 ns) and four phase sets (tests/ratio/README.rst);
+- the 1.5 GHz grade's limits, configuration (signoff/fold_engine_1500.toml) and design
+  (design_1500.json, written from design.json by `make design-1500`), and the
+  constraints taking the core_clk period from one variable (`CORE_CLK_PERIOD`);
+- the grade's timing plan: the merged RTL placed and routed at 667 ps on release
+  1.3's floorplan and on a lane floorplan, path classes with slack and count, and each
+  class's fix and budget (the plan, The 1.5 GHz grade; runs/grade1500-placement.rst),
+  reviewed (doc/design_review.rst, G2-1 to G2-15).
+
+Figures of main, each with its source:
+
+| check | result | source |
+|---|---|---|
+| sign-off's lock, design and bench, 1.41 GHz grade (0.709 ns) | pass; throughput 195, sustained 226, mixed 229 cycles, fold spacing 256 (144 at 9, 4,080 at 255); twelve runs 28.8 s | `signoff run signoff/fold_engine.toml --only lock,design,bench` on 55e0142 |
+| sign-off's lock, design and bench, 1.5 GHz grade (0.667 ns) | pass; throughput 196, sustained 240, mixed 229, fold spacing 256; twelve runs 33.6 s | `signoff run signoff/fold_engine_1500.toml --only lock,design,bench` on 55e0142 |
+| the bench at every period and phase of `make ratio` | 336 runs pass, about 6 min on 4 jobs | `make ratio` on 55e0142 |
+| east output latency | 3 core cycles | unit test tb_egress (`make test`) |
+| 1.41 GHz flow through routing | @CI_FLOW@ | `make ci` on @CI_COMMIT@ |
+| CI | @CI_TIME@ | `make ci` in a clean clone of @CI_COMMIT@, nothing else on the machine |
+| 1.5 GHz grade, routed by the flow | setup +16.3 ps (release 1.3's floorplan), +6.1 ps (lane floorplan), no class failing; 0 router violations, 0 overflow | runs grade1500-base and grade1500-lanes |
+
+The figures of the clock-ratio runs, the failures they found and their fixes are in
+tb/README.rst and tests/ratio/README.rst. Every failure was a fault of the testbench,
+so release 1.3's RTL has no known issue from them; release 1.3's testbench fails at
+0.667 and 0.690 ns in the returns run, and would fail at 0.625 and 0.675 ns in the
+core reset run, as main's did before its fixes.
+
+## Releases
+
+| release | run | commit | how it rebuilds |
+|---|---|---|---|
+| 1.3 | r15 | 2e423c1 (documents 6b9bcb1) | in a clean checkout of 2e423c1 with build/ linked to an empty folder outside it, `make signoff RUN=r15` builds release 1.2's database, the ECO on it and the ECO's views, and runs the whole sign-off of signoff/fold_engine_eco1.toml and the own checks |
+| 1.2 | r14 | 5c47cbd | `make signoff RUN=r14` in a clean checkout of 5c47cbd, or `make signoff RELEASE=1.2` in one of 2e423c1 |
+| 1.1 | r13 | 8c3d2ce | `make signoff` in a clean checkout of 8c3d2ce |
+
+`make signoff` on main signs off main's own layout with signoff/fold_engine.toml,
+which no release has used yet.
+
+## Targets and results of release 1.3
 
 Every figure below comes from run r15: commit 2e423c1 (release 1.2's RTL of 01b38d5
 and flow of 5c47cbd, with the ECO's patches and stage), built by
@@ -48,7 +90,7 @@ where it moved.
 | decode throughput, two iterations, chan_clk at 1000 ps | at most 225 core cycles per codeword | 195 | bench run `test=throughput`, FIGURE codeword_cycles |
 | sustained rate at the specified chan_clk of 1250 ps | the return port's rate, 225.7 (the interface manual allows 227.4) | 226 | bench run `test=workload`, FIGURE sustained_codeword_cycles |
 | throughput with three-iteration codewords | not specified | 229 | bench run `test=throughput_mixed` |
-| east output latency, buffer read to beat | at most 5 core cycles | 3 | unit test tb_egress on the patched RTL (`make eco-test`) |
+| east output latency, buffer read to beat | at most 5 core cycles | 3 | unit test tb_egress on the patched RTL |
 | ECO: cells added, moved; nets rerouted | the plan's goals: at most 320, 0; at most 1,200 | 269, 0; 1,030 (56 removed, 0 resized) | sign-off's frozen check and goals |
 | ECO: start database kept | ports, pins, pin order, outline, placement, clock tree | kept, apart from the 21 new sinks and the 56 swept cells listed with their reason | sign-off's frozen check |
 | placed cells | about 82,000, nothing added to reach a size | 77,723 (77,510); 67,916 synthesized from the patched RTL | sign-off |
@@ -76,6 +118,20 @@ The block is one level, so flat timing across levels does not apply to it: sign-
 levels check has no hardened block to join.
 
 ## Status
+
+Closed in the base revision (main, not released):
+- The fold spacing merged into rtl/, tb/ and the unit tests; eco/ keeps the ECO
+  method for the next change on a routed database, without release 1.3's patches.
+- Test enables and clock gates on the ingress holding registers (design review of the
+  power study; the plan, RTL freeze and outline).
+- The function at every clock ratio: the errored count under a chan_clk reset
+  stated, four faults of the testbench found by the ratio runs and fixed
+  (tb/README.rst), `make ratio`, and its subset in CI.
+- The 1.5 GHz grade's limits, configuration, design and constraints, its bench at
+  667 ps, its path classes on two floorplans and its timing plan with fixes, budgets
+  and power estimate, reviewed (G2-1 to G2-15).
+- The clock check holds core_clk's register mean at 312 ps within 10 ps at SS, seen
+  to fail on the lane floorplan's routed layout.
 
 Closed in release 1.3:
 - The fold spacing: the specification (interface manual, Fold spacing, with its
@@ -140,14 +196,25 @@ Open, each with its reason:
   numbering). The draw with seed 2 on this RTL catches 26 of 30 and 18 of
   20; its survivors 4, 5, 21, 28 and 93 are argued equivalent without a proof, and
   105 is never reached.
-- The logic of lanes 0 and 1 stays in the middle row, 131 and 115 um from its banks;
-  fences at the banks raised the rebuffering, the wire and the scoreboard's spread on
-  r13's netlist, and timing is met.
-- The holding registers of the return dispatcher, the host parser and both buffer
-  write sides are ungated in the frozen RTL (about 0.9 mW) because their modules take
-  no test enable; a later base revision can give those modules a test enable and gate them.
+- In release 1.3 the logic of lanes 0 and 1 stays in the middle row, 131 and 115 um
+  from its banks. The lane floorplan of the 1.5 GHz grade puts every lane within 14 um
+  of its banks, but its clock tree lands 20 ps late (mean 331.8 ps) and over the
+  insertion limit in shift mode (386.9 ps) on the flow's extraction, with the cause
+  not yet traced, so release 1.3's floorplan stays the grade's fallback (the plan, The
+  1.5 GHz grade).
+- The grade's fixes are planned, not built: the zero check's partial flags (G2-1),
+  the tree's target (G2-2, G2-3), hold margins at SS and FF (G2-8) and a timing run
+  with slower macro views (G2-6) belong to the next revision, which also measures the
+  ingress gates' saving.
+- The workload run at core_clk 0.620 ns with phases 833/293 measures 278.3 core cycles
+  a codeword against its bound of 260.1: the dispatcher gave a codeword to the lowest
+  idle lane, which was still draining, while another lane was empty, so the drain
+  waited a whole decode. The RTL follows the plan's rule that a draining lane counts as
+  idle, and the period lies outside both grades, so it is listed, not fixed
+  (tests/ratio/README.rst); release 1.3's RTL, which differs only in the ingress
+  gates, is expected to show it too, but was not run there.
 - With a spacing set, a fold job waiting for a wordline entry holds the host writes and
-  configuration packets behind it (up to 46 us at spacing 255); the specification
+  configuration packets behind it (up to 46 us at spacing 255 at 709 ps); the specification
   states it with an integration rule, and no bench run waits that long (design review
   E4).
 - The top-level bench judges that no fold unit waits too long from a decode time it
@@ -169,9 +236,9 @@ Open, each with its reason:
 
 Release 1.3 is the block of run r15: commit 2e423c1, which holds release 1.2's RTL
 (01b38d5), testbench (cad802e) and flow (5c47cbd) unchanged, the ECO's patches in
-eco/ and its stage in flow/eco.tcl, and the documents of the commit that this README
-names at its end. doc/release.rst lists what it contains, its figures and its known
-weaknesses. Release 1.2 was run r14, release 1.1 run r13, release 1.0 run r12.
+eco/ and its stage in flow/eco.tcl, and the documents of commit 6b9bcb1.
+doc/release.rst lists what it contains, its figures and its known weaknesses. Release
+1.2 was run r14, release 1.1 run r13, release 1.0 run r12.
 
 | run | command | result |
 |---|---|---|
@@ -179,13 +246,11 @@ weaknesses. Release 1.2 was run r14, release 1.1 run r13, release 1.0 run r12.
 | r15, release | `signoff run signoff/fold_engine_eco1.toml --release` on the same build | SIGNOFF PASS with the release bars, 30 items (the record compared); the bench's twelve runs took 34.8 s |
 | r14 | `make signoff RUN=r14 SIGNOFF_ARGS=--record`, in a clean checkout of 5c47cbd | release 1.2: SIGNOFF PASS, 28 items; runs/signoff.csv (rows fold_engine) |
 
-`make signoff` builds release 1.2's database first, since the ECO starts from it, so
-`make signoff RELEASE=1.2` on the same build signs off release 1.2 with its own
-configuration, views and checks.
-
-`make views` builds the hand-off views of release 1.2's layout into build/views from
-the committed files; `make signoff` builds and checks those of the ECO's layout in
-build/eco1/views (or of release 1.2's with `RELEASE=1.2`):
+In a checkout of 2e423c1, `make signoff` builds release 1.2's database first, since
+the ECO starts from it, so `make signoff RELEASE=1.2` on the same build signs off
+release 1.2 with its own configuration, views and checks. The hand-off views of
+release 1.3 are those that `make signoff` builds there in build/eco1/views; on main,
+`make views` builds those of main's own layout in build/views:
 
 | view | file |
 |---|---|
@@ -211,14 +276,17 @@ counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and unit tests, the reset and capture checks and sign-off's function checks of both configurations, beside the flow through routing and the ECO, the floorplan check, sign-off's early checks, its layout and timing checks on the ECO's layout, and the ECO's equivalence |
+| `make ci` | the test command: model and unit tests, the reset and capture checks, sign-off's function checks with coverage and mutants at 709 ps, its bench at 667 ps and the ratio subset, beside the flow through routing at 709 ps, the floorplan check, sign-off's early checks, its layout and timing checks and equivalence |
 | `make test` | model tests and unit tests |
-| `make bench` | sign-off's lock, design and bench checks |
+| `make bench` | sign-off's lock, design and bench checks at both grades' periods |
+| `make ratio`, `make ratio-ci` | the bench at seven core_clk periods and four phase sets of chan_clk and host_clk, and the subset that CI runs (tests/ratio/README.rst) |
+| `make grade-1500`, `make grade-1500-lanes` | the 1.5 GHz grade through routing with its path classes, on release 1.3's floorplan and on the lane floorplan, in build/grade1500 |
+| `make design-1500`, `make design-1500-check` | writes design_1500.json from design.json with core_clk at 667 ps, or checks the committed file |
 | `make place`, `make route`, `make final` | synthesis, floorplan, scan, power grid and placement; clock trees and routing; GDS and picture, in build/flow |
 | `make views` | hand-off views of the routed block for the top level in build/views, listed with their checksums in its MANIFEST.txt (`RUN=name` names the run) |
 | `make check-views`, `make check-views-selftest` | the abstract's pins, sides and obstructions, the timing models at SS and FF against flat timing, and the pin order table, against the routed block; the selftest moves one pin |
-| `make signoff` | release 1.2's layout, the ECO and the ECO's hand-off views from what is committed, the whole sign-off of the ECO's configuration, and the scan, reset, clock, area and views checks on its layout; `RELEASE=1.2` for release 1.2's; `SIGNOFF_ARGS=--record` writes the configuration's rows of runs/signoff.csv |
-| `make eco-src`, `make eco-test`, `make eco-bench`, `make eco`, `make eco-equiv` | the patched copy of the sources, its unit tests and sign-off's bench checks, the ECO stage on release 1.2's routed database in build/eco1/flow, and its equivalence with the patched RTL (eco/README.rst) |
+| `make signoff` | main's layout and hand-off views from what is committed, the whole sign-off of signoff/fold_engine.toml, and the scan, reset, clock, area and views checks on the layout; `SIGNOFF_ARGS=--record` writes the configuration's rows of runs/signoff.csv |
+| `make eco-src`, `make eco-test`, `make eco-bench`, `make eco`, `make eco-equiv` | for a functional ECO with patches in eco/: the patched copy of the sources, its unit tests and sign-off's bench checks, the ECO stage on the routed database, and its equivalence with the patched RTL (eco/README.rst) |
 | `make capture-check`, `make capture-check-selftest` | every capture of a macro's read data on the edge after its read, in the twelve bench runs; the self-test moves three captures a cycle late in a copy |
 | `make equiv`, `make equiv-selftest`, `make equiv-selftest-port` | proves the last netlist of the flow equal to the RTL; the self-tests change one deep gate, or invert one port buffer, in a copy of it |
 | `make early` | sign-off's early checks on the placed design |
@@ -238,15 +306,15 @@ the content of its inputs changes.
 | rtl/ | the RTL, one module per file |
 | macros/ | behavioural models of the SRAM macros and the clock-gate cell, for simulation |
 | tb/ | the top-level testbench |
-| tests/ | unit tests, the scan, reset and capture checks, the mutant probes and proofs, test cases |
-| eco/ | release 1.3's patches to the RTL and the tests, and the ECO's make include |
+| tests/ | unit tests, the scan, reset and capture checks, the ratio runs, the mutant probes and proofs, test cases |
+| eco/ | the ECO's make include and its description; patches of a functional ECO go here |
 | model/ | the reference model, the code's distance searches and the Murphi models |
 | constraints/ | the SDC for the func and shift modes |
 | flow/ | the layout stages, the ECO stage, the hand-off views and their make include |
 | tools/ | everything that names the tools, with their versions |
 | scripts/ | the project's own checks, and the ECO's patch plan |
-| signoff/ | the sign-off configurations of release 1.2 and of the ECO, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of the 1.41 GHz and the 1.5 GHz grades, their locked limits and the pending list |
 | doc/ | the plan, the interface manual, clocking, integration notes, the design review and the release note |
 | runs/ | the run table, a record of each run that decided something, the layout picture, and signoff.csv, which the sign-off command writes with `--record` |
 
-The documents of release 1.3 are those of the commit that holds this line; run r15 was built from 2e423c1, and the later commits change documents and the run record alone. The documents of release 1.2 are those of commit c358f06, and those of release 1.1 of commit c87c02e.
+The documents of release 1.3 are those of commit 6b9bcb1; run r15 was built from 2e423c1. The documents of release 1.2 are those of commit c358f06, and those of release 1.1 of commit c87c02e. This README and the documents of main describe the base revision of the 1.5 GHz grade.
