@@ -313,7 +313,12 @@ saturating at 65,535. A wordline-complete reply leaves right after the wordline'
 codeword, and a configuration reply at the next unit boundary after the packet is
 parsed. A short or long return advances the errored count only when its load into a
 decode lane ends, which follows any wait at the head of the read-return buffer for
-``e`` to advance.
+``e`` to advance. The load ends no sooner than the sixth core_clk edge after the chan_clk
+edge that follows the return's last row into the buffer. That row is beat 127 of a long
+return, and the last padded row of a short one, written at the ``128 - b``\ th chan_clk
+edge after its last beat ``b``. The count is carried by the first wordline-complete reply
+that is transferred six or more core_clk edges after the edge at which the load ends,
+and by no other reply.
 
 At a unit boundary the egress chooses in this order: a waiting wordline-complete
 reply; a waiting configuration reply; a fold unit, if fewer than ratio fold units have
@@ -411,8 +416,8 @@ low for at least 16 cycles of ``scan_clk``.
    * - ``chan_rst_n``
      - Empties the read-return buffer on both sides and drops a partly loaded
        codeword. A short or long return so emptied or dropped never advances the errored
-       count, and a return whose tag is judged after the generation has advanced is
-       stale and advances the dropped count only. Every codeword that is requested or
+       count (see errored returns below), and a return whose tag is judged after the
+       generation has advanced is stale and advances the dropped count only. Every codeword that is requested or
        partly loaded returns to idle, and the sense flag clears on every page that still
        has a codeword not yet loaded (idle ones included), since the channel may have
        lost any sensed page; such pages are sensed and their codewords requested again.
@@ -422,6 +427,19 @@ low for at least 16 cycles of ``scan_clk``.
        unit already started east finishes from its latched length. The host buffer is
        then emptied on both sides, and ``host_ready`` stays low until it is.
        Configuration, fold jobs and status already parsed stay.
+
+A chan_clk reset stops the loads through a chan_clk register, set at the first chan_clk
+edge after chan_rst_n falls, and a two-stage synchronizer into core_clk. The return
+dispatcher finishes no load after the core_clk edge at which the synchronizer's output
+rises. A short or long return whose load ends at or before the second core_clk edge
+after the assertion therefore advances the errored count. No load ends after the third
+core_clk edge that follows the second chan_clk edge after the assertion, so a return
+whose load would end later never advances it. Between the two, the outcome depends on
+where the assertion falls between the clocks' edges (an edge too close to a change
+may see it one edge late), and it cannot be predicted from the ports. A transfer
+request for the codeword that carries the return's own generation shows that the load
+ended and was counted. A request in a later generation shows nothing, because every
+codeword still requested or loading at the reset is requested again.
 
 No port accepts a transfer while the logic behind it is in reset. ``return_ready`` and
 ``host_ready`` are low while the port's own reset (``chan_rst_n``, ``host_rst_n``) is
