@@ -458,8 +458,32 @@ that keeps running sees another domain's reset only through synchronizers, at bo
 assertion and release, so after ``core_rst_n`` falls the write side of each buffer may
 take up to five more beats before its ready drops. It then resets its logic, and those
 beats are discarded with the buffer, like every transfer in flight at a core reset.
-The ready stays low until both sides of the buffer are out of reset and empty, which
-takes about 15 ns after the later release. After a reset of
+The ready stays low until both sides of the buffer are out of reset and empty. It is
+high again no later than the fourth edge of the port's clock after the fourth core_clk
+edge after the fifth edge of the port's clock after the later release (of the port's
+own reset and ``core_rst_n``, of those that were asserted), so a beat that waits is
+taken by the fifth. The count allows for the release synchronizer and for the crossings
+of the buffer's handshake, each of which may take one edge more than its two stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ready
+     - bound after the later release
+     - at 709 ps
+     - at 667 ps
+   * - ``return_ready``
+     - 9 chan_clk and 4 core_clk periods
+     - 14.1 ns
+     - 13.9 ns
+   * - ``host_ready``
+     - 9 host_clk and 4 core_clk periods
+     - 11.8 ns
+     - 11.7 ns
+
+``host_ready`` also waits for every host unit that leaves east after the assertion, and
+is then high no later than the fourth host_clk edge after the first core_clk edge after
+the last beat of the last such unit. After a reset of
 core_clk alone, the host write side discards the rest of a packet that was being
 received, up to its ``host_last``, before it takes a header again.
 
