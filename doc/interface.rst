@@ -166,11 +166,25 @@ the rule can stop the engine, but never corrupts data.
 The window of 64 transfers is sized for 16 channels. A transfer of 4 KB at 1.6 GB/s
 occupies its channel for 2.56 us, and the four codewords of a page share one channel,
 so 64 requests spanning 16 source pages on 16 channels keep every channel busy. The
-return port then carries 25.6 GB/s, which is one codeword per 225.7 core cycles.
+return port then carries 25.6 GB/s, which is one codeword per 128 chan_clk cycles.
 The engine takes the return stream at that rate. With codewords that converge in two
 iterations and returns offered back to back, it accepts in steady state at least one
-codeword per 129 chan_clk cycles (227.4 core cycles at 1250 ps), so the return port
-and not the lanes bounds the sustained rate.
+codeword per 129 chan_clk cycles, so the return port and not the lanes bounds the
+sustained rate. In core cycles a rate of ``n`` chan_clk cycles is ``n`` times the
+chan_clk period over the core_clk period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chan_clk 1250 ps
+     - core_clk 709 ps
+     - core_clk 667 ps
+   * - 128 chan_clk cycles (port rate)
+     - 225.7 core cycles
+     - 239.9 core cycles
+   * - 129 chan_clk cycles (accepted rate)
+     - 227.4 core cycles
+     - 241.8 core cycles
 
 Read returns
 ------------
@@ -388,7 +402,8 @@ is lost or reordered, and the egress order is unchanged.
 
 Packets are still parsed in stream order, so a fold job that waits for a wordline entry
 holds the host writes and configuration packets behind it. With ``S`` = 255 an entry
-frees only after its wordline's 12 or 16 fold units, up to 65,280 cycles (46 us). A
+frees only after its wordline's 12 or 16 fold units, up to 16 x 4,080 = 65,280 core
+cycles, which is 46.3 us at 709 ps and 43.5 us at 667 ps. A
 controller that sets a spacing keeps at most 32 wordlines outstanding whenever host
 writes or a later configuration must not wait behind fold jobs (an integration rule).
 Bits 27:20 were ignored before release 1.3, so a controller that fills them with
