@@ -445,6 +445,165 @@ E1 was then checked against the RTL patch.
        after.
      - ECO report
 
+Review of the 1.5 GHz grade (the plan's section The 1.5 GHz grade, with the whole
+plan and the interface manual in scope), by a reviewer who had no part in it and had
+only the statement of work, the changed plan and the interface manual. The reviewer
+worked the lane loop at 667 ps with its budget recomputed, the SRAM-to-SRAM path with
+the macros' SS access, the port paths with insertion up to 380 ps, hold at FF with
+faster cells, scan shift, the spacing and the reorder window at the new clock ratio,
+a chan_clk reset with an errored return waiting, the new test enables in shift mode,
+the lane floorplan's distances, congestion and tree, and the power estimate, and
+checked cell and macro figures against the installed libraries. Nothing was found in
+the syndrome loop without the zero check, the decode schedule at the end of a pass,
+the SRAM-to-SRAM stages, the output ports, the hold buffers and threshold mix, scan
+shift, the ingress gates in shift mode, throughput at the new ratio (193.4 cycles a
+codeword at chan_clk 1000 ps), the windows, the lane floorplan's geometry or the
+power arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - G2-1
+     - The zero check split into partial flags registered from the next syndrome
+       adds three OR levels (about 75 to 95 ps with the wire) to the flips-into-
+       syndrome stage, which already takes 353 to 370 ps routed, so it lands at 443
+       to 464 ps of a 478 ps stage. The AND of 16 flags plus the stop decision also
+       exceeds the 6 cells budgeted.
+     - serious
+     - The plan now takes the partial flags from the syndrome flops and the AND one
+       cycle later. A converged lane stops one cycle later, with nothing flipped in
+       that cycle because a zero syndrome gives every count 0; 773 cycles a lane,
+       193.3 a codeword.
+     - next revision: the lane unit test against the model for codewords that
+       converge after 0, 1, 2 and the limit of iterations, the throughput run, and
+       the grade's path classes (``make grade-1500``)
+   * - G2-2
+     - The lane floorplan's tree has 379.6 ps of insertion against the limit of 380,
+       0.4 ps of margin on the flow's extraction, with its cause untraced.
+     - serious
+     - The tree's own target is now 350 ps of insertion with the mean at 312 ps
+       within 10 ps, and release 1.3's floorplan stays the fallback until the lane
+       floorplan's tree meets it on sign-off's extraction.
+     - ``make grade-1500-lanes`` and the clock check on it; the figure stands in
+       runs/grade1500-placement.rst
+   * - G2-3
+     - Port budgets count from the registers' mean arrival, which may drift: at a
+       mean of 332.9 ps every core_clk output reaches its pin 20.9 ps later against
+       the clock pin than on the block it replaces, and every input loses 20.9 ps of
+       hold at the top, while the block's own port check stays clean.
+     - serious
+     - The registers' mean is now a target of the grade: 312 ps at SS within 10 ps,
+       the 1.41 GHz grade's, so that the ports keep their timing against the clock
+       pin.
+     - the clock check's mean at SS (``make check-clocks``) on the grade's layout;
+       the views check of the grade's timing models at SS and FF
+   * - G2-4
+     - A short return's load ends at core edge c and chan_rst_n falls about one core
+       cycle before c. Whether the load ends before the reset takes effect in core_clk
+       depends on the synchronizer, so the manual's exact rule (counted at the load's
+       end, never when the reset empties or cuts it) gives an outcome that the ports
+       cannot predict.
+     - serious
+     - The interface manual (Resets, Program stream) now gives the window from the
+       RTL: a load that ends by the second core_clk edge after the assertion counts,
+       none ends after the third core_clk edge that follows the second chan_clk edge
+       after it, and between the two the outcome is free. A transfer request in the
+       return's own generation shows that it counted, and the count rides in the first
+       wordline-complete reply six or more core_clk edges after the load ends.
+     - ``test=reset_chan`` with 22 resets walking across the end of a short return's
+       load; seen to fail on a copy of the RTL that loses a held count. The rule that
+       a late load never counts, and the reply bound, were not seen to fail on a bad
+       input (listed as open)
+   * - G2-5
+     - The input budgets were given without the 20 ps uncertainty (367 and 387 ps).
+     - minor
+     - Corrected to 347 and 367 ps less setup.
+     - sign-off's port budgets
+   * - G2-6
+     - The macros' 10% derate is far below the library cells' slowdown from TT to SS
+       (about 1.45 times), which would give 316 ps clock-to-output and 73 ps setup
+       and leave about 264 ps for a macro read, not 340.
+     - minor
+     - The plan keeps the derate as its estimate and adds a sensitivity run with
+       the slower figures to the grade's closure. Today's routed margins absorb it.
+     - next revision: a timing run with the macros at 316 ps and 73 ps at SS
+   * - G2-7
+     - The macro budgets of 3 cells and 200 ps of wire, and of the bank mux with 3
+       cells, do not fit their stages at 55 to 70 ps a cell, and a bank offset above
+       38 ps would take the bank mux under the 30 ps aim.
+     - minor
+     - Macro reads now at most 2 cells and 120 ps of wire; the banks' offsets at most
+       35 ps.
+     - the grade's path classes; the offset table
+   * - G2-8
+     - Hold at FF is accepted at +1.6 ps with no margin while setup keeps 30 ps, hold
+       at SS is not reported, and an SLVT offset chain against an RVT tree speeds up
+       differently from SS to FF.
+     - minor
+     - Hold repair to 10 ps at every endpoint, hold reported at SS and FF, and the
+       offset table checked at both corners.
+     - sign-off's hold at SS and FF on the grade's layout; the clock check at SS
+       and FF
+   * - G2-9
+     - The manual's figures in time (46 us of wait, 225.7 and 227.4 core cycles) are
+       those of the 1.41 GHz grade, and a spacing above 240 on the 1.41 GHz block
+       (2.72 us) has no equal setting on the grade.
+     - minor
+     - The manual gives the return port's rate in chan_clk cycles with a table for
+       both grades, and the longest wait as 65,280 core cycles (46.3 us at 709 ps,
+       43.5 us at 667 ps). The integration notes give the spacing's range in time on
+       each grade.
+     - document only
+   * - G2-10
+     - When core_rst_n and chan_rst_n fall within a synchronizer's uncertainty of
+       each other, the generation may advance by 1 or by 2, which the manual gives
+       as exactly one.
+     - minor
+     - The manual now says that core_rst_n falling more than one and less than four
+       core_clk periods after chan_rst_n advances the generation by one or two, each
+       assertion by one otherwise, and that a reset asserted again less than 20 ns
+       after its release may not advance it.
+     - ``test=reset_core`` with six pairs 0 to 4.5 core cycles apart; seen to fail on
+       a copy with two more synchronizer stages. The 20 ns rule is not exercised
+   * - G2-11
+     - "16 chains balanced in length" cannot hold with a few hundred flops in each
+       foreign domain.
+     - minor
+     - The plan now states 14 core_clk chains within one flop and one chain for each
+       foreign domain.
+     - the scan check and the floorplan check of the chains
+   * - G2-12
+     - The grade had no IR-drop figure, and its cells draw 6 to 7% more.
+     - minor
+     - The plan gives the scaled estimate, about 1.95% and 1.39%.
+     - sign-off's IR check on the grade's layout
+   * - G2-13
+     - The manual gives the rise of ready after a reset as "about 15 ns", which no
+       testbench can tell from a stuck handshake.
+     - minor
+     - The manual gives a bound in edges: 9 chan_clk and 4 core_clk periods after the
+       later release for return_ready (14.1 ns at 709 ps), 9 host_clk and 4 core_clk
+       periods for host_ready.
+     - every reset run checks the bound after each release; seen to fail on a copy
+       with three more stages on each buffer's hold crossing
+   * - G2-14
+     - The plan quoted the flips-into-syndrome stage twice as the loop's two stages.
+     - minor
+     - Both stages are now quoted for each floorplan (418 and 353 ps, 388 and 370).
+     - document only
+   * - G2-15
+     - The plan gave the scoreboard macro as 8.36 um wide; it is 16.72 um.
+     - minor
+     - Corrected in the plan and the grid script's comment. The wide straps cover
+       it as before.
+     - sign-off's grid and IR checks
+
 Not changed, with the reason:
 
 - The planned size in the limits is 164,000 cells, a ceiling at twice the estimate,
