@@ -168,6 +168,10 @@ module fold_engine #(
   // generation of the tags
   // it has no reset, because it must count core_clk resets; it clears only when
   // all three domains are seen in reset together
+  // The core reset asserts asynchronously, so the generation takes it through a
+  // synchronizer like the other two: sampled directly, its edge could reach the
+  // edge detector and the counter at different core_clk edges and be missed.
+  logic       core_reset_core;
   logic       chan_reset_core;
   logic       host_reset_core;
   logic       core_reset_previous;
@@ -175,6 +179,12 @@ module fold_engine #(
   logic       all_reset;
   logic       generation_advance;
   logic [6:0] generation;
+
+  sync_cell u_core_reset_core_sync (
+    .clk (core_clock),
+    .d   (core_reset),
+    .q   (core_reset_core)
+  );
 
   sync_cell u_chan_reset_core_sync (
     .clk (core_clock),
@@ -188,11 +198,11 @@ module fold_engine #(
     .q   (host_reset_core)
   );
 
-  assign all_reset = core_reset && chan_reset_core && host_reset_core;
-  assign generation_advance = (core_reset && !core_reset_previous) || (chan_reset_core && !chan_reset_previous);
+  assign all_reset = core_reset_core && chan_reset_core && host_reset_core;
+  assign generation_advance = (core_reset_core && !core_reset_previous) || (chan_reset_core && !chan_reset_previous);
 
   always_ff @(posedge core_clock) begin
-    core_reset_previous <= core_reset;
+    core_reset_previous <= core_reset_core;
     chan_reset_previous <= chan_reset_core;
     if (all_reset) begin
       generation <= '0;
