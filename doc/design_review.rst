@@ -603,6 +603,19 @@ power arithmetic.
      - Corrected in the plan and the grid script's comment. The wide straps cover
        it as before.
      - sign-off's grid and IR checks
+   * - G2-16
+     - Found later, by reading the RTL against the manual's generation rule. The
+       generation counter sampled the asynchronously asserted core reset directly. Its
+       edge detector and the counter's own flops could take the assertion at different
+       core_clk edges, so a core reset could leave the generation unchanged, and
+       returns of requests issued before it would then be accepted (R8). Zero-delay
+       simulation cannot show it.
+     - serious
+     - The core reset reaches the generation through a two-stage synchronizer, like
+       the chan_clk reset, and the manual gives the new latency and pair window.
+       Release 1.3 has the fault.
+     - sign-off's crossings check with the synchronizer listed; ``test=reset_core``
+       (the pair window, which follows the new latency)
 
 Not changed, with the reason:
 

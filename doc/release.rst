@@ -269,6 +269,13 @@ interface manual now states is not counted), and would fail the core reset run a
 0.625 ns and at 0.675 ns with phases 624/999 (a reset in the same time step as a clock
 edge, and two resets in one step).
 
+The tag generation of release 1.3 samples the asynchronously asserted core reset
+without a synchronizer, so a core_rst_n that falls close to a core_clk edge can leave
+the generation unchanged (design review G2-16), and returns of requests issued before
+the reset can then be accepted. A system can assert chan_rst_n with every core_rst_n,
+more than two core_clk periods later, so that the chan_clk reset, which reaches the
+generation through a synchronizer, advances it as well. The base revision of the 1.5 GHz grade fixes it.
+
 The workload run at 0.620 ns, outside both grades, measured 278.3 core cycles a
 codeword against the return port's bound of 260.1 on main, because a codeword went to
 a lane that was still draining while another lane was empty. Release 1.3's dispatcher

@@ -57,10 +57,21 @@ Figures of main, each with its source:
 | 1.5 GHz grade, routed by the flow | setup +16.3 ps (release 1.3's floorplan), +6.1 ps (lane floorplan), no class failing; 0 router violations, 0 overflow | runs grade1500-base and grade1500-lanes |
 
 The figures of the clock-ratio runs, the failures they found and their fixes are in
-tb/README.rst and tests/ratio/README.rst. Every failure was a fault of the testbench,
-so release 1.3's RTL has no known issue from them; release 1.3's testbench fails at
-0.667 and 0.690 ns in the returns run, and would fail at 0.625 and 0.675 ns in the
-core reset run, as main's did before its fixes.
+tb/README.rst and tests/ratio/README.rst. Every failure that the runs found was a
+fault of the testbench; release 1.3's testbench fails at 0.667 and 0.690 ns in the
+returns run, and would fail at 0.625 and 0.675 ns in the core reset run, as main's did
+before its fixes.
+
+Known issue of release 1.3, found by reading the RTL against the interface manual
+while the testbench was made to follow the generation rule (design review G2-16): the
+tag generation samples the asynchronously asserted core reset without a synchronizer,
+so when core_rst_n falls within a few tens of picoseconds of a core_clk edge (the
+difference between the reset's paths to the edge detector and to the counter), a core
+reset can leave the generation unchanged, and returns of requests issued before it can
+then be accepted. No simulation shows it, because the RTL has no delays. Main fixes it
+with a synchronizer (26cb37f). A system on release 1.3 can assert chan_rst_n with
+every core_rst_n, more than two core_clk periods later, so that the chan_clk reset,
+which reaches the generation through a synchronizer, advances it as well.
 
 ## Releases
 
