@@ -614,8 +614,9 @@ power arithmetic.
      - The core reset reaches the generation through a two-stage synchronizer, like
        the chan_clk reset, and the manual gives the new latency and pair window.
        Release 1.3 has the fault.
-     - sign-off's crossings check with the synchronizer listed; ``test=reset_core``
-       (the pair window, which follows the new latency)
+     - ``test=reset_core`` (the pair window, which follows the new latency). Sign-off's
+       crossings check takes the core reset synchronizer's output as a core_clk
+       register, so it sees no crossing there either way
 
 Not changed, with the reason:
 

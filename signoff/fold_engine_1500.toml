@@ -54,9 +54,9 @@ reason = "each domain's reset port is asserted asynchronously and released throu
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.stages[1]", "u_chan_reset_sync.stages[1]", "u_host_reset_sync.stages[1]"]
+from = ["u_chan_reset_sync.stages[1]", "u_host_reset_sync.stages[1]"]
 modes = ["func"]
-reason = "the asynchronously asserted core reset and the chan_clk and host_clk reset states reach the tag generation only through sync_cell"
+reason = "chan_clk and host_clk reset states reach core_clk only through sync_cell, for the tag generation"
 
 [[crossing]]
 scheme = "synchroniser"
