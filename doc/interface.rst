@@ -109,17 +109,17 @@ Every codeword that the engine requests carries a 16-bit tag.
 
 The generation is 7 bits. It advances by one at every assertion of ``core_rst_n`` and
 at every assertion of ``chan_rst_n``, and it returns to 0 only when all three resets are
-asserted together. An assertion of ``core_rst_n`` reaches the generation at the first
-core_clk edge after it, and one of ``chan_rst_n`` passes a two-stage synchronizer and
-reaches it at the third or fourth. Two assertions that reach it at the same edge advance
-it by one together. Where ``core_rst_n`` falls more than one and less than four core_clk
-periods after ``chan_rst_n``, the pair therefore advances the generation by one or by
-two, and the read path must take either (the tag of the next request tells which). In
-every other case, both falling together included, each assertion advances it by one.
+asserted together. Each of the two assertions passes a two-stage synchronizer into
+core_clk and reaches the generation at the third or fourth core_clk edge after it. Two
+assertions that reach it at the same edge advance it by one together. Where
+``core_rst_n`` and ``chan_rst_n`` fall less than two core_clk periods apart, in either
+order or together, the pair therefore advances the generation by one or by two, and the
+read path must take either (the tag of the next request tells which). Where they fall
+two or more core_clk periods apart, each advances it by one.
 A reset asserted again less than 20 ns after its release may not advance the generation,
-because the block sees a new assertion only once the release has reached it (four
-core_clk edges after a ``core_rst_n`` release, three chan_clk edges and two core_clk
-edges after a ``chan_rst_n`` release). The
+because the block sees a new assertion only once the release has reached the first stage
+of that synchronizer (four core_clk edges after a ``core_rst_n`` release, three chan_clk
+edges and two core_clk edges after a ``chan_rst_n`` release). The
 read path must deliver or drop every return within 126 generation advances of its
 request, and must not deliver a return that was requested before all three resets
 were last asserted together. The count wraps at 128, so a return after 127 advances
