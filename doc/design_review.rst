@@ -565,12 +565,15 @@ power arithmetic.
        each other, the generation may advance by 1 or by 2, which the manual gives
        as exactly one.
      - minor
-     - The manual now says that core_rst_n falling more than one and less than four
-       core_clk periods after chan_rst_n advances the generation by one or two, each
-       assertion by one otherwise, and that a reset asserted again less than 20 ns
-       after its release may not advance it.
-     - ``test=reset_core`` with six pairs 0 to 4.5 core cycles apart; seen to fail on
-       a copy with two more synchronizer stages. The 20 ns rule is not exercised
+     - The manual now says that a core_rst_n and chan_rst_n pair falling less than
+       two core_clk periods apart, in either order, advances the generation by one or
+       two, each assertion by one otherwise (after G2-16 both reach it through a
+       synchronizer), and that a reset asserted again less than 20 ns after its
+       release may not advance it.
+     - ``test=reset_core`` with 13 pairs, chan_rst_n 0 to 4.5 core cycles ahead or
+       behind; seen to fail on the RTL before G2-16 (28 of 28 runs of the ratio set)
+       and on a copy with two more synchronizer stages (26 of 28). The 20 ns rule is
+       not exercised
    * - G2-11
      - "16 chains balanced in length" cannot hold with a few hundred flops in each
        foreign domain.

@@ -439,9 +439,11 @@ the others.
 The top must assert the three resets together at power-on. The tag generation has no
 reset of its own and clears only when core_clk sees all three resets at once, so this
 first common reset is what starts it at 0. After that each assertion of
-``core_rst_n`` or ``chan_rst_n`` advances it by one. The read path must not deliver a
-return that was requested before the three resets were last asserted together, and
-must deliver or drop each return within 127 generation advances of its request.
+``core_rst_n`` or ``chan_rst_n`` advances it by one, except that a pair falling less
+than two core_clk periods apart may advance it by one or by two (interface manual,
+Codewords and tags). The read path must not deliver a return that was requested
+before the three resets were last asserted together, and must deliver or drop each
+return within 126 generation advances of its request.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
