@@ -48,9 +48,9 @@ Figures of main, each with its source:
 
 | check | result | source |
 |---|---|---|
-| sign-off's lock, design and bench, 1.41 GHz grade (0.709 ns) | pass; throughput 195, sustained 226, mixed 229 cycles, fold spacing 256 (144 at 9, 4,080 at 255); twelve runs 28.8 s | `signoff run signoff/fold_engine.toml --only lock,design,bench` on 55e0142 |
-| sign-off's lock, design and bench, 1.5 GHz grade (0.667 ns) | pass; throughput 196, sustained 240, mixed 229, fold spacing 256; twelve runs 33.6 s | `signoff run signoff/fold_engine_1500.toml --only lock,design,bench` on 55e0142 |
-| the bench at every period and phase of `make ratio` | 336 runs pass, about 6 min on 4 jobs | `make ratio` on 55e0142 |
+| sign-off's lock, design and bench, 1.41 GHz grade (0.709 ns) | pass; throughput 195, sustained 226, mixed 229 cycles, fold spacing 256 (144 at 9, 4,080 at 255); twelve runs 33.1 s | `signoff run signoff/fold_engine.toml --only lock,design,bench` on 457bd05 |
+| sign-off's lock, design and bench, 1.5 GHz grade (0.667 ns) | pass; throughput 196, sustained 240, mixed 229, fold spacing 256; twelve runs 29.2 s | `signoff run signoff/fold_engine_1500.toml --only lock,design,bench` on 457bd05 |
+| the bench at every period and phase of `make ratio` | 336 runs pass, 3 min 37 s on 8 jobs | `make ratio` on 457bd05 |
 | east output latency | 3 core cycles | unit test tb_egress (`make test`) |
 | 1.41 GHz flow through routing | @CI_FLOW@ | `make ci` on @CI_COMMIT@ |
 | CI | @CI_TIME@ | `make ci` in a clean clone of @CI_COMMIT@, nothing else on the machine |
