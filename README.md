@@ -143,6 +143,8 @@ Closed in the base revision (main, not released):
   and power estimate, reviewed (G2-1 to G2-15).
 - The clock check holds core_clk's register mean at 312 ps within 10 ps at SS, seen
   to fail on the lane floorplan's routed layout.
+- The tag generation takes the core reset through a synchronizer (design review
+  G2-16), with the interface manual's pair window and the testbench following it.
 
 Closed in release 1.3:
 - The fold spacing: the specification (interface manual, Fold spacing, with its
@@ -217,6 +219,11 @@ Open, each with its reason:
   the tree's target (G2-2, G2-3), hold margins at SS and FF (G2-8) and a timing run
   with slower macro views (G2-6) belong to the next revision, which also measures the
   ingress gates' saving.
+- Three statements of the interface manual have no check seen to fail on a bad input:
+  that an errored load ending after the chan_clk reset's window never counts, the
+  reply that carries an errored count (G2-4), and that a reset asserted again within
+  20 ns of its release may not advance the generation, which no run exercises
+  (G2-10). A copy of the RTL that counts every aborted errored load passes the bench.
 - The workload run at core_clk 0.620 ns with phases 833/293 measures 278.3 core cycles
   a codeword against its bound of 260.1: the dispatcher gave a codeword to the lowest
   idle lane, which was still draining, while another lane was empty, so the drain
