@@ -179,6 +179,17 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - 0
      - 0 router, 0 deck markers
      - 30,010 (77,723 cells)
+   * - base-ci
+     - acd2eba (RTL 26cb37f: the fold spacing merged, the ingress gates, the
+       generation's core reset synchronizer)
+     - routed, by ``make ci`` in a clean clone; sign-off's layout checks, early run
+       and equivalence
+     - +11.2 (sign-off)
+     - 0
+     - +0.1 (FF, both modes, sign-off)
+     - 0
+     - 0 router, deck not run
+     - 11,150 of cells (sign-off's figure, macros excluded)
    * - grade1500-709
      - d1fa164 (RTL), a35b5f2 (flow), core_clk 709 ps
      - clock trees

@@ -52,8 +52,8 @@ Figures of main, each with its source:
 | sign-off's lock, design and bench, 1.5 GHz grade (0.667 ns) | pass; throughput 196, sustained 240, mixed 229, fold spacing 256; twelve runs 29.2 s | `signoff run signoff/fold_engine_1500.toml --only lock,design,bench` on 457bd05 |
 | the bench at every period and phase of `make ratio` | 336 runs pass, 3 min 37 s on 8 jobs | `make ratio` on 457bd05 |
 | east output latency | 3 core cycles | unit test tb_egress (`make test`) |
-| 1.41 GHz flow through routing | @CI_FLOW@ | `make ci` on @CI_COMMIT@ |
-| CI | @CI_TIME@ | `make ci` in a clean clone of @CI_COMMIT@, nothing else on the machine |
+| 1.41 GHz flow through routing | setup +11.2 ps at SS; hold +23.4, +9.5 and +0.1 ps at SS, TT and FF in both modes; 0 router violations; sign-off's placement, macros, grid, routing, corners, parasitics and slack checks and its early run pass; equivalence EQUIVALENT | `make ci` on acd2eba |
+| CI | 1,290 s, every step passed (installs not counted); coverage 98.5% of lines and 96.3% of branches, mutants 26 of 30 and 16 of 20 | `make ci` in a clean clone of acd2eba, nothing else on the machine |
 | 1.5 GHz grade, routed by the flow | setup +16.3 ps (release 1.3's floorplan), +6.1 ps (lane floorplan), no class failing; 0 router violations, 0 overflow | runs grade1500-base and grade1500-lanes |
 
 The figures of the clock-ratio runs, the failures they found and their fixes are in
@@ -219,6 +219,11 @@ Open, each with its reason:
   the tree's target (G2-2, G2-3), hold margins at SS and FF (G2-8) and a timing run
   with slower macro views (G2-6) belong to the next revision, which also measures the
   ingress gates' saving.
+- Main's layout at 709 ps, as CI builds it on acd2eba, holds at FF by 0.1 ps on
+  sign-off's extraction (+23.4 ps at SS), far thinner than release 1.3's +6.7 ps, and
+  no whole sign-off of main has been run, so its scan, clock, area and views checks
+  and sign-off's DRC, LVS, IR and power on it are not known. The next revision's
+  layout takes a hold margin at every endpoint (the plan, The 1.5 GHz grade).
 - Three statements of the interface manual have no check seen to fail on a bad input:
   that an errored load ending after the chan_clk reset's window never counts, the
   reply that carries an errored count (G2-4), and that a reset asserted again within
