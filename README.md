@@ -42,7 +42,7 @@ now builds the spacing from rtl/ rather than by an ECO. Beyond release 1.3 it ho
 - the grade's timing plan: the merged RTL placed and routed at 667 ps on release
   1.3's floorplan and on a lane floorplan, path classes with slack and count, and each
   class's fix and budget (the plan, The 1.5 GHz grade; runs/grade1500-placement.rst),
-  reviewed (doc/design_review.rst, G2-1 to G2-15).
+  reviewed (doc/design_review.rst, G2-1 to G2-15, and G2-16 found later).
 
 Figures of main, each with its source:
 
