@@ -66,6 +66,37 @@ xcheck-netlist: $(SCAN_BUILD)/cells.v $(SCAN_NETLIST) $(MACRO_MODELS) scripts/re
 	$(PYTHON) scripts/reset_xcheck.py --netlist $(SCAN_BUILD)/cells.v $(MACRO_MODELS) $(SCAN_NETLIST) \
 	    --sim "$(SIM_RUN)" --build $(XCHECK_BUILD)/netlist
 
+# The abstract's pins against release 1.3's, which the 1.5 GHz grade replaces in
+# place. The views are read as they stand and not rebuilt, so that a release's
+# views or those of a copied layout can be checked by giving PINS_LEF.
+PINS_LEF ?= $(or $(VIEWS_BUILD),build/views)/fold_engine.lef
+PINS_TABLE ?= tests/cases/release_1_3_pins.txt
+PINS_BUILD ?= build/pins
+CHECK_PINS = $(PYTHON) scripts/check_pins.py --table $(PINS_TABLE)
+
+.PHONY: check-pins check-pins-selftest
+
+check-pins: scripts/check_pins.py scripts/pin_table.py $(PINS_TABLE)
+	$(CHECK_PINS) $(PINS_LEF)
+
+# the check must fail on program_data[7] moved 0.216 um along the east edge, and
+# there alone, and on an empty, a missing and a pinless abstract
+check-pins-selftest: scripts/check_pins.py scripts/pin_table.py $(PINS_TABLE)
+	@mkdir -p $(PINS_BUILD)/selftest
+	rm -f $(PINS_BUILD)/selftest/*.lef
+	$(CHECK_PINS) $(PINS_LEF) --moved-copy $(PINS_BUILD)/selftest/moved.lef --move-pin 'program_data[7]' --distance 0.216
+	$(CHECK_PINS) $(PINS_BUILD)/selftest/moved.lef > $(PINS_BUILD)/selftest/report.txt; \
+	    status=$$?; cat $(PINS_BUILD)/selftest/report.txt; \
+	    test $$status -eq 1 \
+	    && test $$(grep -c '^FAIL: ' $(PINS_BUILD)/selftest/report.txt) -eq 1 \
+	    && grep -q '^FAIL: pin program_data\[7\]: moved +0.216 um in y ' $(PINS_BUILD)/selftest/report.txt \
+	    && echo "PASS: the pin check fails on the moved pin alone"
+	touch $(PINS_BUILD)/selftest/empty.lef
+	{ sed '/^  PIN /,$$d' $(PINS_LEF); printf 'END fold_engine\nEND LIBRARY\n'; } > $(PINS_BUILD)/selftest/no_pins.lef
+	for lef in empty missing no_pins; do \
+	    $(CHECK_PINS) $(PINS_BUILD)/selftest/$$lef.lef; test $$? -eq 1 || exit 1; \
+	done; echo "PASS: the pin check fails on an empty, a missing and a pinless abstract"
+
 checks-selftest: scan-check-selftest xcheck-selftest
 
 .DEFAULT_GOAL := $(checks_default_goal)
