@@ -97,6 +97,28 @@ check-pins-selftest: scripts/check_pins.py scripts/pin_table.py $(PINS_TABLE)
 	    $(CHECK_PINS) $(PINS_BUILD)/selftest/$$lef.lef; test $$? -eq 1 || exit 1; \
 	done; echo "PASS: the pin check fails on an empty, a missing and a pinless abstract"
 
+# spare cells of the latest layout: groups, reach, ties, and no scan or clock net
+SPARES_LAYOUT ?= $(firstword $(wildcard $(CHECKS_FLOW_BUILD)/final.def) $(CHECKS_FLOW_BUILD)/3_place.def)
+SPARES_CHECK_BUILD := build/spares/check
+SPARES_SELFTEST_GROUP ?= 40
+
+.PHONY: check-spares check-spares-selftest
+check-spares: $(SPARES_LAYOUT) scripts/spares_report.py
+	$(PYTHON) scripts/spares_report.py $(SPARES_LAYOUT)
+
+# The check must fail on a copy of the layout without the north-west corner's
+# group, on distance alone.
+check-spares-selftest: $(SPARES_LAYOUT) scripts/spares_report.py
+	@mkdir -p $(SPARES_CHECK_BUILD)
+	awk '/^ *- spare_$(SPARES_SELFTEST_GROUP)_/ { skip = 1 } !skip { print } skip && /;/ { skip = 0 }' \
+	    $(SPARES_LAYOUT) > $(SPARES_CHECK_BUILD)/without_group.def
+	$(PYTHON) scripts/spares_report.py $(SPARES_CHECK_BUILD)/without_group.def > $(SPARES_CHECK_BUILD)/selftest.txt; \
+	    status=$$?; cat $(SPARES_CHECK_BUILD)/selftest.txt; \
+	    test $$status -eq 1 \
+	    && grep -Eq '^FAIL: cell .* from the nearest spare group' $(SPARES_CHECK_BUILD)/selftest.txt \
+	    && test $$(grep -c '^FAIL' $(SPARES_CHECK_BUILD)/selftest.txt) -eq 1 \
+	    && echo "PASS: the spares check fails without group $(SPARES_SELFTEST_GROUP)"
+
 checks-selftest: scan-check-selftest xcheck-selftest
 
 .DEFAULT_GOAL := $(checks_default_goal)
