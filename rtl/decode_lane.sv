@@ -105,8 +105,13 @@ module decode_lane
   logic [3:0] threshold;
   logic [2:0] threshold_value;
   logic       zero;
+  logic       limit_stop;
+  logic       zero_stop;
   logic       stop_now;
   logic       continue_now;
+  logic       zero_check;
+  logic       limit_check;
+  logic       done_now;
   logic       fetch_valid;
   logic [7:0] fetch_block;
   logic       write_valid;
@@ -192,8 +197,14 @@ module decode_lane
   end
 
   // decode sequence
-  assign stop_now = phase == PHASE_CHECK && (zero || iteration >= iteration_limit);
-  assign continue_now = phase == PHASE_CHECK && !stop_now;
+  // The zero flags of a check are read in the next cycle, the first of the next pass,
+  // so a converged codeword stops there. A stop at the limit needs no flags and keeps
+  // the check cycle, but its done waits a cycle for the failed flag.
+  assign limit_stop = phase == PHASE_CHECK && iteration >= iteration_limit;
+  assign zero_stop = zero_check && zero;
+  assign stop_now = limit_stop || zero_stop;
+  assign continue_now = phase == PHASE_CHECK && !limit_stop;
+  assign done_now = zero_stop || limit_check;
 
   always_comb begin
     phase_next = phase;
@@ -209,7 +220,7 @@ module decode_lane
       end
       PHASE_CHECK: begin
         block_next = '0;
-        if (stop_now) begin
+        if (limit_stop) begin
           phase_next = PHASE_NONE;
         end else begin
           phase_next = PHASE_RUN;
@@ -217,7 +228,9 @@ module decode_lane
       end
       PHASE_RUN: begin
         block_next = block + 8'd1;
-        if (block == LAST_BLOCK) begin
+        if (zero_stop) begin
+          phase_next = PHASE_NONE;
+        end else if (block == LAST_BLOCK) begin
           phase_next = PHASE_END;
         end
       end
@@ -231,6 +244,7 @@ module decode_lane
   end
 
   // reads run two blocks ahead of the decision, and block 0 is read before the check
+  // a converged stop leaves the reads of blocks 1 and 2 unused
   always_comb begin
     fetch_valid = 1'b0;
     fetch_block = '0;
@@ -316,6 +330,8 @@ module decode_lane
       threshold <= '0;
       write_valid <= 1'b0;
       write_block <= '0;
+      zero_check <= 1'b0;
+      limit_check <= 1'b0;
       turn_select <= '0;
       flip_select <= '0;
       absorb_select <= '0;
@@ -329,8 +345,14 @@ module decode_lane
                         || slot_state[1] == SLOT_FREE
                         || slot_freed);
       block <= block_next;
-      write_valid <= phase == PHASE_RUN;
       write_block <= block;
+      zero_check <= continue_now;
+      limit_check <= limit_stop;
+
+      // Block 0 of a converged pass is not written back. Its flips are zero, and the
+      // write would take the bank port in the first cycle that a load beat or a drain
+      // may use.
+      write_valid <= phase == PHASE_RUN && !zero_stop;
       turn_select <= turn_select_next;
       flip_select <= flip_select_next;
       absorb_select <= absorb_select_next;
@@ -360,7 +382,7 @@ module decode_lane
         if (threshold_value >= 3'd1 && threshold_value <= 3'd4) begin
           threshold[2'(threshold_value - 3'd1)] <= 1'b1;
         end
-      end else if (phase == PHASE_RUN && block == LAST_BLOCK) begin
+      end else if (zero_stop || (phase == PHASE_RUN && block == LAST_BLOCK)) begin
         threshold <= '0;
       end
     end
@@ -587,7 +609,7 @@ module decode_lane
         slot_state_next[s] = SLOT_FREE;
       end else if (end_now && load_slot == 1'(s)) begin
         slot_state_next[s] = SLOT_DECODING;
-      end else if (stop_now && decode_slot == 1'(s)) begin
+      end else if (done_now && decode_slot == 1'(s)) begin
         slot_state_next[s] = SLOT_DECODED;
       end else if (grant_taken && grant_slot == 1'(s)) begin
         slot_state_next[s] = SLOT_GRANTED;
@@ -632,8 +654,8 @@ module decode_lane
       done_failed <= 1'b0;
       idle <= 1'b0;
     end else begin
-      done_valid <= stop_now;
-      if (stop_now) begin
+      done_valid <= done_now;
+      if (done_now) begin
         done_tag <= slot_tag[decode_slot];
         done_failed <= !zero;
       end
@@ -650,6 +672,8 @@ module decode_lane
       grant_without_request : assert (!drain_grant || drain_request || withdraw_count != '0);
       drain_meets_write_back : assert (!pin_drain_valid
                                        || (!write_valid && phase != PHASE_RUN && phase != PHASE_END));
+      zero_check_at_pass_start : assert (!zero_check || (phase == PHASE_RUN && block == '0));
+      limit_check_after_stop : assert (!limit_check || phase == PHASE_NONE);
     end
   end
 

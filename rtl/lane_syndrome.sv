@@ -110,15 +110,28 @@ module lane_syndrome
                          | (threshold[3] & all_four);
   end
 
-  // no reset term: the control clears all three through the selects and threshold
-  // The zero flag is taken from the next value, so the check reads a flop and not
-  // the 512-input reduction.
+  // zero check in 16 parts of 32 bits
+  localparam int ZERO_PARTS = 16;
+  localparam int PART_BITS = ROW_BLOCKS * BLOCK_BITS / ZERO_PARTS;
+
+  logic [ZERO_PARTS-1:0] zero_parts;
+
+  // no reset term: the control clears the syndrome and flips through the selects and
+  // threshold
+  // The parts read the syndrome flops rather than the next value, which keeps the
+  // reduction out of the flips-into-syndrome stage. Behind the gate they lag the held
+  // syndrome by one update, so the lane reads them only in the cycle after a check,
+  // whose closing edge the gate always passes.
   always_ff @(posedge gated_clk) begin
     for (int r = 0; r < ROW_BLOCKS; r++) begin
       syndrome[r] <= syndrome_next[r];
     end
     flips <= flips_next;
-    zero <= ~|{syndrome_next[3], syndrome_next[2], syndrome_next[1], syndrome_next[0]};
+    for (int part = 0; part < ZERO_PARTS; part++) begin
+      zero_parts[part] <= ~|syndrome[part * PART_BITS / BLOCK_BITS][(part * PART_BITS) % BLOCK_BITS +: PART_BITS];
+    end
   end
+
+  assign zero = &zero_parts;
 
 endmodule

@@ -5,7 +5,7 @@ module lane_tb;
 
   localparam int TIMEOUT_CYCLES = 20000;
   localparam int ITERATION_CYCLES = 258;
-  localparam int DONE_AFTER_END = 3;
+  localparam int DONE_AFTER_END = 4;
   localparam int PARITY_BLOCKS [4] = '{190, 191, 254, 255};
   localparam int FREE_BITS [4] = '{24575, 32639, 32766, 32767};
 
@@ -212,7 +212,8 @@ module lane_tb;
     endfunction
 
     // parity in blocks 190, 191, 254, 255, pivots in increasing bit order, free bits 0
-    function int encode();
+    // target gives the syndrome wanted, bit 128 r + x for row x of row block r
+    function int encode(bit [511:0] target = '0);
       bit [511:0] equations [512];
       bit         right_side [512];
       int         pivot_column [512];
@@ -225,7 +226,7 @@ module lane_tb;
       compute_syndrome();
       for (int e = 0; e < 512; e++) begin
         equations[e] = '0;
-        right_side[e] = check[e / 128][e % 128];
+        right_side[e] = check[e / 128][e % 128] ^ target[e];
       end
       for (int m = 0; m < 4; m++) begin
         for (int i = 0; i < BLOCK_BITS; i++) begin
@@ -328,6 +329,7 @@ module lane_tb;
   codeword expected [64];
   bit      expected_failed [64];
   int      expected_iterations [64];
+  bit      expected_at_limit [64];
   int      expected_seq [64];
   bit      expected_wordline_last [64];
   bit      expected_done [64];
@@ -351,6 +353,7 @@ module lane_tb;
     expected[index].copy(word);
     expected[index].decode(threshold_first, threshold_later, limit, expected_iterations[index],
                            expected_failed[index]);
+    expected_at_limit[index] = expected_iterations[index] >= limit;
     expected_seq[index] = seq;
     tag_of_seq[seq] = tag;
     expected_wordline_last[index] = wordline_last;
@@ -526,14 +529,28 @@ module lane_tb;
     end
   end
 
-  // done pulses
+  // done pulses, and the first cycle after each decode
+  // A converged codeword stops in the first cycle of the pass after its last, with that
+  // pass counted, and reports done in the next cycle. A decode that ends at the limit
+  // stops a cycle earlier and counts no extra pass.
   int done_order [$];
+  bit drain_issue_at_done [64];
+  int decode_left_cycle = -1;
+  bit decoding_seen = 1'b0;
 
   always @(negedge clk) begin
+    if (!core_reset) begin
+      if (decoding_seen && dut.phase == 3'd0) begin
+        decode_left_cycle = cycle;
+      end
+      decoding_seen = dut.phase != 3'd0;
+    end
     if (!core_reset && done_valid === 1'b1) begin
       int index;
+      int counted;
       index = int'(done_tag) % 64;
       done_order.push_back(int'(done_tag));
+      drain_issue_at_done[index] = dut.drain_issue;
       if (expected_done[index]) begin
         fail($sformatf("second done for tag %0d", done_tag));
       end
@@ -541,11 +558,15 @@ module lane_tb;
       check(done_failed === expected_failed[index],
             $sformatf("tag %0d failed flag %0b, expected %0b", done_tag, done_failed,
                       expected_failed[index]));
-      check(int'(dut.iteration) == expected_iterations[index],
-            $sformatf("tag %0d took %0d iterations, expected %0d", done_tag, dut.iteration,
-                      expected_iterations[index]));
+      counted = expected_iterations[index] + (expected_at_limit[index] ? 0 : 1);
+      check(int'(dut.iteration) == counted,
+            $sformatf("tag %0d counted %0d iterations, expected %0d", done_tag, dut.iteration,
+                      counted));
       check(cycle - end_cycle[index] == DONE_AFTER_END + ITERATION_CYCLES * expected_iterations[index],
             $sformatf("tag %0d done %0d cycles after its end", done_tag, cycle - end_cycle[index]));
+      check(cycle - decode_left_cycle == (expected_at_limit[index] ? 1 : 0),
+            $sformatf("tag %0d left its decode %0d cycles before its done", done_tag,
+                      cycle - decode_left_cycle));
     end
   end
 
@@ -863,6 +884,84 @@ module lane_tb;
       run_codeword(word, tag);
     end
     wait_drained(drained_before + 10);
+
+    // converged after 0 iterations, at the limit and before it, and failed at the limit
+    drained_before = drained_codewords;
+    grant_late = 1'b0;
+    grant_delay_max = 0;
+    word.clear();
+    run_codeword(word, tag);
+    check(expected_iterations[tag % 64] == 0 && !expected_failed[tag % 64], "zero word takes 0 iterations");
+    word.random_message();
+    void'(word.encode());
+    run_codeword(word, tag);
+    check(expected_iterations[tag % 64] == 0 && !expected_failed[tag % 64], "encoded word takes 0 iterations");
+    config_iteration_limit = 4'd0;
+    run_codeword(word, tag);
+    check(expected_at_limit[tag % 64] && !expected_failed[tag % 64], "converged at the limit of 0");
+    word.flip(77, 9);
+    run_codeword(word, tag);
+    check(expected_failed[tag % 64] && expected_iterations[tag % 64] == 0, "failure at the limit of 0");
+    config_iteration_limit = 4'd1;
+    run_codeword(word, tag);
+    check(!expected_failed[tag % 64] && expected_iterations[tag % 64] == 1, "converged at the limit of 1");
+    config_iteration_limit = 4'd2;
+    check(word.find_pattern(2, 4, 3, 2, 1'b0), "found a pattern for the limit of 2");
+    run_codeword(word, tag);
+    check(!expected_failed[tag % 64] && expected_at_limit[tag % 64], "converged at the limit of 2");
+    check(word.find_pattern(0, 4, 3, 2, 1'b1), "found a pattern that fails at the limit of 2");
+    run_codeword(word, tag);
+    check(expected_failed[tag % 64] && expected_iterations[tag % 64] == 2, "failure at the limit of 2");
+    config_iteration_limit = 4'd8;
+    check(word.find_pattern(2, 4, 3, 8, 1'b0), "found a pattern for two iterations");
+    run_codeword(word, tag);
+    check(!expected_failed[tag % 64] && !expected_at_limit[tag % 64], "converged after 2 of 8 iterations");
+    wait_drained(drained_before + 8);
+
+    // A drain granted while the other slot decodes starts in the first cycle after a
+    // converged stop, where a write-back of the extra pass would take its bank.
+    drained_before = drained_codewords;
+    grant_enable = 1'b0;
+    word.random_message();
+    void'(word.encode());
+    run_codeword(word, first_tag);
+    while (!expected_done[first_tag % 64]) begin
+      wait_cycles(1);
+    end
+    word.random_message();
+    void'(word.encode());
+    word.flip(0, 3);
+    word.flip(131, 70);
+    run_codeword(word, tag);
+    grant_enable = 1'b1;
+    wait_drained(drained_before + 2);
+    check(expected_iterations[tag % 64] == 1 && !expected_failed[tag % 64], "second codeword takes 1 iteration");
+    check(drain_issue_at_done[tag % 64], "drain starts in the cycle of the done");
+    check(drained_tags[drained_before] == first_tag, "granted codeword drains first");
+
+    // Each codeword leaves two checks unsatisfied within one part of the zero check, as
+    // the syndrome register holds them for block 0, and fails at the limit of 1.
+    drained_before = drained_codewords;
+    config_iteration_limit = 4'd1;
+    for (int part = 0; part < 16; part++) begin
+      bit [511:0] target;
+      int         row_block;
+      target = '0;
+      row_block = part / 4;
+      for (int k = 1; k <= 3; k += 2) begin
+        target[128 * row_block + (32 * (part % 4) + k + shift(row_block, 0)) % 128] = 1'b1;
+      end
+      word.random_message();
+      void'(word.encode(target));
+      word.compute_syndrome();
+      check({word.check[3], word.check[2], word.check[1], word.check[0]} == target,
+            $sformatf("word with its syndrome in part %0d", part));
+      run_codeword(word, tag);
+      check(expected_failed[tag % 64] && expected_iterations[tag % 64] == 1,
+            $sformatf("syndrome in part %0d fails at the limit of 1", part));
+    end
+    config_iteration_limit = 4'd8;
+    wait_drained(drained_before + 16);
 
     wait_cycles(20);
     check(idle === 1'b1, "idle at the end");
