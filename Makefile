@@ -27,7 +27,8 @@ help:
 	@echo "make signoff     the layout from what is committed, the whole sign-off and the own checks"
 	@echo "make views       hand-off views of the routed block, in build/views"
 	@echo "make check-views the views against the routed block"
-	@echo "make grade-1500  the 1.5 GHz grade through routing with its path classes (grade-1500-lanes: lane floorplan)"
+	@echo "make path-classes the path classes of the placed layout (path-classes-routed: routed)"
+	@echo "make grade-base  the layout on release 1.3's floorplan, with its path classes"
 	@echo "make ratio       the bench at six core_clk periods and several clock phases"
 	@echo "make ci          everything that CI runs"
 
@@ -40,16 +41,11 @@ design-1500:
 design-1500-check:
 	$(PYTHON) scripts/grade_design.py --check
 
-# The 1.5 GHz grade's layout through routing with its path classes, on release
-# 1.3's floorplan (build/grade1500/flow, the grade's configuration) and on the
-# lane floorplan (build/grade1500/flow_lanes)
-GRADE_VARS := CORE_CLK_PERIOD=667 SYNTH_BUILD=build/grade1500/synth THREADS=6
-.PHONY: grade-1500 grade-1500-lanes
-grade-1500:
-	$(MAKE) $(GRADE_VARS) FLOW_BUILD=build/grade1500/flow route path-classes path-classes-routed
-
-grade-1500-lanes:
-	$(MAKE) $(GRADE_VARS) FLOW_BUILD=build/grade1500/flow_lanes LANE_REGIONS=1 route path-classes path-classes-routed
+# The grade on release 1.3's floorplan through routing with its path classes,
+# the fallback that the lane floorplan is measured against
+.PHONY: grade-base
+grade-base:
+	$(MAKE) LANE_REGIONS=0 FLOW_BUILD=build/grade_base THREADS=6 route path-classes path-classes-routed
 
 # model and unit tests
 model-test:
@@ -98,15 +94,16 @@ ci-grade: design-1500-check
 ci-layout:
 	$(MAKE) route THREADS=8
 	$(MAKE) check-floorplan
-	signoff run $(CONFIG) --early build/flow/3_place.def --out build/signoff/ci_early -j 6
-	signoff run $(CONFIG) --only placement,macros,grid,routing,corners,parasitics,slack --out build/signoff/ci_layout -j 6
+	signoff run $(CONFIG_1500) --early build/flow/3_place.def --out build/signoff/ci_early -j 6
+	signoff run $(CONFIG_1500) --only placement,macros,grid,routing,corners,parasitics,slack --out build/signoff/ci_layout -j 6
 	$(MAKE) equiv
 
-# whole sign-off of the 1.41 GHz grade: the layout to GDS from what is committed
+# whole sign-off of the 1.5 GHz grade: the layout to GDS from what is committed
 # (content hashes rebuild every stage whose inputs changed), sign-off in both
 # modes at SS, TT and FF, and the project's own checks on the routed design:
 # scan shift, four-state reset of the RTL and of the netlist, clock trees, hold
-# buffers, SLVT and utilization, and the hand-off views against the block.
+# buffers, SLVT and utilization, spare cells, the hand-off views against the
+# block and the pins against release 1.3's abstract.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
@@ -114,8 +111,8 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) final
 	$(MAKE) views
-	$(MAKE) -k scan-check xcheck xcheck-netlist check-clocks check-area check-views; own=$$?; \
-	    signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); whole=$$?; \
+	$(MAKE) -k scan-check xcheck xcheck-netlist check-clocks check-area check-spares check-views check-pins; own=$$?; \
+	    signoff run $(CONFIG_1500) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); whole=$$?; \
 	    echo "own checks exit $$own, sign-off exit $$whole"; test $$own -eq 0 -a $$whole -eq 0
 
 # hand-off views against the routed block: abstract pins and obstructions, the

@@ -327,24 +327,131 @@ proc attach_macro_clocks {macro_pins schedule} {
 
 # The registers of a clock are delayed at the root of their tree to a mean
 # arrival that leaves the farthest macros room for their scheduled offsets.
-# The delay goes between the mux and the tree, behind the macro root.
-proc delay_tree {clock goal} {
+# The delay goes between the mux and the tree, behind the macro root, as a
+# chain of buffers whose last cell trims it. One buffer steps the mean by
+# about 21 ps at SS, and a run that stopped at the first step past its goal
+# landed 7 ps late, so every count and last cell near the goal is timed.
+proc delay_loads {clock} {
+    set loads {}
+    foreach iterm [[[[clock_mux $clock] findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "${clock}_macro_root"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc build_delay {clock loads count last} {
     set mux [clock_mux $clock]
-    set index 0
-    while {[mean_arrival $clock slow] < $goal - 8.0} {
-        set loads {}
-        foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
-            set name [[$iterm getInst] getName]
-            if {[$iterm isInputSignal] && $name ne "${clock}_macro_root"} {
-                lappend loads "$name/[[$iterm getMTerm] getName]"
+    set source [[$mux findITerm Y] getNet]
+    set net $source
+    set chain {}
+    for {set index 0} {$index < $count} {incr index} {
+        set cell [expr {$index == $count - 1 ? $last : "BUFx4f_ASAP7_75t_L"}]
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] ${clock}_delay_$index]
+        $buffer setLocation [[$mux getBBox] xMin] [[$mux getBBox] yMin]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $::block ${clock}_delay_net_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        lappend chain $buffer
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $chain
+}
+
+proc remove_delay {clock loads chain} {
+    set source [[[clock_mux $clock] findITerm Y] getNet]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $source
+    }
+    foreach buffer $chain {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
+proc delay_tree {clock goal} {
+    set loads [delay_loads $clock]
+    set lasts {BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+    set trials [dict create [list 0 none] [expr {[mean_arrival $clock slow] - $goal}]]
+    set count 0
+    while {[dict get $trials [list $count none]] < 0.0 && $count < 12} {
+        incr count
+        foreach last $lasts {
+            set chain [build_delay $clock $loads $count $last]
+            estimate_parasitics -placement
+            dict set trials [list $count $last] [expr {[mean_arrival $clock slow] - $goal}]
+            remove_delay $clock $loads $chain
+        }
+        dict set trials [list $count none] [dict get $trials [list $count BUFx4f_ASAP7_75t_L]]
+    }
+    set best ""
+    dict for {key miss} $trials {
+        if {[lindex $key 1] eq "none" && [lindex $key 0] > 0} {
+            continue
+        }
+        if {$best eq "" || abs($miss) < abs([dict get $trials $best])} {
+            set best $key
+        }
+    }
+    lassign $best count last
+    build_delay $clock $loads $count $last
+    estimate_parasitics -placement
+    puts [format "%s: %d delay buffers, the last %s, mean arrival %.1f ps against %.1f" \
+        $clock $count $last [mean_arrival $clock slow] $goal]
+}
+
+# On the routed tree the delay at each root is trimmed to the same goal by
+# swapping the threshold voltage of its buffers one step, which keeps their
+# footprint and wires. Routing moved the mean 6 to 14 ps later than the
+# placement's estimate, and a one-sided allowance for that cannot hold it
+# within a few ps.
+proc trim_tree_delay {clock goal} {
+    set db [ord::get_db]
+    set chain {}
+    foreach inst [$::block getInsts] {
+        if {[regexp "^${clock}_delay_\\d+\$" [$inst getName]]} {
+            $inst setDoNotTouch 0
+            lappend chain $inst
+        }
+    }
+    set miss [expr {[mean_arrival $clock slow] - $goal}]
+    set before $miss
+    set swaps 0
+    while {abs($miss) > 2.0} {
+        set best ""
+        foreach buffer $chain {
+            set name [[$buffer getMaster] getName]
+            regexp {^(.*_)(SL|L|R)$} $name -> stem vt
+            set step [expr {$miss > 0 ? [dict get {SL SL L SL R L} $vt] : [dict get {SL L L R R R} $vt]}]
+            if {$step eq $vt} {
+                continue
+            }
+            $buffer swapMaster [$db findMaster $stem$step]
+            set trial [expr {[mean_arrival $clock slow] - $goal}]
+            $buffer swapMaster [$db findMaster $name]
+            if {abs($trial) < abs($miss) && ($best eq "" || abs($trial) < abs([lindex $best 1]))} {
+                set best [list $buffer $trial $stem$step]
             }
         }
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $loads] -location [location $mux] \
-            -buffer_name ${clock}_delay_$index -net_name ${clock}_delay_net_$index
-        estimate_parasitics -placement
-        incr index
+        if {$best eq ""} {
+            break
+        }
+        lassign $best buffer miss other
+        $buffer swapMaster [$db findMaster $other]
+        incr swaps
     }
-    puts [format "%s: %d delay buffers, mean arrival %.1f ps" $clock $index [mean_arrival $clock slow]]
+    foreach buffer $chain {
+        $buffer setDoNotTouch 1
+    }
+    puts [format "%s tree delay: %+.1f ps from the mean's goal, %d swaps, %+.1f ps" $clock $before $swaps $miss]
 }
 
 # On the routed tree each chain is trimmed to its schedule by swapping the

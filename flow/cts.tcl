@@ -79,13 +79,14 @@ estimate_parasitics -placement
 
 # Every tree is delayed at its root, so that the chains of its farthest
 # macros can lead its registers by their offsets. The macros hang on a macro
-# root beside each mux, ahead of the delay.
+# root beside each mux, ahead of the delay. The delay aims short of the goal
+# by what routing adds, and is trimmed to the goal once routed.
 foreach clock {core_clk chan_clk host_clk} {
     macro_root $clock
 }
-delay_tree core_clk $::env(CTS_CORE_MEAN)
+delay_tree core_clk [expr {$::env(CTS_CORE_MEAN) - $::env(CTS_ROUTE_ALLOWANCE)}]
 foreach clock {chan_clk host_clk} {
-    delay_tree $clock $::env(CTS_FOREIGN_INSERTION)
+    delay_tree $clock [expr {$::env(CTS_FOREIGN_INSERTION) - $::env(CTS_ROUTE_ALLOWANCE)}]
 }
 attach_macro_clocks $macro_pins [read_offsets flow/clock_offsets.txt]
 

@@ -39,21 +39,29 @@ export GRID_M7_OFFSET := 2.7
 # placement
 export PLACE_DENSITY := 0.65
 
-# clock trees, with the macros' offsets scheduled in flow/clock_offsets.txt
-export CTS_MAX_SKEW := 30
+# clock trees, with the macros' offsets scheduled in flow/clock_offsets.txt.
+# The registers' mean of core_clk aims 7 ps under the 312 ps that the ports'
+# budgets assume, because the latest late arrival stood 47 ps after the mean
+# with a skew limit of 30 ps, and the tree aims at 350 ps of insertion. The
+# delays at the roots aim short by what routing adds to the mean (6 to 14 ps
+# on two floorplans), and are trimmed once routed.
+export CTS_MAX_SKEW := 20
 export CTS_MAX_SLEW := 50
-export CTS_CORE_MEAN := 312
+export CTS_CORE_MEAN := 305
 export CTS_FOREIGN_INSERTION := 312
+export CTS_ROUTE_ALLOWANCE := 10
 export MACRO_CHAIN_LEAD := 10
-export HOLD_MARGIN := 5
+export HOLD_MARGIN := 15
 
-# routing, with a smaller hold margin on extracted wires, a wider hold
-# uncertainty at the macros' clock pins, and a margin in percent on the slew
-# limits
-export ROUTE_HOLD_MARGIN := 4
+# routing, with a hold margin on extracted wires that leaves every endpoint
+# 10 ps at sign-off (whose extraction read hold up to 4 ps worse than the
+# flow's), a wider hold uncertainty at the macros' clock pins, and a margin in
+# percent on the slew limits
+export ROUTE_HOLD_MARGIN := 15
 export MACRO_HOLD_UNCERTAINTY := 40
 export ROUTE_SLEW_MARGIN := 25
-CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CORE_MEAN) $(CTS_FOREIGN_INSERTION) $(MACRO_CHAIN_LEAD) $(HOLD_MARGIN)
+CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CORE_MEAN) $(CTS_FOREIGN_INSERTION) $(CTS_ROUTE_ALLOWANCE) \
+    $(MACRO_CHAIN_LEAD) $(HOLD_MARGIN)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTE_HOLD_MARGIN) $(MACRO_HOLD_UNCERTAINTY) $(ROUTE_SLEW_MARGIN)
 
 RTL_FILES := rtl/fold_pkg.sv $(filter-out rtl/fold_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -61,12 +69,12 @@ FLOW_SETTINGS := $(THREADS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(FLOORP
     $(GRID_M6_WIDTH) $(GRID_M6_SPACING) $(GRID_M6_PITCH) $(GRID_M6_OFFSET) \
     $(GRID_M7_WIDTH) $(GRID_M7_SPACING) $(GRID_M7_PITCH) $(GRID_M7_OFFSET) $(MACRO_M5_WIDTH) $(MACRO_M5_PITCH)
 
-# A faster grade gives core_clk's period in ps, which the constraints read from
-# the environment at every stage. LANE_REGIONS=1 holds each lane's logic to
-# its bank pair during global placement. Either one left out keeps every stage
-# and its hash as they were.
-CORE_CLK_PERIOD ?=
-LANE_REGIONS ?= 0
+# core_clk's period in ps, which the constraints read from the environment at
+# every stage: 667 for the 1.5 GHz grade, empty for the 1.41 GHz grade's 709.
+# LANE_REGIONS=1 holds each lane's logic to its bank pair during global
+# placement, and 0 keeps release 1.3's floorplan.
+CORE_CLK_PERIOD ?= 667
+LANE_REGIONS ?= 1
 GRADE_SETTINGS :=
 ifneq ($(CORE_CLK_PERIOD),)
 export CORE_CLK_PERIOD
@@ -117,7 +125,7 @@ $(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_BUILD)/floorplan.hash
 	$(call TIMED,pdn) $(PNR_RUN) flow/pdn.tcl > $(FLOW_BUILD)/2_3_pdn.log 2>&1
 
 # placement
-PLACE_INPUTS := $(FLOW_BUILD)/2_3_pdn.odb constraints/func.sdc flow/libs.tcl flow/place.tcl flow/stitch.tcl flow/report.tcl
+PLACE_INPUTS := $(FLOW_BUILD)/2_3_pdn.odb constraints/func.sdc flow/libs.tcl flow/place.tcl flow/stitch.tcl flow/spares.tcl flow/report.tcl
 place: $(FLOW_BUILD)/3_place.def
 
 $(FLOW_BUILD)/place.hash: FORCE $(FLOW_BUILD)/2_3_pdn.odb

@@ -135,6 +135,7 @@ foreach {region group} $fences {
 }
 
 source flow/stitch.tcl
+source flow/spares.tcl
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

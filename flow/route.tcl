@@ -66,12 +66,17 @@ detailed_route \
     -top_routing_layer M7 \
     -or_seed 1
 
-# The macros' clock chains are trimmed to schedule on extracted wires before
-# the repair, because the trim moves their arrivals at the fast corner too, and
-# hold into the macros' write pins was missed when it came after. The trim swaps
-# threshold voltages alone, so the wires stay those of the file.
+# The trees' root delays, then the macros' clock chains, are trimmed to
+# schedule on extracted wires before the repair, because the trim moves their
+# arrivals at the fast corner too, and hold into the macros' write pins was
+# missed when it came after. The trim swaps threshold voltages alone, so the
+# wires stay those of the file.
 write_def $build/5_2_trim.def
 extract_as_signoff $build/5_2_trim.def $build/5_2_trim.spef
+trim_tree_delay core_clk $::env(CTS_CORE_MEAN)
+foreach clock {chan_clk host_clk} {
+    trim_tree_delay $clock $::env(CTS_FOREIGN_INSERTION)
+}
 trim_macro_clocks $macro_pins [read_offsets flow/clock_offsets.txt]
 
 # Hold into the macros is repaired against a wider uncertainty at their clock

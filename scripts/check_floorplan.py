@@ -192,8 +192,10 @@ def main():
         if int(layer[1:]) > top:
             failures.append(f"pin {name} is on {layer}, above M{top}")
 
-    # scan: every flop but the reset synchronizers' is a scan flop on a chain
-    flops = {n: c[0] for n, c in components.items() if re.match(r"(DFF|SDF|DHL|DLL)", c[0])}
+    # scan: every flop but the reset synchronizers' and the spares' is a scan
+    # flop on a chain
+    flops = {n: c[0] for n, c in components.items()
+             if re.match(r"(DFF|SDF|DHL|DLL)", c[0]) and not n.startswith("spare_")}
     scan = {n for n, master in flops.items() if master.startswith("SDFH")}
     plain = sorted(n for n in flops if n not in scan and "_reset_sync." not in n)
     print(f"{len(flops)} flops, {len(scan)} scan flops")

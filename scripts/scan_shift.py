@@ -363,7 +363,8 @@ def run(arguments):
         drivers = net_drivers(instances, directions)
     problems = {}
     parities = {}
-    flop_count = sum(1 for master, _ in instances.values() if master.startswith("SDFH"))
+    flop_count = sum(1 for name, (master, _) in instances.items()
+                     if master.startswith("SDFH") and not name.startswith("spare_"))
     traced_total = 0
     for chain in chains:
         index = chain["index"]

@@ -3,9 +3,9 @@ design = "design_1500.json"
 patience = 3
 
 [files]
-synth = "build/grade1500/synth/fold_engine.v"
-def = "build/grade1500/flow/final.def"
-gds = "build/grade1500/flow/final.gds"
+synth = "build/synth/fold_engine.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # modes
 [[mode]]
