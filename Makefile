@@ -61,6 +61,15 @@ unit-test:
 
 test: model-test unit-test
 
+# the unit tests' own faults: the lane test on copies of the lane with one fault
+# each, and the ingress tests on their bad copies of the RTL (not in CI)
+.PHONY: lane-faults ingress-selftest
+lane-faults:
+	sh tests/lane/faults.sh
+
+ingress-selftest:
+	sh tests/ingress/selftest.sh
+
 # sign-off checks on the sources
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench

@@ -517,9 +517,12 @@ power arithmetic.
        return's own generation shows that it counted, and the count rides in the first
        wordline-complete reply six or more core_clk edges after the load ends.
      - ``test=reset_chan`` with 22 resets walking across the end of a short return's
-       load; seen to fail on a copy of the RTL that loses a held count. The rule that
-       a late load never counts, and the reply bound, were not seen to fail on a bad
-       input (listed as open)
+       load; seen to fail on a copy of the RTL that loses a held count. The ingress
+       unit tests (``tb_errored_count``) walk chan_rst_n across the ends of short and
+       long returns and hold both the window and the reply bound: seen to fail on a
+       copy that counts an errored load aborted in its last rows (which passes the
+       top-level testbench) and on a copy with one more register on the egress's
+       errored event (``tests/ingress/selftest.sh``)
    * - G2-5
      - The input budgets were given without the 20 ps uncertainty (367 and 387 ps).
      - minor
@@ -573,7 +576,9 @@ power arithmetic.
      - ``test=reset_core`` with 13 pairs, chan_rst_n 0 to 4.5 core cycles ahead or
        behind; seen to fail on the RTL before G2-16 (28 of 28 runs of the ratio set)
        and on a copy with two more synchronizer stages (26 of 28). The 20 ns rule is
-       not exercised
+       held by the ingress unit tests (``tb_reset_again``, the whole block), seen to
+       fail on a copy whose generation ignores an assertion until the synchronized
+       resets have been low for 15 core cycles
    * - G2-11
      - "16 chains balanced in length" cannot hold with a few hundred flops in each
        foreign domain.

@@ -209,8 +209,17 @@ the one that finished first could deadlock, because the oldest codeword ``e`` ma
 loaded behind a younger codeword that cannot get its slot until ``e`` has left.
 
 An iteration takes 258 cycles: 256 decisions, one cycle to put block 255's flips into
-the syndrome and one for the zero and limit check, during which block 0 of the next
-iteration is already read. The decoder settings are sampled when the load ends. The dispatcher gives a codeword only to an
+the syndrome and one for the limit check, during which block 0 of the next
+iteration is already read. The zero check takes two cycles, so that no stage holds
+both the flips into the syndrome and a 512-input reduction. Sixteen flags
+(``zero_parts``) are registered from the syndrome flops, each saying that 32 of them
+are zero, and their AND is read in the cycle after the check, when the next
+iteration's block 0 decides. A converged codeword stops there. Its syndrome is zero,
+so block 0 flips nothing, and block 0's write-back is dropped, because it would take
+the bank port in the first cycle in which a drain of the other slot may start. A stop
+at the iteration limit ends the decode in the check cycle as before. Both kinds of
+stop give their done and the failed flag one cycle after the check, so every done
+comes ``4 + 258 n`` cycles after the load ends. The decoder settings are sampled when the load ends. The dispatcher gives a codeword only to an
 idle lane, lowest number first.
 
 Ordering and windows
@@ -614,8 +623,8 @@ A lane spends per codeword about 226 cycles loading at the 800 MHz return rate (
 1000 ps) and 2 x 258 decode cycles at two iterations. The banks take one access a
 cycle and a load writes both on every beat, so a drain of 128 rows fits only partly
 into the load's free cycles (about 98 of 226, or 53 of 181 at 1000 ps), and the rest
-waits for the decode. A lane's cycle is then about 256 + 516 = 772, and four lanes give
-about 193 cycles per codeword, under the required 225. If the reorder slot comes only
+waits for the decode. A lane's cycle is then about 256 + 516 + 1 = 773, and four
+lanes give about 193.3 cycles per codeword, under the required 225. If the reorder slot comes only
 after the load, the whole drain waits, and four lanes give about
 ``(226 + 516 + 128) / 4 = 217``. The
 read-return stream at 800 MHz delivers at most one codeword per 225.7 core cycles, so
@@ -651,7 +660,7 @@ register, and an input 347 ps (request_ready) or 367 ps (program_credit) less th
 capturing register's setup. The ports' reference is the registers' mean arrival, so
 the grade replaces the 1.41 GHz block in place only while that mean stays where the
 1.41 GHz grade has it: 312 ps at SS, within 10 ps. Every budget counts cycles as before, so the lanes still
-take about 772 cycles a codeword and four lanes about 193 (225 required, at chan_clk
+take about 773 cycles a codeword and four lanes about 193.3 (225 required, at chan_clk
 1000 ps). At chan_clk 1250 ps the return port delivers one codeword per
 ``129 x 1250 / 667 = 241.8`` core cycles, which bounds the sustained rate. The fold
 spacing counts core cycles, so a spacing of S holds a fold unit 10.7 S ns at 667 ps
@@ -813,12 +822,16 @@ syndrome) on release 1.3's floorplan, and 388 and 370 ps on the lane floorplan.
    * - lane loop: zero check
      - RTL restructuring. 16 partial flags of 32 bits each are registered from the
        syndrome flops, not from the next syndrome, and the check reads their AND one
-       cycle later, so a lane stops one cycle later than now. In that cycle the next
-       pass has read block 0, and with the syndrome zero every count is below every
-       threshold, so nothing flips and the write-back writes the same data. A stop at
-       the iteration limit is known ahead and keeps its cycle. A converged codeword
-       takes one cycle more, 773 cycles a lane and about 193.3 a codeword with four
-       lanes, so 225 stands. Taking the flags from the next syndrome would not fit,
+       cycle later, so a lane stops one cycle later than before. In that cycle the
+       next pass has read block 0, and with the syndrome zero every count is below
+       every threshold, so nothing flips, and block 0's write-back is dropped. A stop
+       at the iteration limit ends the decode in its old cycle, but its done and
+       failed flag wait for the flags, one cycle later, like a converged stop. A
+       codeword takes one cycle more, 773 cycles a lane and about 193.3 a codeword
+       with four lanes, so 225 stands. Built in commit 1c25805: synthesis at 667 ps
+       (ideal clocks, no wires, SS) gives 3 cells and +304.5 ps into the flags and 7
+       cells and +206.3 ps from them to the done, against 12 cells and +38.4 ps into
+       the single flag before. Taking the flags from the next syndrome would not fit,
        because the flips-into-syndrome stage already takes 353 to 370 ps and a
        32-input OR adds three levels (about 75 to 95 ps with the wire).
      - a 32-input OR after a flop in at most 4 cells, and the AND of 16 flags plus the

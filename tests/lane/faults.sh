@@ -58,5 +58,7 @@ fault zero_anywhere decode_lane.sv 's/assign zero_stop = zero_check && zero;/ass
 fault part_first lane_syndrome.sv 's/assign zero = &zero_parts;/assign zero = \&zero_parts[15:1];/'
 fault part_sixth lane_syndrome.sv 's/assign zero = &zero_parts;/assign zero = \&{zero_parts[15:6], zero_parts[4:0]};/'
 fault part_last lane_syndrome.sv 's/assign zero = &zero_parts;/assign zero = \&zero_parts[14:0];/'
+# the flag of syndrome bits 256 to 287 stuck at 1, sign-off's mutant 29
+fault part_stuck lane_syndrome.sv 's/assign zero = &zero_parts;/assign zero = \&(zero_parts | 16'"'"'h0100);/'
 
 exit $status
