@@ -119,6 +119,47 @@ check-spares-selftest: $(SPARES_LAYOUT) scripts/spares_report.py
 	    && test $$(grep -c '^FAIL' $(SPARES_CHECK_BUILD)/selftest.txt) -eq 1 \
 	    && echo "PASS: the spares check fails without group $(SPARES_SELFTEST_GROUP)"
 
+# Setup at SS with the macros at 316 ps clock to output and 73 ps setup, in
+# both modes. Negative slack is the result, not a failure of the target.
+SENSITIVITY_LAYOUT ?= $(CHECKS_FLOW_BUILD)
+SENSITIVITY_BUILD := build/sensitivity
+SENSITIVITY_PERIOD ?= 667
+SENSITIVITY_THREADS ?= 3
+
+.PHONY: macro-sensitivity
+macro-sensitivity: scripts/macro_sensitivity.tcl scripts/path_classes.py
+	for mode in func shift; do \
+	    mkdir -p $(SENSITIVITY_BUILD)/$$mode; \
+	    FLOW_HOME=$(FLOW_HOME) DEF=$(SENSITIVITY_LAYOUT)/final.def SPEF=$(SENSITIVITY_LAYOUT)/final.spef \
+	    MODE=$$mode CORE_CLK_PERIOD=$(SENSITIVITY_PERIOD) THREADS=$(SENSITIVITY_THREADS) OUT=$(SENSITIVITY_BUILD)/$$mode \
+	    openroad -no_init -no_splash -exit scripts/macro_sensitivity.tcl > $(SENSITIVITY_BUILD)/$$mode/run.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(SENSITIVITY_BUILD)/$$mode/run.log; exit 1; }; \
+	    cat $(SENSITIVITY_BUILD)/$$mode/figures.txt; echo; \
+	done
+	for report in endpoints_constrained endpoints; do \
+	    $(PYTHON) scripts/path_classes.py $(SENSITIVITY_BUILD)/func/$$report.tsv \
+	        > $(SENSITIVITY_BUILD)/func/$$report.classes.txt || { cat $(SENSITIVITY_BUILD)/func/$$report.classes.txt; exit 1; }; \
+	done
+	cd $(SENSITIVITY_BUILD)/func && cut -c1-57 endpoints_constrained.classes.txt > constrained.columns \
+	    && cut -c43-57 endpoints.classes.txt > sensitivity.columns \
+	    && { echo "func classes: as constrained, then with the sensitivity derate"; \
+	         paste -d '' constrained.columns sensitivity.columns; } > classes.txt \
+	    && rm constrained.columns sensitivity.columns && cat classes.txt
+
+# Saving of the five ingress clock gates, measured in the power check's own
+# session of a sign-off output folder.
+GATE_SAVING_SIGNOFF ?= build/signoff/full
+GATE_SAVING_BUILD := build/gate_power
+GATE_SAVING_OUT = $(GATE_SAVING_BUILD)/$(notdir $(GATE_SAVING_SIGNOFF))
+
+.PHONY: gate-saving
+gate-saving: scripts/gate_saving.tcl
+	@mkdir -p $(GATE_SAVING_BUILD)
+	SIGNOFF=$(GATE_SAVING_SIGNOFF) OUT=$(GATE_SAVING_OUT).saving.txt \
+	    openroad -threads 1 -no_init -no_splash -exit scripts/gate_saving.tcl > $(GATE_SAVING_OUT).saving.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(GATE_SAVING_OUT).saving.log; exit 1; }
+	cat $(GATE_SAVING_OUT).saving.txt
+
 checks-selftest: scan-check-selftest xcheck-selftest
 
 .DEFAULT_GOAL := $(checks_default_goal)
