@@ -117,12 +117,17 @@ ci-layout:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
+# The own checks run beside sign-off, their output kept apart and shown after it.
+OWN_CHECKS := scan-check xcheck xcheck-netlist check-clocks check-area check-spares check-views check-pins
+
 signoff:
 	$(MAKE) final
 	$(MAKE) views
-	$(MAKE) -k scan-check xcheck xcheck-netlist check-clocks check-area check-spares check-views check-pins; own=$$?; \
+	@mkdir -p build/own_checks && rm -f build/own_checks/status build/own_checks/log.txt
+	{ $(MAKE) -k $(OWN_CHECKS) > build/own_checks/log.txt 2>&1; echo $$? > build/own_checks/status; } & \
 	    signoff run $(CONFIG_1500) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); whole=$$?; \
-	    echo "own checks exit $$own, sign-off exit $$whole"; test $$own -eq 0 -a $$whole -eq 0
+	    wait; cat build/own_checks/log.txt; own=$$(cat build/own_checks/status); \
+	    echo "own checks exit $$own, sign-off exit $$whole"; test "$$own" = 0 -a $$whole -eq 0
 
 # hand-off views against the routed block: abstract pins and obstructions, the
 # timing models at SS and FF in a wrapper against flat timing, and the pin order

@@ -921,15 +921,97 @@ the west band stay as they are.
      - +16.3
      - +6.1
 
-Release 2.0 is to take the lane floorplan, for the lanes' wire, the bank paths and
-the routing margin. Its cost is a later clock tree: the registers' mean lands 21 ps
-after the 312 ps aim and insertion 0.4 ps under the limit, which also takes the 10 ps
-of zero-check slack that it loses against release 1.3's floorplan. In shift mode the
-clock check reads 386.9 ps of insertion there, over the limit (runs/grade1500-placement.rst,
-Clock check). The cause is not yet traced. Release 1.3's floorplan stays the fallback until the lane floorplan's
-tree, on sign-off's extraction, reaches at most 350 ps of insertion with its mean at
-312 ps within 10 ps. The scoreboard spreads over the west band on the lane floorplan and needs more
-repair (-414 ps unrepaired against -212), which its routed margin (+35.1 ps) covers.
+Release 2.0 takes the lane floorplan, for the lanes' wire, the bank paths and the
+routing margin. Its first tree missed because of how the root delay was built and
+how much routing added, not because of the floorplan itself (runs/grade1500-tree.rst).
+The delay ahead of each register tree was built one buffer (about 21 ps) at a time
+until the mean passed its goal less 8 ps, which left the mean 7 ps over its goal
+before routing, and routing then added 14 ps, all in the tree's upper levels: the
+builder roots the tree at the registers' centroid, and on the lane floorplan half the
+core_clk registers sit in the far south and north channels, reached by second-level
+nets of about 300 um. The flow now times each count of delay buffers and four last
+cells and keeps the one nearest the goal less 10 ps, and once routed trims the delay
+and the tree's root buffer to the goal by swaps of threshold voltage, which keep the
+wires. The goal is 305 ps, 7 ps under the ports' 312 ps, because the latest late
+arrival stands about 44 ps after the mean and the tree aims at 350 ps of insertion.
+Splitting the long nets by a 70 um limit between tree buffers was tried and rejected:
+it gave the tree 13 levels instead of 9 and a mean of 346 ps before any delay.
+
+The scoreboard still spreads over the west band (22,576 cells over 2,949 um2, spread
+54 um about its centre), and its routed margin covers that. Release 1.3's floorplan
+stays buildable as the fallback (``make grade-base``).
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries groups of spare cells, so that a later change can be made on the
+released database in the metal layers alone. The placement stage creates them after
+global placement and scan stitching and before repair (``flow/spares.tcl``), so that
+detailed placement legalizes them with the other cells and no chain or tree takes
+them. Every group holds the same regular-Vt cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - master
+     - inputs
+   * - ``spare_<group>_inverter_0``, ``_1``
+     - INVx2_ASAP7_75t_R
+     - tied low
+   * - ``spare_<group>_buffer_0``, ``_1``
+     - BUFx2_ASAP7_75t_R
+     - tied low
+   * - ``spare_<group>_nand``, ``_nor``
+     - NAND2x2_ASAP7_75t_R, NOR2x2_ASAP7_75t_R
+     - tied low
+   * - ``spare_<group>_aoi``, ``_oai``
+     - AOI22x1_ASAP7_75t_R, OAI22x1_ASAP7_75t_R
+     - tied low
+   * - ``spare_<group>_mux``, ``_mux_select``
+     - AO22x2_ASAP7_75t_R with INVx1_ASAP7_75t_R for the select
+     - tied low
+   * - ``spare_<group>_flop``
+     - SDFHx1_ASAP7_75t_R
+     - CLK, D, SI and SE tied low
+   * - ``spare_<group>_tie_0``, ``_tie_1``
+     - TIELOx1_ASAP7_75t_R
+     -
+
+The kit has no 2:1 mux cell, so the mux is an AO22 with its own select inverter, and
+an AOI21 or OAI21 is an AOI22 or OAI22 with two inputs joined. Every output is open.
+The gates, the ties and the tie nets are dont_touch, so that repair neither sizes nor
+removes them. The flop is left free, because the tree builder stops on a dont_touch
+flop (ODB-0370). Its tied clock keeps it off every tree, and it comes after
+stitching, so it is on no chain. The scan and floorplan checks leave ``spare_`` cells
+out of their count of chained flops.
+
+The groups start on a grid of 5 x 9 points over the core, 30.24 x 33.60 um apart, so
+that every point of the core lies within 22.6 um of a grid point. A point in a macro,
+its halo, a blockage or a fence moves to the nearest free place within half a pitch,
+or is dropped, and groups are then added until every free place lies within 25 um of
+one. The 5 um left to the 30 um aim covers legalization, which spreads a group over
+three rows within 3 um of its point. On the grade's layout this gives 45 groups of 13
+cells, 585 cells with the ties, 66.9 um2 or 0.61% of the standard cells' area, and
+every standard cell within 24.3 um of a group (``make check-spares``).
+
+A metal-only change keeps every cell where and as it is and changes only signal
+wires on M2 to M7 and their vias:
+
+- The router reads the released database and sign-off's parasitics, and global
+  routing starts with ``global_route -start_incremental``.
+- Each spare that the change uses has dont_touch cleared, with its tie net, because
+  odb refuses to connect a pin of a dont_touch cell or net (ODB-0370, ODB-0372). Its
+  inputs leave the tie net for their nets, and its output takes its loads, with
+  ``dbITerm disconnect`` and ``connect``. The nearest group is taken.
+- A spare flop is clocked from a leaf of its clock's tree and joins the chain of a
+  neighbouring flop of the same clock, as the registers of the functional ECO did
+  (ECO method).
+- ``odb::dbWire_destroy`` removes the wires of every net whose pins changed,
+  ``global_route -end_incremental`` routes them and ``detailed_route`` completes
+  them. The detailed router may also move neighbouring wires.
+- Timing is repaired only with further spares, since no cell may be added, moved or
+  resized.
 
 Power of the grade
 ~~~~~~~~~~~~~~~~~~

@@ -211,6 +211,12 @@ proc tune_macro_clock {entry net target index} {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
     lassign [location [[$net getFirstOutput] getInst]] root_x root_y
+
+    # The chains start MACRO_CHAIN_RISE um above their root. Their first
+    # buffers gathered at the root in the rows at the core's edge, which the
+    # grid feeds from one side only, and those of core_clk's 19 macros gave a
+    # static drop of 3.01% on VDD and 3.23% on VSS at 667 ps.
+    set root_y [expr {$root_y + $::env(MACRO_CHAIN_RISE)}]
     set distance [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
     set count [expr {max(1, int(ceil($distance / 70.0)))}]
     set trials {}
@@ -412,12 +418,27 @@ proc delay_tree {clock goal} {
 # swapping the threshold voltage of its buffers one step, which keeps their
 # footprint and wires. Routing moved the mean 6 to 14 ps later than the
 # placement's estimate, and a one-sided allowance for that cannot hold it
-# within a few ps.
-proc trim_tree_delay {clock goal} {
+# within a few ps. Where insertion has a target of its own (core_clk), the
+# root only speeds up, since what it adds adds to insertion too, and the
+# earliest leaves raise a mean that is short of its goal.
+proc trim_tree_delay {clock goal {raise 1}} {
     set db [ord::get_db]
     set chain {}
+    set end [[[clock_mux $clock] findITerm Y] getNet]
     foreach inst [$::block getInsts] {
         if {[regexp "^${clock}_delay_\\d+\$" [$inst getName]]} {
+            $inst setDoNotTouch 0
+            lappend chain $inst
+            set end [[$inst findITerm Y] getNet]
+        }
+    }
+
+    # The tree's root buffer trims too, since a tree that needs no delay
+    # leaves no other cell to swap.
+    foreach iterm [$end getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF.*_(SL|L|R)$} [[$inst getMaster] getName]]
+                && [$inst getName] ne "${clock}_macro_root" && [lsearch -exact $chain $inst] < 0} {
             $inst setDoNotTouch 0
             lappend chain $inst
         }
@@ -437,7 +458,7 @@ proc trim_tree_delay {clock goal} {
             $buffer swapMaster [$db findMaster $stem$step]
             set trial [expr {[mean_arrival $clock slow] - $goal}]
             $buffer swapMaster [$db findMaster $name]
-            if {abs($trial) < abs($miss) && ($best eq "" || abs($trial) < abs([lindex $best 1]))} {
+            if {abs($trial) < abs($miss) && ($raise || $trial < $miss) && ($best eq "" || abs($trial) < abs([lindex $best 1]))} {
                 set best [list $buffer $trial $stem$step]
             }
         }
@@ -452,6 +473,80 @@ proc trim_tree_delay {clock goal} {
         $buffer setDoNotTouch 1
     }
     puts [format "%s tree delay: %+.1f ps from the mean's goal, %d swaps, %+.1f ps" $clock $before $swaps $miss]
+}
+
+# A mean still short of its goal after the root's trim is raised at the
+# earliest leaves alone. Their buffers take one step of slower threshold
+# voltage, which lifts the mean and narrows the skew but leaves the latest
+# arrival, and with it insertion, where it stands. The root's steps of about
+# 5 ps left the mean either 4 ps under or 1 ps over its goal, and over it
+# insertion passed 350 ps.
+proc trim_early_leaves {clock goal} {
+    set db [ord::get_db]
+    set pins [register_clock_pins $clock]
+    set count [llength $pins]
+    set total 0.0
+    set latest 0.0
+    set leaves {}
+    foreach pin $pins {
+        lassign [clock_arrival $pin slow] early late
+        set middle [expr {($early + $late) / 2.0}]
+        set total [expr {$total + $middle}]
+        set latest [expr {max($latest, $late)}]
+        set inst [sta::sta_to_db_inst [get_property $pin instance]]
+        set driver [[[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput] getInst]
+        dict lappend leaves $driver [list $pin $middle $late]
+    }
+    set mean [expr {$total / $count}]
+    set before $mean
+    set order {}
+    dict for {driver entries} $leaves {
+        if {![regexp {^(BUF.*_)(SL|L)$} [[$driver getMaster] getName]]} {
+            continue
+        }
+        set sum 0.0
+        foreach entry $entries {
+            set sum [expr {$sum + [lindex $entry 1]}]
+        }
+        lappend order [list $driver [expr {$sum / [llength $entries]}]]
+    }
+    set swaps 0
+    foreach candidate [lsort -real -index 1 $order] {
+        lassign $candidate driver leaf_mean
+        if {$mean >= $goal - 0.5 || $leaf_mean >= $mean} {
+            break
+        }
+        set entries [dict get $leaves $driver]
+        set name [[$driver getMaster] getName]
+        regexp {^(BUF.*_)(SL|L)$} $name -> stem vt
+        set slower $stem[dict get {SL L L R} $vt]
+        set touch [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
+        $driver swapMaster [$db findMaster $slower]
+        set moved 0.0
+        set leaf_latest 0.0
+        foreach entry $entries {
+            lassign [clock_arrival [lindex $entry 0] slow] early late
+            set moved [expr {$moved + ($early + $late) / 2.0 - [lindex $entry 1]}]
+            set leaf_latest [expr {max($leaf_latest, $late)}]
+        }
+        if {$leaf_latest > $latest - 1.0} {
+            $driver swapMaster [$db findMaster $name]
+        } else {
+            set mean [expr {$mean + $moved / $count}]
+            incr swaps
+        }
+        $driver setDoNotTouch $touch
+    }
+    set total 0.0
+    set last 0.0
+    foreach pin $pins {
+        lassign [clock_arrival $pin slow] early late
+        set total [expr {$total + ($early + $late) / 2.0}]
+        set last [expr {max($last, $late)}]
+    }
+    puts [format "%s early leaves: mean %.1f ps, %d swaps, mean %.1f ps against %.1f, latest %.1f ps, was %.1f" \
+        $clock $before $swaps [expr {$total / $count}] $goal $last $latest]
 }
 
 # On the routed tree each chain is trimmed to its schedule by swapping the

@@ -40,17 +40,18 @@ export GRID_M7_OFFSET := 2.7
 export PLACE_DENSITY := 0.65
 
 # clock trees, with the macros' offsets scheduled in flow/clock_offsets.txt.
-# The registers' mean of core_clk aims 7 ps under the 312 ps that the ports'
-# budgets assume, because the latest late arrival stood 47 ps after the mean
-# with a skew limit of 30 ps, and the tree aims at 350 ps of insertion. The
+# The registers' mean of core_clk aims 5 ps under the 312 ps that the ports'
+# budgets assume, because the latest late arrival stood 44 ps after the mean
+# with a skew limit of 20 ps, and the tree aims at 350 ps of insertion. The
 # delays at the roots aim short by what routing adds to the mean (6 to 14 ps
 # on two floorplans), and are trimmed once routed.
 export CTS_MAX_SKEW := 20
 export CTS_MAX_SLEW := 50
-export CTS_CORE_MEAN := 305
+export CTS_CORE_MEAN := 307
 export CTS_FOREIGN_INSERTION := 312
 export CTS_ROUTE_ALLOWANCE := 10
 export MACRO_CHAIN_LEAD := 10
+export MACRO_CHAIN_RISE := 10.8
 export HOLD_MARGIN := 15
 
 # routing, with a hold margin on extracted wires that leaves every endpoint
@@ -61,7 +62,7 @@ export ROUTE_HOLD_MARGIN := 15
 export MACRO_HOLD_UNCERTAINTY := 40
 export ROUTE_SLEW_MARGIN := 25
 CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CORE_MEAN) $(CTS_FOREIGN_INSERTION) $(CTS_ROUTE_ALLOWANCE) \
-    $(MACRO_CHAIN_LEAD) $(HOLD_MARGIN)
+    $(MACRO_CHAIN_LEAD) $(MACRO_CHAIN_RISE) $(HOLD_MARGIN)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTE_HOLD_MARGIN) $(MACRO_HOLD_UNCERTAINTY) $(ROUTE_SLEW_MARGIN)
 
 RTL_FILES := rtl/fold_pkg.sv $(filter-out rtl/fold_pkg.sv,$(sort $(wildcard rtl/*.sv)))

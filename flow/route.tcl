@@ -73,7 +73,8 @@ detailed_route \
 # wires stay those of the file.
 write_def $build/5_2_trim.def
 extract_as_signoff $build/5_2_trim.def $build/5_2_trim.spef
-trim_tree_delay core_clk $::env(CTS_CORE_MEAN)
+trim_tree_delay core_clk $::env(CTS_CORE_MEAN) 0
+trim_early_leaves core_clk $::env(CTS_CORE_MEAN)
 foreach clock {chan_clk host_clk} {
     trim_tree_delay $clock $::env(CTS_FOREIGN_INSERTION)
 }

@@ -183,10 +183,11 @@ foreach centre $centres {
         incr index
     }
 
-    # gates on tie_0, the flop on tie_1, every output open
+    # gates on tie_0, the flop on tie_1, every output open; a net named as a
+    # cell breaks netlist readers
     foreach {tie_kind members} [list tie_0 [dict keys $spare_gates] tie_1 flop] {
         set tie [dict get $insts $tie_kind]
-        set net [odb::dbNet_create $block spare_${group}_$tie_kind]
+        set net [odb::dbNet_create $block spare_${group}_${tie_kind}_net]
         foreach iterm [$tie getITerms] {
             if {[$iterm isOutputSignal]} {
                 $iterm connect $net

@@ -2,10 +2,14 @@ include = "signoff/fold_engine_1500.limits.toml"
 design = "design_1500.json"
 patience = 3
 
+# the layout's folder, which -D layout=FOLDER points at another build
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/fold_engine.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # modes
 [[mode]]
