@@ -50,28 +50,43 @@ against 733), and the scan check's chain table is that of the ECO's layout. The
 clock tree gained 21 sinks on leaves that clock neither a gate nor a port register.
 
 
-The 1.5 GHz grade
------------------
+Release 2.0, the 1.5 GHz grade
+------------------------------
 
-A 1.5 GHz grade of the block (core_clk at 667 ps) is planned as release 2.0 and is
-meant to replace the 1.41 GHz block in place (the plan, The 1.5 GHz grade). It keeps
-the outline, every pin at its place, the supply pins, chan_clk, host_clk and every
-port budget in ns, so the top level takes new timing views and the new netlist, GDS
-and parasitics. To keep the ports' timing against the clock pins, the grade holds the
-mean arrival at its core_clk registers at 312 ps at SS within 10 ps, as on the
-1.41 GHz block. What changes in cycles:
+Release 2.0 runs core_clk at 667 ps and replaces release 1.3 in place: the outline,
+every pin with its layer, place and size, the supply pins, chan_clk, host_clk and
+every port budget in ns are those of release 1.3, and ``make check-pins`` holds the
+abstract to release 1.3's (run r15) and fails on one pin moved by 0.216 um. The
+ports keep their timing against the clock pins because the registers' mean arrival
+of core_clk stays where release 1.3 has it, at 312 ps at SS within 10 ps. What the
+top level takes anew:
 
-- The fold spacing counts core cycles, so a spacing ``S`` holds fold units
-  ``16 S x 0.667`` ns apart (10.7 ns a step against 11.3 ns). The longest spacing is
-  2.72 us on the grade against 2.89 us, so a controller that sets a spacing in time
-  scales the field by the clock, and a time above 2.72 us has no setting on the grade.
-- The return port's rate of one codeword per 129 chan_clk cycles at 1250 ps is 241.8
-  core cycles on the grade (227.4 at 709 ps), and the wait of host writes behind fold
-  jobs at spacing 255 is up to about 43.5 us (46 us at 709 ps).
+- the netlist, GDS, parasitics and the timing models at SS, TT and FF of the grade's
+  layout (Hand-off views), each model written in a session of its own corner;
+- the figures in time that follow the clock, since every count at the ports is in
+  core cycles. The fold spacing ``S`` holds fold units ``16 S x 0.667`` ns apart
+  (10.7 ns a step, at most 2.72 us against 2.89 us), so a controller that sets a
+  spacing in time scales the field by the clock, and a time above 2.72 us has no
+  setting on the grade. The return port's rate of one codeword per 129 chan_clk
+  cycles at 1250 ps is 241.8 core cycles (227.4 at 709 ps), and the wait of host
+  writes behind fold jobs at spacing 255 is up to about 43.5 us (46 us at 709 ps);
+- the range of core_clk periods that the ratio runs cover: the twelve runs pass at
+  core_clk 0.625, 0.640, 0.650, 0.667, 0.690, 0.709 and 0.760 ns, each with four
+  sets of chan_clk and host_clk phases (``make ratio``). The block is signed off at
+  667 ps alone;
+- a codeword's done one core cycle later than in release 1.3, since the lanes read
+  their zero check in two cycles. The sustained rate, bounded by the return port,
+  does not change;
+- the spare cells (the plan, Spare cells): 45 groups of 13 cells spread over the
+  core, named ``spare_<group>_<kind>``, with inputs tied low and outputs open. They
+  are in the netlist and the GDS, on no scan chain and no clock tree. Equivalence
+  and sign-off's checks pass with them, and a metal-only ECO wires them in without
+  touching the base layers.
 
-The base revision from which the grade is to be built is not released. Its RTL adds
-clock gates to five holding register groups of the ingress, which changes neither the
-ports nor the scan chains' domains.
+The known issue of release 1.3 (design review G2-16) is fixed: the tag generation
+takes the asynchronously asserted core reset through a synchronizer. A system on
+release 1.3 asserts chan_rst_n with every core_rst_n, more than two core_clk periods
+later; on release 2.0 that is not needed.
 
 Placement
 ---------

@@ -64,7 +64,8 @@ follows func insertion by about 12 ps.
 Attempts
 --------
 
-Each attempt reran the clock tree and routing on one placement.
+Each attempt reran the clock tree and routing on one placement, with the flow's
+report of the routed tree on its final extraction unless the clock check is named.
 
 1. Buffers at most 70 um apart in the tree (``-distance_between_buffers 70``), to
    split the long nets. The tree grew from 9 to 13 levels and its own mean, before
@@ -87,9 +88,6 @@ Each attempt reran the clock tree and routing on one placement.
    ps: one swap, mean 308.2 ps, insertion 352.8 ps, skew 29.0 ps; shift insertion
    363.5 ps.
 
-The latest late arrival stands 44 to 47 ps after the mean in every attempt, so the
-mean's goal decides insertion: 350 ps needs a mean of about 305 ps, and the mean
-must stay at or over 302 ps.
 5. The earliest leaves join the trim (run tree4, run t1's placement). The root's
    trim no longer passes its goal, and the leaf buffers whose registers arrive
    earliest each take one step of slower threshold voltage until the mean reaches
@@ -99,6 +97,19 @@ must stay at or over 302 ps.
    skew down from 29.0 to 25.5 ps; shift insertion 358.0 ps. Worst setup on the
    flow's extraction fell from +38.9 to +22.1 ps, since registers on the slowed
    leaves launch later too.
+6. With the chains started above their root (run tree7), the tree's own mean
+   came out of routing at 302.2 ps, and the root's trim took it to the goal of 307
+   ps by one step, which raised insertion to 354.2 ps as well. The root of core_clk
+   now trims only toward an earlier mean, and a mean short of its goal is left to
+   the earliest leaves.
+
+The latest late arrival stands 44 to 47 ps after the mean in every attempt, so the
+mean's goal decides insertion unless the mean is raised at the earliest leaves:
+350 ps needs a mean of about 305 ps from the root, and the clock check holds the
+mean at or over 302 ps. Note that the clock check reads the mean about 1.3 ps and
+insertion about 2.5 ps lower than the flow's own report, because it counts the
+sinks that the timer gives a register's clock pin and the flow counts the
+registers of each clock.
 
 Static drop
 -----------
@@ -109,6 +120,19 @@ nets renamed, tree of attempt 4) passed every check but the static drop, which r
 test clock mux (75.7, 2.4 um), at the first buffers of the macro clock chains
 ``macro_clock_11_1`` and ``macro_clock_19_1``. Every chain's first buffer stood on the
 macro root, so 19 BUFx12f cells toggling every cycle sat in the bottom rows beside
-the mux, the port buffers, the macro roots and the tree's root. The chains now start
-one step away from the root, so that their first buffers spread along the paths to
-their macros.
+the mux, the port buffers, the macro roots and the tree's root. The drop map of that
+run shows how local it was: 21 to 23 mV in the bottom row at x = 74 to 76 um, 9.7 mV
+5 to 10 um above it, and at most 8.3 mV (1.2%) anywhere else.
+
+Three changes were tried on run t1's placement:
+
+- Each chain's first buffer one step along its path instead of on the root. The
+  root then drove 19 longer wires, the chains came out of the tree stage 17 to 48
+  ps late against their schedule, which the routed trim cannot take back. Rejected.
+- The macro root itself 10.8 um above the mux. Its wire loaded the mux, and every
+  register of the tree arrived 5 ps later at the tree stage and 10 ps later routed
+  (mean 313.2 ps, insertion 357.5 ps). Rejected.
+- The chains alone starting 10.8 um above the root, which stays at the mux (run
+  tree7). The chains came out of the tree stage 13 ps early to 15 ps late, and the
+  routed trim brought every macro clock pin within 7.1 ps of schedule. This is the
+  flow's setting (``MACRO_CHAIN_RISE``).
