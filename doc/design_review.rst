@@ -480,9 +480,10 @@ power arithmetic.
        cycle later. A converged lane stops one cycle later, with nothing flipped in
        that cycle because a zero syndrome gives every count 0; 773 cycles a lane,
        193.3 a codeword.
-     - next revision: the lane unit test against the model for codewords that
-       converge after 0, 1, 2 and the limit of iterations, the throughput run, and
-       the grade's path classes (``make grade-1500``)
+     - the lane unit test against the model for codewords that converge after 0, 1
+       and 2 iterations and at the limit, seen to fail on seven faults of a copy of
+       the lane (``make lane-faults``); the throughput run (196 cycles at 667 ps);
+       the routed path classes of run r16 (zero check +84.5 ps in 4 cells)
    * - G2-2
      - The lane floorplan's tree has 379.6 ps of insertion against the limit of 380,
        0.4 ps of margin on the flow's extraction, with its cause untraced.
@@ -490,8 +491,10 @@ power arithmetic.
      - The tree's own target is now 350 ps of insertion with the mean at 312 ps
        within 10 ps, and release 1.3's floorplan stays the fallback until the lane
        floorplan's tree meets it on sign-off's extraction.
-     - ``make grade-1500-lanes`` and the clock check on it; the figure stands in
-       runs/grade1500-placement.rst
+     - runs/grade1500-tree.rst traces the cause (a one-buffer step in the root
+       delay, and routing's 14 ps in the tree's upper levels) and gives six
+       attempts; the clock check on run r16: 346.4 ps in func mode and 359.3 ps in
+       shift mode at SS
    * - G2-3
      - Port budgets count from the registers' mean arrival, which may drift: at a
        mean of 332.9 ps every core_clk output reaches its pin 20.9 ps later against
@@ -501,8 +504,8 @@ power arithmetic.
      - The registers' mean is now a target of the grade: 312 ps at SS within 10 ps,
        the 1.41 GHz grade's, so that the ports keep their timing against the clock
        pin.
-     - the clock check's mean at SS (``make check-clocks``) on the grade's layout;
-       the views check of the grade's timing models at SS and FF
+     - the clock check's mean at SS (``make check-clocks``), 304.3 ps on run r16;
+       the views check of the grade's timing models at SS and FF on run r16
    * - G2-4
      - A short return's load ends at core edge c and chan_rst_n falls about one core
        cycle before c. Whether the load ends before the reset takes effect in core_clk
@@ -535,7 +538,9 @@ power arithmetic.
      - minor
      - The plan keeps the derate as its estimate and adds a sensitivity run with
        the slower figures to the grade's closure. Today's routed margins absorb it.
-     - next revision: a timing run with the macros at 316 ps and 73 ps at SS
+     - ``make macro-sensitivity`` on the layout of run r16 (built from the same
+       files in a working checkout): no endpoint fails in either mode, and the worst
+       macro class is the host buffer's read into the parser at +220.5 ps
    * - G2-7
      - The macro budgets of 3 cells and 200 ps of wire, and of the bank mux with 3
        cells, do not fit their stages at 55 to 70 ps a cell, and a bank offset above
@@ -551,8 +556,11 @@ power arithmetic.
      - minor
      - Hold repair to 10 ps at every endpoint, hold reported at SS and FF, and the
        offset table checked at both corners.
-     - sign-off's hold at SS and FF on the grade's layout; the clock check at SS
-       and FF
+     - sign-off's hold on run r16: +36.3 and +29.3 ps at SS, +11.9 ps at FF (func
+       and shift). The clock check at SS holds every macro clock pin within 9.0 ps
+       of schedule. At FF the chains arrive up to 29.7 ps later against the
+       registers than scheduled, which the clock check reports and does not judge,
+       since the schedule is set at SS (listed as open)
    * - G2-9
      - The manual's figures in time (46 us of wait, 225.7 and 227.4 core cycles) are
        those of the 1.41 GHz grade, and a spacing above 240 on the 1.41 GHz block

@@ -805,6 +805,15 @@ buffers. The flow's own hold margin of 40 ps at the macro clock pins is missed b
 8.1 ps on 25 endpoints (base) and 6.8 ps on 48 (lanes). Sign-off has not run on
 either layout, so these are the flow's figures, not sign-off's.
 
+On release 2.0's layout (run r16: the zero check in two cycles, the lane
+floorplan and the clock tree of runs/grade1500-tree.rst) every class keeps at least
++31.3 ps routed at SS on the flow's final extraction (``make path-classes-routed``):
+zero check +84.5 ps (4 cells), syndrome to flips +88.4, flips into syndrome +49.8,
+lane flip and write data +111.1, bank mux +143.8, bank read +330.1, host buffer read
+into the parser +297.6, west ports +97.1, east ports +71.4, scoreboard +32.4 (16
+cells), reorder buffer +41.4, lane control +54.8 (13 cells), egress +60.7, return
+dispatcher +31.3, host parser +50.7 and clock gate enables +94.2.
+
 Fixes and budgets
 ~~~~~~~~~~~~~~~~~
 
@@ -1017,13 +1026,21 @@ Power of the grade
 ~~~~~~~~~~~~~~~~~~
 
 Release 1.3 draws 80.7 mW on the workload at TT (run r15): 24.8 mW of macro analysis
-budgets, 2.6 mW of leakage and 53.4 mW that follows the clocks. With that last part
-scaled to 667 ps the block draws about 84.1 mW. The ingress gates save about 0.9 mW
-(the power study of run r13), and the grade's cell mix raises leakage at SS by 26
-to 32% over the 709 ps placement, about 0.8 mW at TT, so the estimate is about 84 mW.
-The next revision holds the grade to at most 88 mW at TT. The static IR drop of
-release 1.3 (1.82% on VDD and 1.30% on VSS, run r15) grows with the cells' power by
-about 6 to 7%, to about 1.95% and 1.39%, within the specification's 3%. All of these
+budgets, 2.6 mW of leakage and 53.4 mW that follows the clocks. Scaled to 667 ps,
+less about 0.9 mW for the ingress gates and with about 0.8 mW more leakage, the plan
+estimated about 84 mW for the grade and held it to at most 88 mW at TT. Run r16
+measures 77.6 mW: macros 55.7 mW (24.8 of them analysis budgets), registers 8.9,
+the clock trees 6.5 and other logic 6.6 (``scripts/power_report.py``), against
+57.2, 9.5, 6.1 and 7.9 mW in run r15. The estimate scaled every clocked part by
+709/667, and the macros and the registers drew less than that, by causes not traced
+further. The gates save more than estimated: measured in the power check's own
+session, the five ingress gates and the clock buffers and
+wires behind them draw 0.79 mW as run against 2.42 mW clocked every cycle, a saving
+of 1.63 mW against the estimate of 0.89 mW (``make gate-saving``; the enable
+multiplexers that an ungated design would need are not counted). The static drop is
+2.41% on VDD and 2.45% on VSS, higher than release 1.3's 1.82% and 1.30% because the
+core_clk tree's root and the first buffers of the macro clock chains stand beside
+the mux at the south edge (runs/grade1500-tree.rst, Static drop). All of these
 figures rest on the macros' typical-only views and the analysis budgets, and are
 estimates.
 
@@ -1167,6 +1184,9 @@ buffer write sides the test enable, so that five more gates cover their holding
 registers (the dispatcher's load data, the parser's data, the host write side's beat
 and write data, and the return write side's write data with its address, 911 flops
 in all). As with the nine, each enable is exactly the group's load condition.
+The RTL of release 2.0 is frozen from commit 1c25805, the base revision with the
+zero check in two cycles (design review G2-1), after its first full pass at 667 ps
+(run t2).
 
 The die outline is a fixed figure of this plan, locked as a goal, and the floorplan
 takes it as given rather than sizing it from the netlist:

@@ -1,6 +1,101 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of the fold engine is the 1.5 GHz grade: core_clk at 667 ps, built by
+``make signoff`` from the files of commit f394144 in a clean checkout (run r16), with
+the RTL frozen at 1c25805. It replaces release 1.3 in place. The outline (155.52 x
+306.72 um), every pin with its layer, place and size, the supply pins, chan_clk
+(1250 ps), host_clk (1000 ps) and every port budget in ns are those of release 1.3,
+and ``make check-pins`` holds the abstract to release 1.3's (run r15) exactly.
+
+Against release 1.3 it differs in:
+
+- Clock: core_clk at 667 ps. Every cycle count at the ports is unchanged, so the
+  figures in time scale by 667/709 (fold spacing 10.7 ns a step, at most 2.72 us;
+  the return port's rate 241.8 core cycles a codeword; the longest wait of host
+  writes behind fold jobs about 43.5 us at spacing 255).
+- RTL: the fold spacing in rtl/ rather than as an ECO; test enables and clock gates
+  on five holding register groups of the ingress (911 flops); the tag generation's
+  core reset through a synchronizer (design review G2-16); the lanes' zero check in
+  two cycles, so that a codeword's done comes one core cycle later than in release
+  1.3 (``4 + 258 n`` cycles after its load ends).
+- Layout: the lane floorplan, with the north and south bank rows flush with the east
+  edge and each lane's logic within 15 um of its banks, the clock trees built to the
+  registers' mean of the 1.41 GHz grade, spare cells for metal-only changes, and
+  hold repaired to a margin of 15 ps.
+- Views: new timing models at SS, TT and FF, the netlist, GDS and parasitics of run
+  r16.
+- Sign-off: signoff/fold_engine_1500.toml with the grade's locked limits.
+
+Figures of run r16
+~~~~~~~~~~~~~~~~~~
+
+All figures are from run r16's whole sign-off of signoff/fold_engine_1500.toml and
+the project's own checks on the same build; power, drop and timing at the macros rest
+on the macros' typical-only views and are estimates. runs/r16-release.rst gives the
+run and the runs before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - run r16
+   * - throughput, sustained rate, three-iteration codewords
+     - at most 225; the return port's rate (241.8); not specified
+     - 196, 240, 229
+   * - setup at SS with OCV, func and shift
+     - met
+     - +32.4 ps, +4.81 ns
+   * - hold at SS, TT and FF
+     - met, at least 10 ps at SS and FF
+     - func +36.3, +23.4 and +11.9 ps; shift +29.3, +23.4 and +11.9 ps
+   * - core_clk insertion at SS, registers' mean, skew
+     - at most 380 ps (aim 350), 312 ps within 10 ps, at most 60 ps
+     - 346.4 ps (func), 359.3 ps (shift), 304.3 ps, 26.2 ps
+   * - macro clock offsets
+     - at most 150 ps, within 15 ps of schedule
+     - 8.0 to 83.1 ps, within 9.0 ps at SS; up to 29.7 ps later at FF
+   * - hold buffers, SLVT share
+     - under 7% of cell area, at most 35% of cells (plan 15%)
+     - 1.66%, 6.69%
+   * - static IR drop
+     - at most 3% per rail
+     - 2.41% (VDD), 2.45% (VSS)
+   * - power on the workload at TT
+     - at most 88 mW (plan)
+     - 77.6 mW; the ingress gates save 1.63 mW
+   * - router violations, judged deck markers
+     - 0
+     - 0, 0 (100 of 496 windows)
+   * - placed cells, spare cells
+     - about 82,000; a group within 30 um of any cell
+     - 75,754 with 585 spares in 45 groups, every cell within 24.4 um; 7,283 taps
+   * - coverage, mutants
+     - sign-off's bars
+     - 98.8% of lines, 96.6% of branches; 26 of 30 and 16 of 20
+
+Runs on the release build: ``make signoff RUN=r16 SIGNOFF_ARGS=--record`` (SIGNOFF
+PASS, 28 items, own checks pass) and RELEASE_RUN.
+
+Open items of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- At FF the macro clock pins arrive up to 29.7 ps later against the registers than
+  their schedule, which is set at SS. The clock check reports it and does not judge
+  it, and sign-off's hold at FF passes.
+- In shift mode insertion is 359.3 ps, over the tree's aim of 350 ps and under the
+  specification's 380 ps, because scan_clk reaches core_clk's mux from its pin in the
+  south west.
+- The scoreboard's longest stage holds 16 cells and lane control 13, over the plan's
+  12, with +32.4 and +54.8 ps routed.
+- The spare cells' metal-only method is written and not yet run.
+- Those of release 1.3 below that concern the function, apart from the ingress gates,
+  which release 2.0 adds, and the known issue G2-16, which it fixes.
+
 Release 1.3
 -----------
 

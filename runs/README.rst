@@ -217,6 +217,51 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - 0
      - 0 router, deck not run
      - 30,009 (78,071 cells)
+   * - tree1 to tree7
+     - grade1500-lanes' and t1's placements, the clock tree and routing alone
+     - routed, flow's clock report and clock check
+     - +22.1 to +38.9 (flow)
+     - 0
+     - flow only
+     - 0
+     - 0 router, deck not run
+     - not recorded
+   * - t1
+     - 6043931 (RTL 1c25805)
+     - routed, GDS, whole sign-off stopped on the spare nets' names
+     - +38.9 (flow)
+     - 0
+     - +12.5 (FF, flow)
+     - 0
+     - 0 router
+     - not recorded
+   * - t2
+     - 6043931 with the spare nets renamed
+     - routed, GDS, whole sign-off: ir failed (3.01%, 3.23%), record not yet written
+     - +39.1
+     - 0
+     - +12.4 (FF, shift)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 11,003 of cells
+   * - ir-r3
+     - 7757e8a
+     - routed, GDS, sign-off's ir alone (2.41%, 2.45%)
+     - +31.3 (flow)
+     - 0
+     - flow only
+     - 0
+     - 0 router
+     - the DEF of r16
+   * - r16
+     - f394144 (RTL 1c25805), release 2.0
+     - routed, GDS, views, whole sign-off, own checks, release run
+     - +32.4
+     - 0
+     - +11.9 (FF, both modes)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 29,916 (75,754 cells)
 
 Records:
 
@@ -248,3 +293,7 @@ Records:
   lane's logic beside its banks, its setup slack by path class before and after
   repair, after the trees and routed, with the worst path of each class, the lanes'
   distance to their banks, congestion and the cost in threshold voltage.
+- grade1500-tree.rst (tree1 to tree7): the lane floorplan's clock tree, its cause
+  and the six attempts, and the static drop of run t2 with the three changes tried.
+- r16-release.rst (t1, t2, ir-r3 and r16): release 2.0, the grade at 667 ps, signed
+  off; runs/r16-paths.txt holds its worst setup and hold path of each mode and corner.

@@ -692,7 +692,9 @@ def main():
     if not clocks:
         raise BadInput("no clock of report.json toggles in the activity")
     sinks, tree = trace_clocks(netlist, activity, clocks)
-    unclocked = [name for name, (cell, *_) in power.items() if kind_of(cell) == "register" and (name, "CLK") not in sinks]
+    # the spare flops have their clock tied off
+    unclocked = [name for name, (cell, *_) in power.items()
+                 if kind_of(cell) == "register" and (name, "CLK") not in sinks and not name.startswith("spare_")]
     if unclocked:
         raise BadInput(f"{len(unclocked)} registers are reached by no running clock, such as {unclocked[0]}")
     gates = [sum(power[name][1:]) for name in tree if tree[name] == "clock gates"]
