@@ -130,7 +130,11 @@ trimmed on sign-off's extraction (see Extraction).
 
 A macro pin on the routed tree must land within 15 ps of its schedule at SS. The
 clock check (``make check-clocks``) writes the routed offset of every macro clock pin,
-and the table below is its output for run r14, on sign-off's extraction.
+and the table below is its output for run r16 (release 2.0), on sign-off's
+extraction. At FF each pin's offset is smaller, by up to 29.7 ps on run r16, as the
+chains and the register tree speed up differently (design review G2-8). The FF
+column is reported and not judged, since the schedule is set at SS, and sign-off's
+hold at FF covers the macros' pins.
 
 .. include:: offset_table.rst
 
@@ -239,8 +243,9 @@ of all three trees together.
      - 28.8
      - none
 
-Every macro clock pin lands within 4.0 ps of its schedule at SS, and the check
-reports no miss. The offset table above is that check's output for run r14. Release
+Every macro clock pin landed within 4.0 ps of its schedule at SS on run r14, and
+within 9.0 ps on run r16, whose offset table stands above, and the check reports no
+miss on either. Release
 1.1 (run r13) read 362.2 ps of insertion (func) and 366.8 ps (shift) on the router's
 own extraction, which sign-off read as 371.7 and 377.3 ps.
 
