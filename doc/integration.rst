@@ -14,7 +14,9 @@ Figures measured on the layout come from run r14, the layout of release 1.2, whi
 was built by ``make signoff`` from the files of commit 5c47cbd with the RTL frozen at
 01b38d5. Its pins, supply pins and scan chains are those of run r13 (release 1.1): the
 pin order, the LEF's supply pins and the scan check's chain table of both runs were
-compared and are the same. Each table of figures names its run.
+compared and are the same. Release 2.0 (run r16) keeps every pin of run r15 at the
+same layer, place and size (``make check-pins``), and its own figures are in Release
+2.0 below and in the release notes. Each table of figures names its run.
 
 Release 1.3
 -----------
@@ -113,7 +115,7 @@ The pins lie on the kit's tracks counted from the block's origin (M4 and M5 at a
 pitch of 0.048 um, M6 at 0.064 um). The origin is therefore placed on a multiple of
 0.048 um in x and of 0.192 um in y, so that the pins stay on the top's tracks.
 
-.. list-table:: Pins by edge, runs r13 and r14
+.. list-table:: Pins by edge, runs r13, r14 and r16
    :header-rows: 1
 
    * - edge
