@@ -640,9 +640,11 @@ The outline (155.52 x 306.72 um), every pin and its place, chan_clk (1250 ps),
 host_clk (1000 ps) and every port budget in ns stay as they are, because the logic
 outside the block does not speed up. The grade's limits differ from the 1.41 GHz
 grade's in the core_clk period alone, and the constraints take that period from one
-variable (``CORE_CLK_PERIOD``, 709 ps when not given). Release 2.0 is to be built on
-the base revision that carries the fold spacing in its RTL and the gated ingress
-registers, with no RTL change for speed until the path classes below say where.
+variable (``CORE_CLK_PERIOD``, which the flow sets to 667 ps and the constraints
+take as 709 ps when it is empty). Release 2.0 (run r16) is built on the base revision
+that carries the fold spacing in its RTL and the gated ingress registers, with one
+RTL change for speed, the zero check in two cycles, which the path classes below
+called for.
 
 Budgets
 ~~~~~~~
