@@ -79,7 +79,9 @@ run and the runs before it.
      - 98.8% of lines, 96.6% of branches; 26 of 30 and 16 of 20
 
 Runs on the release build: ``make signoff RUN=r16 SIGNOFF_ARGS=--record`` (SIGNOFF
-PASS, 28 items, own checks pass) and RELEASE_RUN.
+PASS, 28 items, own checks pass) and the release run with sign-off's release bars,
+``signoff run signoff/fold_engine_1500.toml --release`` (SIGNOFF PASS, 29 items, the
+record compared).
 
 Open items of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -93,6 +95,8 @@ Open items of release 2.0
 - The scoreboard's longest stage holds 16 cells and lane control 13, over the plan's
   12, with +32.4 and +54.8 ps routed.
 - The spare cells' metal-only method is written and not yet run.
+- The bench's twelve runs took 42 s together in the release run, beside sign-off's
+  other checks, against the plan's aim of 40 s.
 - Those of release 1.3 below that concern the function, apart from the ingress gates,
   which release 2.0 adds, and the known issue G2-16, which it fixes.
 

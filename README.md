@@ -4,280 +4,169 @@
 reads SLC codewords back from the 16 flash channels, corrects them in four
 hard-decision bit-flipping LDPC decode lanes, puts them back in wordline order and
 streams one-shot program data east, interleaved with host SLC writes. It is one flat
-ASAP7 block with a 709 ps core clock, chan_clk (1250 ps) and host_clk (1000 ps)
-crossings through two-clock macros, 19 SRAM macros and 77,723 placed cells (release
-1.3). A 1.5 GHz grade with a 667 ps core clock is planned as release 2.0.
+ASAP7 block with chan_clk (1250 ps) and host_clk (1000 ps) crossings through
+two-clock macros, 19 SRAM macros and 75,754 placed cells. Release 2.0 is its
+1.5 GHz grade, with core_clk at 667 ps; release 1.3 runs it at 709 ps.
 
-![layout of run r15, the ECO's cells in red](runs/layout.png)
+![layout of run r16, release 2.0](runs/layout-r16.png)
 
-The design is **signed off** as release 1.3: run r15, commit 2e423c1 built by
-`make signoff` in a clean checkout, ends in SIGNOFF PASS in both modes at SS, TT and
-FF for the ECO's configuration with signoff/pending empty, the release run on the same
-build passes with sign-off's release bars, and every one of the project's own checks
-passes on the ECO's layout. Release 1.3 is release 1.2 with the fold spacing
-(configuration bits 27:20, the interface manual's section Fold spacing), added by a
-functional ECO on release 1.2's routed database (269 cells added, 56 swept, none
-moved). The die outline is the plan's fixed figure of 155.52 x 306.72 um (47,701 um2),
-with a 151.20 x 302.40 um core at 62.3% starting utilization, 1:2 with the long edges
-east and west (the plan, RTL freeze and outline).
+The design is **signed off** as release 2.0: run r16, commit f394144 built by
+`make signoff RUN=r16 SIGNOFF_ARGS=--record` in a clean checkout, ends in SIGNOFF
+PASS in both modes at SS, TT and FF for signoff/fold_engine_1500.toml with
+signoff/pending empty (28 checks passed, 6 not applicable), and every one of the
+project's own checks passes on the same layout.
+The release run on the same build (`signoff run signoff/fold_engine_1500.toml
+--release`) passes with sign-off's release bars (29 checks, the record compared).
 
-## What main holds
-
-Main is the base revision of the 1.5 GHz grade and is **not released**. Its RTL and
-testbench carry release 1.3's fold spacing, merged from the ECO's patches, so `make`
-now builds the spacing from rtl/ rather than by an ECO. Beyond release 1.3 it holds:
-
-- clock gates on the holding registers of the return dispatcher, the host parser and
-  both buffer write sides, which now take the test enable (five gates, 911 flops,
-  about 0.9 mW by the power study of run r13; the first layout of the grade measures
-  the gain);
-- the errored count under a chan_clk reset stated in the interface manual (Program
-  stream, Resets), with the testbench following it;
-- the testbench at any clock ratio and phase (`+chan_phase_ps`, `+host_phase_ps`), and
-  `make ratio`, which runs the twelve runs at seven core_clk periods (0.625 to
-  0.760 ns) and four phase sets (tests/ratio/README.rst);
-- the 1.5 GHz grade's limits, configuration (signoff/fold_engine_1500.toml) and design
-  (design_1500.json, written from design.json by `make design-1500`), and the
-  constraints taking the core_clk period from one variable (`CORE_CLK_PERIOD`);
-- the grade's timing plan: the merged RTL placed and routed at 667 ps on release
-  1.3's floorplan and on a lane floorplan, path classes with slack and count, and each
-  class's fix and budget (the plan, The 1.5 GHz grade; runs/grade1500-placement.rst),
-  reviewed (doc/design_review.rst, G2-1 to G2-15, and G2-16 found later).
-
-Figures of main, each with its source:
-
-| check | result | source |
-|---|---|---|
-| sign-off's lock, design and bench, 1.41 GHz grade (0.709 ns) | pass; throughput 195, sustained 226, mixed 229 cycles, fold spacing 256 (144 at 9, 4,080 at 255); twelve runs 33.1 s | `signoff run signoff/fold_engine.toml --only lock,design,bench` on 457bd05 |
-| sign-off's lock, design and bench, 1.5 GHz grade (0.667 ns) | pass; throughput 196, sustained 240, mixed 229, fold spacing 256; twelve runs 29.2 s | `signoff run signoff/fold_engine_1500.toml --only lock,design,bench` on 457bd05 |
-| the bench at every period and phase of `make ratio` | 336 runs pass, 3 min 37 s on 8 jobs | `make ratio` on 457bd05 |
-| east output latency | 3 core cycles | unit test tb_egress (`make test`) |
-| 1.41 GHz flow through routing | setup +11.2 ps at SS; hold +23.4, +9.5 and +0.1 ps at SS, TT and FF in both modes; 0 router violations; sign-off's placement, macros, grid, routing, corners, parasitics and slack checks and its early run pass; equivalence EQUIVALENT | `make ci` on acd2eba |
-| CI | 1,290 s, every step passed (installs not counted); coverage 98.5% of lines and 96.3% of branches, mutants 26 of 30 and 16 of 20 | `make ci` in a clean clone of acd2eba, nothing else on the machine |
-| 1.5 GHz grade, routed by the flow | setup +16.3 ps (release 1.3's floorplan), +6.1 ps (lane floorplan), no class failing; 0 router violations, 0 overflow | runs grade1500-base and grade1500-lanes |
-
-The figures of the clock-ratio runs, the failures they found and their fixes are in
-tb/README.rst and tests/ratio/README.rst. Every failure that the runs found was a
-fault of the testbench; release 1.3's testbench fails at 0.667 and 0.690 ns in the
-returns run, and would fail at 0.625 and 0.675 ns in the core reset run, as main's did
-before its fixes.
-
-Known issue of release 1.3, found by reading the RTL against the interface manual
-while the testbench was made to follow the generation rule (design review G2-16): the
-tag generation samples the asynchronously asserted core reset without a synchronizer,
-so when core_rst_n falls within a few tens of picoseconds of a core_clk edge (the
-difference between the reset's paths to the edge detector and to the counter), a core
-reset can leave the generation unchanged, and returns of requests issued before it can
-then be accepted. No simulation shows it, because the RTL has no delays. Main fixes it
-with a synchronizer (26cb37f). A system on release 1.3 can assert chan_rst_n with
-every core_rst_n, more than two core_clk periods later, so that the chan_clk reset,
-which reaches the generation through a synchronizer, advances it as well.
+The die outline is the plan's fixed figure of 155.52 x 306.72 um (47,701 um2), with a
+151.20 x 302.40 um core, 1:2 with the long edges east and west, and every pin where
+release 1.3 has it (the plan, RTL freeze and outline). The RTL of release 2.0 was
+frozen at 1c25805, after the first full pass at 667 ps (run t2).
 
 ## Releases
 
-| release | run | commit | how it rebuilds |
+| release | core_clk | run | commit | how it rebuilds |
+|---|---|---|---|---|
+| 2.0 | 667 ps | r16 | f394144 | `make signoff RUN=r16` in a clean checkout of f394144 with build/ linked to an empty folder outside it: the layout, the views, the whole sign-off of signoff/fold_engine_1500.toml and the own checks |
+| 1.3 | 709 ps | r15 | 2e423c1 (documents 6b9bcb1) | `make signoff RUN=r15` in a clean checkout of 2e423c1: release 1.2's database, the ECO on it and the ECO's views, and the whole sign-off of signoff/fold_engine_eco1.toml |
+| 1.2 | 709 ps | r14 | 5c47cbd | `make signoff RUN=r14` in a clean checkout of 5c47cbd, or `make signoff RELEASE=1.2` in one of 2e423c1 |
+| 1.1 | 709 ps | r13 | 8c3d2ce | `make signoff` in a clean checkout of 8c3d2ce |
+
+doc/release.rst gives each release's contents, figures and open items, and
+doc/integration.rst what the top level takes. Release 1.3 has one known issue, found
+after its release and fixed in 2.0 (design review G2-16): its tag generation samples
+the asynchronously asserted core reset without a synchronizer, so a core reset can
+fail to advance the generation. A system on release 1.3 asserts chan_rst_n with every
+core_rst_n, more than two core_clk periods later (doc/release.rst, Found after the
+release).
+
+## Targets and results of release 2.0
+
+Every figure below comes from run r16 (commit f394144, RTL frozen at 1c25805), built
+by `make signoff RUN=r16 SIGNOFF_ARGS=--record` in a clean checkout and judged by the
+whole sign-off of signoff/fold_engine_1500.toml in both modes at SS, TT and FF and by
+the own checks on the same build, unless the row names another source. Figures that
+rest on the macros' typical-only timing and power views are estimates.
+
+| target | specification or plan | result | source |
 |---|---|---|---|
-| 1.3 | r15 | 2e423c1 (documents 6b9bcb1) | in a clean checkout of 2e423c1 with build/ linked to an empty folder outside it, `make signoff RUN=r15` builds release 1.2's database, the ECO on it and the ECO's views, and runs the whole sign-off of signoff/fold_engine_eco1.toml and the own checks |
-| 1.2 | r14 | 5c47cbd | `make signoff RUN=r14` in a clean checkout of 5c47cbd, or `make signoff RELEASE=1.2` in one of 2e423c1 |
-| 1.1 | r13 | 8c3d2ce | `make signoff` in a clean checkout of 8c3d2ce |
-
-`make signoff` on main signs off main's own layout with signoff/fold_engine.toml,
-which no release has used yet.
-
-## Targets and results of release 1.3
-
-Every figure below comes from run r15: commit 2e423c1 (release 1.2's RTL of 01b38d5
-and flow of 5c47cbd, with the ECO's patches and stage), built by
-`make signoff RUN=r15 SIGNOFF_ARGS=--record` in a clean checkout and judged by the
-whole sign-off of the ECO's configuration in both modes at SS, TT and FF, unless the
-row names another source. Figures that rest on the macros' typical-only timing and
-power views are estimates. Release 1.2's figure (run r14) follows in parentheses
-where it moved.
-
-| target | specification | result | source |
-|---|---|---|---|
-| fold spacing | a fold unit no sooner than 16 x spacing core cycles after the previous one | 256 cycles at spacing 16; 144 at 9, 4,080 at 255, none held at 5 | bench run `test=host,spacing`, FIGURE fold_spacing_cycles |
-| power on the workload at TT, spacing 0 | within 2% of release 1.2's 80.6 mW | 80.7 mW (+0.1%): macros 57.2, registers 9.5, clock tree 6.1, other logic 7.9 (estimate) | sign-off |
-| decode throughput, two iterations, chan_clk at 1000 ps | at most 225 core cycles per codeword | 195 | bench run `test=throughput`, FIGURE codeword_cycles |
-| sustained rate at the specified chan_clk of 1250 ps | the return port's rate, 225.7 (the interface manual allows 227.4) | 226 | bench run `test=workload`, FIGURE sustained_codeword_cycles |
+| core_clk | 667 ps, chan_clk 1250 ps, host_clk 1000 ps | as specified | signoff/fold_engine_1500.limits.toml |
+| decode throughput, two iterations, chan_clk at 1000 ps | at most 225 core cycles per codeword | 196 | bench run `test=throughput`, FIGURE codeword_cycles |
+| sustained rate at chan_clk 1250 ps | the return port's rate, 241.8 core cycles | 240 | bench run `test=workload` |
 | throughput with three-iteration codewords | not specified | 229 | bench run `test=throughput_mixed` |
-| east output latency, buffer read to beat | at most 5 core cycles | 3 | unit test tb_egress on the patched RTL |
-| ECO: cells added, moved; nets rerouted | the plan's goals: at most 320, 0; at most 1,200 | 269, 0; 1,030 (56 removed, 0 resized) | sign-off's frozen check and goals |
-| ECO: start database kept | ports, pins, pin order, outline, placement, clock tree | kept, apart from the 21 new sinks and the 56 swept cells listed with their reason | sign-off's frozen check |
-| placed cells | about 82,000, nothing added to reach a size | 77,723 (77,510); 67,916 synthesized from the patched RTL | sign-off |
-| outline | 1:2, long edges east and west | 155.52 x 306.72 um = 47,701 um2 (goal 47,700 to 47,702) | sign-off goals |
-| starting utilization | 62% | 62.3% (release 1.2's placement) | floorplan check |
-| setup at SS with OCV | met | +19.2 ps (func), +4.55 ns (shift) (+19.3 ps, +4.55 ns) (estimate) | sign-off |
-| hold at SS, TT and FF | met | func +21.8, +14.0, +6.7 ps; shift +18.2, +14.0, +6.3 ps (estimate) | sign-off |
-| core_clk insertion at SS, on sign-off's extraction | at most 380 ps | 354.8 ps func, 361.0 ps shift | `make check-clocks` on the ECO's layout |
-| skew at the registers, both modes | at most 60 ps | 33.4 ps (core_clk, and scan_clk over all three trees, SS) (33.5) | `make check-clocks` |
-| macro clock offsets | at most 150 ps, each routed within 15 ps of schedule at SS | 80 ps largest scheduled; every pin within 4.2 ps on sign-off's extraction (3.9), doc/offset_table.rst | `make check-clocks` |
-| hold buffers | under 7% of cell area | 1.16%, 1,911 buffers (the ECO added none) | `make check-area` |
-| SLVT share of cells | at most 35% | 7.53% (7.44%) | `make check-area` |
+| fold spacing, smallest interval at `S` = 16 | 256 core cycles | 256 | bench run `test=host,spacing` |
+| east output latency, buffer read to beat | at most 5 core cycles | 3 | unit test tb_egress |
+| setup at SS with OCV | met | +32.4 ps (func), +4.81 ns (shift) (estimate) | sign-off |
+| hold at SS, TT and FF | met, and at least 10 ps at every endpoint at SS and FF | func +36.3, +23.4 and +11.9 ps; shift +29.3, +23.4 and +11.9 ps (estimate) | sign-off, scripts/worst_paths.py (runs/r16-paths.txt) |
+| each lane's logic from its banks | about 45 um at most | 14.4, 9.8, 14.7 and 9.5 um | `scripts/repair_report.py` |
+| core_clk insertion at SS | at most 380 ps, and 350 ps as the tree's aim | 346.4 ps func, 359.3 ps shift | `make check-clocks` |
+| registers' mean arrival of core_clk at SS, func | 312 ps within 10 ps | 304.3 ps | `make check-clocks` |
+| skew at the registers | at most 60 ps | 26.2 ps (core_clk); scan_clk over all trees 26.2 ps at SS, 41.2 ps at FF | `make check-clocks` |
+| macro clock offsets | at most 150 ps, each routed within 15 ps of schedule | 8.0 to 83.1 ps; every pin within 9.0 ps at SS; at FF up to 29.7 ps later against the registers than scheduled (open) | `make check-clocks`, doc/offset_table.rst |
+| starting utilization | 62% | 61.1% (65.9% routed, with taps and repair) | floorplan report, `make check-area` |
+| hold buffers | under 7% of cell area | 1.66% (2,632 buffers) | `make check-area` |
+| SLVT share of cells | at most 35% (plan: 15%) | 6.69% | `make check-area` |
+| global route overflow, router violations, deck markers | 0 | 0, 0, 0 judged (86,106 markers in 15 rules that stock blocks break too, not judged; 100 of 496 windows) | the flow, sign-off |
 | signal layers | M1 to M7, M8 and M9 power | M2 to M7 routed, M8 and M9 power only | sign-off routing |
-| router violations, deck markers | 0 | 0, 0 (100 of 496 windows in this draw) | sign-off |
-| static IR drop | at most 3% per rail | 1.82% on VDD, 1.30% on VSS (estimate) | sign-off |
-| equivalence | the ECO's netlist equal to the patched RTL | proved: sign-off's equiv (against the patched netlist) and rtl; the equivalence check in CI (`make eco-equiv`) | sign-off, CI |
-| scan | 16 chains, each in one clock domain | all 16 shift, the new flops in core_clk chains 3 to 13 (735 flops at most) | `make scan-check` on the ECO's layout |
-| line and branch coverage | sign-off's bars | 98.3% of lines, 96.2% of branches | sign-off |
-| mutants caught | sign-off's bars | 26 of 30 (1 proved equivalent, 1 set aside), 16 of 20; the same survivors as release 1.2, none on the new logic | sign-off |
-| bench runs | twelve at most, under 40 s (plan) | twelve, 34.8 s in the release run; the spacing scenario follows the host run | sign-off |
-| CI time | aimed at 30 minutes | 2,136 s for `make ci` in a clean clone of 3d6f5ec, every step passed, while run r15 shared the machine (installs not counted) | `make ci` |
-| sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (r15, 29 items), and SIGNOFF PASS of the release run on the same build | sign-off |
-
-The block is one level, so flat timing across levels does not apply to it: sign-off's
-levels check has no hardened block to join.
+| power on the workload at TT | at most 88 mW (plan) | 77.6 mW: macros 55.7 (24.8 of analysis budgets), registers 8.9, clock tree 6.5, other logic 6.6 (estimate) | sign-off, `scripts/power_report.py` |
+| saving of the five ingress clock gates | 0.89 mW (plan's estimate) | 1.63 mW measured on the workload (estimate) | `make gate-saving` on run r16's power check |
+| static IR drop | at most 3% per rail | 2.41% on VDD, 2.45% on VSS (estimate) | sign-off |
+| timing with the macros at 316 ps and 73 ps at SS | a sensitivity figure | no endpoint fails; worst macro class +220.5 ps | `make macro-sensitivity` on the same layout in a working checkout |
+| placed cells | about 82,000 | 75,754 cells and 7,283 taps; 64,125 synthesized | `make check-area`, sign-off |
+| spare cells | a group within about 30 um of any cell | 45 groups, 585 cells, 0.61% of cell area, every cell within 24.4 um | `make check-spares` |
+| outline and pins | release 1.3's | 155.52 x 306.72 um, all 776 pins at the same layer, place and size | sign-off goals, `make check-pins` |
+| equivalence | the routed netlist equal to the RTL | proved (sign-off's equiv and rtl) | sign-off |
+| scan | 16 chains, each in one clock domain | all 16 shift (11,036 flops; the 45 spare flops on none) | `make scan-check` |
+| four-state reset | no control output unknown after reset | passes on the RTL and on the netlist | `make xcheck`, `make xcheck-netlist` |
+| hand-off views | the timing models against flat timing, pins and order | pass at SS and FF | `make check-views` |
+| line and branch coverage | sign-off's bars | 98.8% of lines, 96.6% of branches | sign-off |
+| mutants caught | sign-off's bars | 26 of 30 (one proved equivalent, mutant 9 set aside), 16 of 20; survivors in tests/README.rst | sign-off |
+| CI time | aimed at 30 minutes | CI_LINE | `make ci` |
+| sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (r16, 28 checks), and SIGNOFF PASS of the release run on the same build (29 checks) | sign-off |
 
 ## Status
 
-Closed in the base revision (main, not released):
-- The fold spacing merged into rtl/, tb/ and the unit tests; eco/ keeps the ECO
-  method for the next change on a routed database, without release 1.3's patches.
-- Test enables and clock gates on the ingress holding registers (design review of the
-  power study; the plan, RTL freeze and outline).
-- The function at every clock ratio: the errored count under a chan_clk reset
-  stated, four faults of the testbench found by the ratio runs and fixed
-  (tb/README.rst), `make ratio`, and its subset in CI.
-- The 1.5 GHz grade's limits, configuration, design and constraints, its bench at
-  667 ps, its path classes on two floorplans and its timing plan with fixes, budgets
-  and power estimate, reviewed (G2-1 to G2-15).
-- The clock check holds core_clk's register mean at 312 ps within 10 ps at SS, seen
-  to fail on the lane floorplan's routed layout.
-- The tag generation takes the core reset through a synchronizer (design review
-  G2-16), with the interface manual's pair window and the testbench following it.
+Closed in release 2.0:
+- The zero check of the lanes in two cycles (design review G2-1): 16 flags from the
+  syndrome flops, read one cycle later, so a lane takes 773 cycles a codeword. The
+  lane unit test compares codewords that converge after 0, 1 and 2 iterations and
+  at the limit with the model, and `make lane-faults` shows it failing on seven
+  faults of a copy of the lane, sign-off's surviving mutant 29 among them.
+- The lane floorplan's clock tree, traced and fixed (G2-2, G2-3;
+  runs/grade1500-tree.rst): the root delay is timed to its goal, the root is trimmed
+  only faster once routed, and the earliest leaves take a slower threshold voltage
+  to raise the mean without moving insertion. The registers' mean went from 331.8 to
+  304.3 ps and shift insertion from 386.9 to 359.3 ps.
+- The static drop of the first whole sign-off of the grade (3.01% and 3.23%, at the
+  macro chains' first buffers in the edge rows beside core_clk's mux), fixed by
+  starting the chains 10.8 um above their root.
+- Hold repaired to a margin of 15 ps in the flow, so that every endpoint keeps at
+  least 10 ps at SS and FF on sign-off's extraction (G2-8).
+- Spare cells for metal-only changes (the plan, Spare cells) and their check
+  (`make check-spares`), and the pins held to release 1.3's abstract
+  (`make check-pins`, seen to fail on one pin moved by 0.216 um).
+- The timing run with the macros at 316 ps clock-to-output and 73 ps setup at SS
+  (G2-6, `make macro-sensitivity`): no endpoint fails, the worst macro class is the
+  host buffer's read into the parser at +220.5 ps, and the block's worst stays the
+  scoreboard at +32.4 ps (on the layout of r16, built from the same files in
+  build/flow of the working checkout).
+- The saving of the five ingress clock gates measured on the workload at TT
+  (`make gate-saving`): 1.63 mW on run r16 against the estimate of 0.89 mW, most
+  of the difference in the clock buffers and wires behind the gates.
+- Three statements of the interface manual now have checks seen to fail on a bad
+  copy of the RTL (tests/ingress): an errored load that ends after the chan_clk
+  reset's window never counts and its count rides in the reply within the bound
+  (G2-4), and a reset asserted again within 20 ns of its release (G2-10).
+- The ratio runs on the RTL of release 2.0: `make ratio`, 336 runs at seven core_clk
+  periods from 0.625 to 0.760 ns and four phase sets, all pass on the RTL of
+  1c25805 (6 min 8 s with the build, on 6 jobs beside a layout run).
+- CI's layout branch builds the grade at 667 ps on the lane floorplan.
 
-Closed in release 1.3:
-- The fold spacing: the specification (interface manual, Fold spacing, with its
-  binding at unit boundaries, the ratio, back-pressure and an integration rule), its
-  review (doc/design_review.rst, E1 to E12), the RTL patch (eco/rtl.patch), the
-  testbench and unit-test patch (eco/bench.patch, eco/README.rst), and the ECO on
-  release 1.2's routed database (`flow/eco.tcl`, the plan's Functional ECO of release
-  1.3, runs/eco1-r15.rst).
-- The ECO's own sign-off configuration with a frozen table and goals, equivalence of
-  the ECO's netlist with the patched RTL in CI and at sign-off, and the views and own
-  checks on the ECO's layout.
-- A check in tests/capture/ that every capture of a macro's read data comes on the
-  edge after its read (design review G4), in CI, seen to fail on three captures made a
-  cycle late in a copy of the RTL.
-
-Closed in release 1.2 and before:
-- Specification (doc/plan.rst, doc/interface.rst, doc/clocking.rst), the design
-  review (doc/design_review.rst: R1 to R16, S1 to S6, P1, L1 to L3 from the review of
-  the new shift law, and G1 to G5 from the review of the gated macro clocks) and the
-  integration notes (doc/integration.rst).
-- The code: the shift law steps every 64 column blocks, so no codeword of weight 4
-  exists (exhaustive search in the model tests) and the minimum distance is 6.
-- Power: sign-off's power on the workload split by part, unit, macro and register
-  group (`scripts/power_report.py`), each macro's share of clock edges that carry an
-  access (runs/power-r13.rst); every macro clock pin gated by its accesses through the
-  clock gate of its wrapper, with its enable straight from the macro's own enable
-  register; nine gates on holding register groups, gated flops from 4,612 to 8,299 of
-  10,951. 146.9 mW to 80.6 mW (runs/r14-power.rst).
-- The gated macro clocks in the clock plan: the gates take ICGx8DC, the chains end at
-  the gates and aim 10 ps before schedule, the registers' mean is 312 ps, and the
-  macros farthest from the root take the offsets their chains reach (10 ps for lanes 2
-  and 3), with the reasons in the offset table; every pin within 3.9 ps on sign-off's
-  extraction, and insertion 361.0 ps at most.
-- The rebuffering's cause: the placer's trial repairs, which placement no longer
-  keeps; 12,903 rebuffers at placement to 1,814, 82,634 placed cells to 77,510
-  (runs/placement-r13.rst, `scripts/repair_report.py`).
-- The extraction difference: sign-off's extraction places each wire's coupling at its
-  far end and reads more capacitance on M7. The flow now extracts with OpenROAD as
-  sign-off does for the chains' trim and the final SPEF, so the clock check reads
-  sign-off's figures, and the route repair's macro margin comes from the residual
-  difference of the router's own extraction (the clocking manual, Extraction).
-- A kept buffer on every input port whose net reaches more than buffers (`scan_en`
-  had lost its own to the repairs).
-- RTL frozen for release 1.2 at 01b38d5; equivalence and sign-off's RTL check prove
-  the final netlist equal to it; the scoreboard's proofs run on the gated RTL, each
-  gate taken as the load enable it stands for (`tests/formal/ungate.py`).
-- Part of the rule on fresh queries proved on the block (tests/README.rst); the
-  proof found that the interface manual's bound of 127 generation advances for a
-  return let it become current, and the bound is now 126.
-- Hand-off views (`make views`) and their check, which fails on a moved pin.
-- Whole sign-off and every own check pass on run r14, and the release run passes.
+Closed in release 1.3 and before: doc/release.rst lists each release's contents.
 
 Open, each with its reason:
-- Mutants that survive without a test that sees them at the ports (tests/README.rst).
-  Main draw: 2 proved equivalent with a proof of its own, 27 proved with every input
-  free, 24, 31 and 94 proved only under three rules of the lanes, the reorder buffer
-  and the return path. Of these the fresh rule is proved in two of its three parts
-  (its third ran 25 to 50 minutes undecided), and the lane and head rules are not
-  proved (an induction over the dispatcher, four lanes and the scoreboard stopped on
-  missing invariants; the head rule rests on drain timing rather than an interlock).
-  92 and 105 reached and free; 104 never reached (105 and 106 in release 1.1's
-  numbering). The draw with seed 2 on this RTL catches 26 of 30 and 18 of
-  20; its survivors 4, 5, 21, 28 and 93 are argued equivalent without a proof, and
-  105 is never reached.
-- In release 1.3 the logic of lanes 0 and 1 stays in the middle row, 131 and 115 um
-  from its banks. The lane floorplan of the 1.5 GHz grade puts every lane within 14 um
-  of its banks, but its clock tree lands 20 ps late (mean 331.8 ps) and over the
-  insertion limit in shift mode (386.9 ps) on the flow's extraction, with the cause
-  not yet traced, so release 1.3's floorplan stays the grade's fallback (the plan, The
-  1.5 GHz grade).
-- The grade's fixes are planned, not built: the zero check's partial flags (G2-1),
-  the tree's target (G2-2, G2-3), hold margins at SS and FF (G2-8) and a timing run
-  with slower macro views (G2-6) belong to the next revision, which also measures the
-  ingress gates' saving.
-- Main's layout at 709 ps, as CI builds it on acd2eba, holds at FF by 0.1 ps on
-  sign-off's extraction (+23.4 ps at SS), far thinner than release 1.3's +6.7 ps, and
-  no whole sign-off of main has been run, so its scan, clock, area and views checks
-  and sign-off's DRC, LVS, IR and power on it are not known. The next revision's
-  layout takes a hold margin at every endpoint (the plan, The 1.5 GHz grade).
-- Three statements of the interface manual have no check seen to fail on a bad input:
-  that an errored load ending after the chan_clk reset's window never counts, the
-  reply that carries an errored count (G2-4), and that a reset asserted again within
-  20 ns of its release may not advance the generation, which no run exercises
-  (G2-10). A copy of the RTL that counts every aborted errored load passes the bench.
-- The workload run at core_clk 0.620 ns with phases 833/293 measures 278.3 core cycles
-  a codeword against its bound of 260.1: the dispatcher gave a codeword to the lowest
-  idle lane, which was still draining, while another lane was empty, so the drain
-  waited a whole decode. The RTL follows the plan's rule that a draining lane counts as
-  idle, and the period lies outside both grades, so it is listed, not fixed
-  (tests/ratio/README.rst); release 1.3's RTL, which differs only in the ingress
-  gates, is expected to show it too, but was not run there.
-- With a spacing set, a fold job waiting for a wordline entry holds the host writes and
-  configuration packets behind it (up to 46 us at spacing 255 at 709 ps); the specification
-  states it with an integration rule, and no bench run waits that long (design review
-  E4).
-- The top-level bench judges that no fold unit waits too long from a decode time it
-  assumes, and its exact intervals rest on codewords piling up behind the spacing;
-  the unit test of the egress judges every choice to the cycle (eco/README.rst).
-- The capture check sees when a register loads read data, not what it loads, and
-  only the captures that its bind file names.
-- Which codeword positions the ring fails depends on the number of jobs ahead of it
-  in the errors run, so a change there can move the catches of mutants 21 and 23 of
-  the second draw. The bench accepts a page sense after a chan_clk reset while any
-  codeword of the page has not left east, which is looser than the manual.
-- Sign-off's DRC deck runs on 100 of the die's 496 windows in a draw; the run with
-  another seed on r12 drew others.
-- The equivalence self-test that changes one deep gate of the netlist ends
-  undecided (exit 2 at 600 s on r13), and stays listed; a second one, with the port
-  buffer of `program_valid` inverted, is found not equivalent in 99 s.
+- At FF the macro clock pins arrive up to 29.7 ps later against the registers than
+  their schedule, which is set at SS, so the 15 ps rule holds at SS (9.0 ps) and
+  not at FF. The clock check reports the FF column without judging it, and sign-off's
+  hold at FF, which is what the offsets protect, passes with 11.9 ps (design review
+  G2-8, doc/clocking.rst).
+- In shift mode scan_clk reaches core_clk's test clock mux from its pin in the south
+  west, about 12 ps later than core_clk's own pin beside it, so shift insertion
+  (359.3 ps) stands over the tree's own aim of 350 ps, within the
+  specification's 380 ps. The pins keep release 1.3's places.
+- The scoreboard's longest stage holds 16 cells and lane control 13, over the plan's
+  12 after sizing, with +32.4 and +54.8 ps routed; the scoreboard's pipeline stage
+  was not built, because the plan takes it only under 30 ps.
+- The earliest leaves' slower cells cost setup on the paths that start there: the
+  flow's worst fell from +38.9 to +22.1 ps on one placement (runs/grade1500-tree.rst).
+- Mutants: the draw on release 2.0's RTL leaves 2, 24, 27, 29, 92, 94, 104 and 105.
+  Mutant 29 is caught by the lane unit test; the others are release 1.2's, with
+  their proofs and open rules in tests/README.rst (24 and 94 rest on three rules of
+  which parts are not proved).
+- The bench's twelve runs took 42 s together in the release run, beside sign-off's
+  other checks, against the plan's aim of 40 s (29.2 s at 667 ps on 457bd05 with
+  less beside it); sign-off notes that this slows its gate-level and mutant runs.
+- The spare cells' metal-only method is written but has not been run on a routed
+  database.
+- The gates' saving counts the gated flops, buffers and wires at the clock's rate
+  and leaves out the enable multiplexers that an ungated design would need.
+- The workload run at core_clk 0.620 ns with phases 833/293, outside both grades,
+  measures 278.3 core cycles a codeword against its bound of 260.1, because a
+  codeword went to a lane still draining while another was empty (tests/ratio/
+  README.rst); the ratio runs use seed 1 alone.
+- With a spacing set, a fold job waiting for a wordline entry holds host writes and
+  configuration packets behind it (up to 43.5 us at spacing 255 at 667 ps), stated
+  with an integration rule and not run that long (design review E4).
+- Sign-off's DRC deck runs on 100 of the die's 496 windows in a draw.
+- The equivalence self-test that changes one deep gate ends undecided (exit 2 at
+  600 s on r13) and stays listed.
 
-## Release 1.3
-
-Release 1.3 is the block of run r15: commit 2e423c1, which holds release 1.2's RTL
-(01b38d5), testbench (cad802e) and flow (5c47cbd) unchanged, the ECO's patches in
-eco/ and its stage in flow/eco.tcl, and the documents of commit 6b9bcb1.
-doc/release.rst lists what it contains, its figures and its known weaknesses. Release
-1.2 was run r14, release 1.1 run r13, release 1.0 run r12.
-
-| run | command | result |
-|---|---|---|
-| r15 | `make signoff RUN=r15 SIGNOFF_ARGS=--record`, in a clean checkout of 2e423c1 | SIGNOFF PASS, 29 items; own checks pass; runs/signoff.csv (rows fold_engine_eco1) |
-| r15, release | `signoff run signoff/fold_engine_eco1.toml --release` on the same build | SIGNOFF PASS with the release bars, 30 items (the record compared); the bench's twelve runs took 34.8 s |
-| r14 | `make signoff RUN=r14 SIGNOFF_ARGS=--record`, in a clean checkout of 5c47cbd | release 1.2: SIGNOFF PASS, 28 items; runs/signoff.csv (rows fold_engine) |
-
-In a checkout of 2e423c1, `make signoff` builds release 1.2's database first, since
-the ECO starts from it, so `make signoff RELEASE=1.2` on the same build signs off
-release 1.2 with its own configuration, views and checks. The hand-off views of
-release 1.3 are those that `make signoff` builds there in build/eco1/views; on main,
-`make views` builds those of main's own layout in build/views:
+`make views` builds the hand-off views of the layout into build/views, each corner's
+timing model in a session of its own:
 
 | view | file |
 |---|---|
-| GDS, merged with the macros' layouts as sign-off reads it | fold_engine.gds |
+| GDS, merged with the kit's cells, the macros as empty cells | fold_engine.gds |
 | routed netlist without physical cells, as equivalence proved it | fold_engine.v |
 | LEF abstract with pins, obstructions and the M8 and M9 supply pins | fold_engine.lef |
 | Liberty timing models of the func mode at SS, TT and FF | fold_engine_slow.lib, fold_engine_typ.lib, fold_engine_fast.lib |
@@ -288,8 +177,6 @@ release 1.3 are those that `make signoff` builds there in build/eco1/views; on m
 | offset table with the routed arrival of every macro clock pin | clock_offsets.txt |
 | every file with its checksum, the commit and the run | MANIFEST.txt |
 
-doc/integration.rst is the integration manual for the top-level team.
-
 ## Using it
 
 The project needs the machine's tools: the synthesis, place-and-route, simulation
@@ -299,16 +186,22 @@ counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and unit tests, the reset and capture checks, sign-off's function checks with coverage and mutants at 709 ps, its bench at 667 ps and the ratio subset, beside the flow through routing at 709 ps, the floorplan check, sign-off's early checks, its layout and timing checks and equivalence |
+| `make ci` | the test command: model and unit tests, the reset and capture checks, sign-off's function checks with coverage and mutants at 709 ps, its bench at 667 ps and the ratio subset, beside the flow through routing at 667 ps on the lane floorplan, the floorplan check, sign-off's early checks, its layout and timing checks and equivalence |
 | `make test` | model tests and unit tests |
+| `make lane-faults`, `make ingress-selftest` | the lane unit test on seven faulty copies of the lane, and the ingress unit tests on their bad copies of the RTL |
 | `make bench` | sign-off's lock, design and bench checks at both grades' periods |
 | `make ratio`, `make ratio-ci` | the bench at seven core_clk periods and four phase sets of chan_clk and host_clk, and the subset that CI runs (tests/ratio/README.rst) |
-| `make grade-1500`, `make grade-1500-lanes` | the 1.5 GHz grade through routing with its path classes, on release 1.3's floorplan and on the lane floorplan, in build/grade1500 |
+| `make path-classes`, `make path-classes-routed` | setup slack by path class of the placed and of the routed layout |
+| `make grade-base` | the grade on release 1.3's floorplan, the fallback, with its path classes, in build/grade_base |
 | `make design-1500`, `make design-1500-check` | writes design_1500.json from design.json with core_clk at 667 ps, or checks the committed file |
-| `make place`, `make route`, `make final` | synthesis, floorplan, scan, power grid and placement; clock trees and routing; GDS and picture, in build/flow |
+| `make place`, `make route`, `make final` | synthesis, floorplan, scan, power grid, placement and spare cells; clock trees and routing; GDS and picture, in build/flow (core_clk 667 ps and the lane floorplan unless `CORE_CLK_PERIOD` and `LANE_REGIONS` say otherwise; `THREADS` is part of every stage's settings) |
 | `make views` | hand-off views of the routed block for the top level in build/views, listed with their checksums in its MANIFEST.txt (`RUN=name` names the run) |
 | `make check-views`, `make check-views-selftest` | the abstract's pins, sides and obstructions, the timing models at SS and FF against flat timing, and the pin order table, against the routed block; the selftest moves one pin |
-| `make signoff` | main's layout and hand-off views from what is committed, the whole sign-off of signoff/fold_engine.toml, and the scan, reset, clock, area and views checks on the layout; `SIGNOFF_ARGS=--record` writes the configuration's rows of runs/signoff.csv |
+| `make check-pins`, `make check-pins-selftest` | the abstract's outline and every pin's layer, place and size against release 1.3's (tests/cases/release_1_3_pins.txt); the selftest moves one pin |
+| `make check-spares`, `make check-spares-selftest` | the spare cells: count, area, every cell within 30 um of a group, inputs tied, none on a scan or clock net |
+| `make macro-sensitivity` | setup by path class at SS with the macros at 316 ps clock-to-output and 73 ps setup |
+| `make gate-saving` | the ingress gates' saving, from a sign-off run's power session |
+| `make signoff` | the grade's layout and hand-off views from what is committed, the whole sign-off of signoff/fold_engine_1500.toml, and beside it the scan, reset, clock, area, spares, views and pin checks on the layout; `SIGNOFF_ARGS=--record` writes the configuration's rows of runs/signoff.csv |
 | `make eco-src`, `make eco-test`, `make eco-bench`, `make eco`, `make eco-equiv` | for a functional ECO with patches in eco/: the patched copy of the sources, its unit tests and sign-off's bench checks, the ECO stage on the routed database, and its equivalence with the patched RTL (eco/README.rst) |
 | `make capture-check`, `make capture-check-selftest` | every capture of a macro's read data on the edge after its read, in the twelve bench runs; the self-test moves three captures a cycle late in a copy |
 | `make equiv`, `make equiv-selftest`, `make equiv-selftest-port` | proves the last netlist of the flow equal to the RTL; the self-tests change one deep gate, or invert one port buffer, in a copy of it |
@@ -336,8 +229,8 @@ the content of its inputs changes.
 | flow/ | the layout stages, the ECO stage, the hand-off views and their make include |
 | tools/ | everything that names the tools, with their versions |
 | scripts/ | the project's own checks, and the ECO's patch plan |
-| signoff/ | the sign-off configurations of the 1.41 GHz and the 1.5 GHz grades, their locked limits and the pending list |
+| signoff/ | the sign-off configurations of the 1.5 GHz grade (the layout) and of the 1.41 GHz grade (its function checks at 709 ps), their locked limits and the pending list |
 | doc/ | the plan, the interface manual, clocking, integration notes, the design review and the release note |
 | runs/ | the run table, a record of each run that decided something, the layout picture, and signoff.csv, which the sign-off command writes with `--record` |
 
-The documents of release 1.3 are those of commit 6b9bcb1; run r15 was built from 2e423c1. The documents of release 1.2 are those of commit c358f06, and those of release 1.1 of commit c87c02e. This README and the documents of main describe the base revision of the 1.5 GHz grade.
+The documents of release 2.0 are those of main at the commit that lands after run r16, which was built from f394144. The documents of release 1.3 are those of commit 6b9bcb1 (run r15 built from 2e423c1), of release 1.2 those of commit c358f06, and of release 1.1 those of commit c87c02e.
