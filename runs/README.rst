@@ -262,6 +262,15 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - 0
      - 0 router, 0 judged deck markers
      - 29,916 (75,754 cells)
+   * - ci-r16
+     - 64b7eb8, ``make ci`` in a clean clone, alone on the machine
+     - routed, sign-off's layout checks, early run and equivalence; 1,455 s in all
+     - +32.4
+     - 0
+     - +11.9 (FF, both modes)
+     - 0
+     - 0 router, deck not run
+     - 11,016 of cells (sign-off's figure, macros excluded)
 
 Records:
 

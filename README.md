@@ -81,7 +81,7 @@ rest on the macros' typical-only timing and power views are estimates.
 | hand-off views | the timing models against flat timing, pins and order | pass at SS and FF | `make check-views` |
 | line and branch coverage | sign-off's bars | 98.8% of lines, 96.6% of branches | sign-off |
 | mutants caught | sign-off's bars | 26 of 30 (one proved equivalent, mutant 9 set aside), 16 of 20; survivors in tests/README.rst | sign-off |
-| CI time | aimed at 30 minutes | CI_LINE | `make ci` |
+| CI time | aimed at 30 minutes | 1,455 s for `make ci` in a clean clone of 64b7eb8 with nothing else on the machine, every step passed (installs not counted); its layout is r16's (setup +32.4 ps, hold +11.9 ps, 0 router violations, equivalence proved) | `make ci` |
 | sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (r16, 28 checks), and SIGNOFF PASS of the release run on the same build (29 checks) | sign-off |
 
 ## Status
