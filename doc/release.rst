@@ -81,7 +81,9 @@ run and the runs before it.
 Runs on the release build: ``make signoff RUN=r16 SIGNOFF_ARGS=--record`` (SIGNOFF
 PASS, 28 items, own checks pass) and the release run with sign-off's release bars,
 ``signoff run signoff/fold_engine_1500.toml --release`` (SIGNOFF PASS, 29 items, the
-record compared).
+record compared). ``make ci`` in a clean clone of 64b7eb8, alone on the machine,
+passed every step in 1,455 s and proved the netlist of the same layout equal to the
+RTL.
 
 Open items of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~

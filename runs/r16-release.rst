@@ -123,3 +123,18 @@ Power and drop (estimates, on the macros' typical-only views and analysis budget
 77.6 mW on the workload at TT (macros 55.7, registers 8.9, clock tree 6.5, other
 logic 6.6); the ingress gates save 1.63 mW by ``make gate-saving`` on this run's
 power check; static drop 2.41% on VDD and 2.45% on VSS.
+
+Release run and CI
+------------------
+
+The release run on the same build, ``signoff run signoff/fold_engine_1500.toml
+--release``, ended in SIGNOFF PASS with 29 checks, the record compared with the rows
+that run r16 wrote (runs/signoff.csv). Its bench note read 42 s for the twelve runs,
+over the plan's aim of 40 s, beside sign-off's other checks.
+
+``make ci`` in a clean clone of 64b7eb8 (r16's files with documents and the record
+added), beside the lock and alone on the machine, passed every step in 1,455 s,
+installs not counted. Its flow built run r16's layout again (setup +32.4 ps, hold
++11.9 ps at FF, 0 router violations) and equivalence proved its netlist equal to the
+RTL. The function branch at 709 ps read 98.5% of lines, 96.3% of branches and the
+same mutant counts as run r16; the ratio subset passed its 108 runs.
