@@ -14,6 +14,7 @@ CONFIG_1500 := signoff/fold_engine_1500.toml
 -include eco/eco.mk
 -include tests/capture/capture.mk
 -include tests/ratio/ratio.mk
+-include tests/control/control.mk
 
 .PHONY: help test model-test unit-test bench bench-mutants early check-floorplan ci signoff check-views check-views-selftest
 
@@ -107,26 +108,43 @@ ci-layout:
 	signoff run $(CONFIG_1500) --only placement,macros,grid,routing,corners,parasitics,slack --out build/signoff/ci_layout -j 6
 	$(MAKE) equiv
 
-# whole sign-off of the 1.5 GHz grade: the layout to GDS from what is committed
-# (content hashes rebuild every stage whose inputs changed), sign-off in both
-# modes at SS, TT and FF, and the project's own checks on the routed design:
-# scan shift, four-state reset of the RTL and of the netlist, clock trees, hold
-# buffers, SLVT and utilization, spare cells, the hand-off views against the
-# block and the pins against release 1.3's abstract.
+# whole sign-off: the layout to GDS from what is committed (content hashes rebuild
+# every stage whose inputs changed), sign-off in both modes at SS, TT and FF, and
+# the project's own checks on the routed design: scan shift, four-state reset of the
+# RTL and of the netlist, clock trees, hold buffers, SLVT and utilization, spare
+# cells, the hand-off views against the block and the pins against release 1.3's
+# abstract. Release 2.1 is release 2.0's routed database with the lane choice
+# changed by the metal-only ECO; RELEASE=2.0 signs off release 2.0's own layout
+# and configuration from the same build.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
+RELEASE ?= 2.1
 
 # The own checks run beside sign-off, their output kept apart and shown after it.
 OWN_CHECKS := scan-check xcheck xcheck-netlist check-clocks check-area check-spares check-views check-pins
 
+ifeq ($(RELEASE),2.0)
+SIGNOFF_CONFIG := $(CONFIG_1500)
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_LAYOUT := final
+SIGNOFF_VARS :=
+OWN_BUILD := build/own_checks
+else
+SIGNOFF_CONFIG := $(ECO_CONFIG)
+SIGNOFF_OUT := build/signoff/$(ECO_NAME)_full
+SIGNOFF_LAYOUT := eco-synth eco eco-frozen-check-selftest
+SIGNOFF_VARS := $(ECO_LAYOUT_VARS)
+OWN_BUILD := $(ECO_BUILD)/own_checks
+endif
+
 signoff:
-	$(MAKE) final
-	$(MAKE) views
-	@mkdir -p build/own_checks && rm -f build/own_checks/status build/own_checks/log.txt
-	{ $(MAKE) -k $(OWN_CHECKS) > build/own_checks/log.txt 2>&1; echo $$? > build/own_checks/status; } & \
-	    signoff run $(CONFIG_1500) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); whole=$$?; \
-	    wait; cat build/own_checks/log.txt; own=$$(cat build/own_checks/status); \
+	$(MAKE) $(SIGNOFF_LAYOUT)
+	$(MAKE) $(SIGNOFF_VARS) views
+	@mkdir -p $(OWN_BUILD) && rm -f $(OWN_BUILD)/status $(OWN_BUILD)/log.txt
+	{ $(MAKE) -k $(SIGNOFF_VARS) $(OWN_CHECKS) > $(OWN_BUILD)/log.txt 2>&1; echo $$? > $(OWN_BUILD)/status; } & \
+	    signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); whole=$$?; \
+	    wait; cat $(OWN_BUILD)/log.txt; own=$$(cat $(OWN_BUILD)/status); \
 	    echo "own checks exit $$own, sign-off exit $$whole"; test "$$own" = 0 -a $$whole -eq 0
 
 # hand-off views against the routed block: abstract pins and obstructions, the

@@ -3,7 +3,7 @@
 # place, so that the flow still rebuilds the released database from rtl/. Each
 # ECO has its own configuration, signoff/fold_engine_ECO_NAME.toml, with a
 # [frozen] table and goals.
-ECO_NAME ?= eco1
+ECO_NAME ?= eco2
 ECO_BUILD ?= build/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_SYNTH_BUILD := $(ECO_BUILD)/synth
@@ -47,55 +47,61 @@ $(ECO_SYNTH_BUILD)/fold_engine.v: $(ECO_SYNTH_BUILD)/synth.hash
 eco-test: $(ECO_SRC)/applied
 	CONTROL_BUILD=$(abspath $(ECO_BUILD)/control) sh $(ECO_SRC)/tests/control/run.sh $(ECO_UNIT_TESTS)
 
-# sign-off's lock, design and bench checks of the patched sources
+# sign-off's lock, design and bench checks of the patched sources, at the ECO's
+# period and at the 1.41 GHz grade's (ECO_CONFIG_709)
+ECO_CONFIG_709 := signoff/fold_engine_$(ECO_NAME)_709.toml
 eco-bench: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/$(ECO_NAME)_bench
+	signoff run $(ECO_CONFIG_709) --only lock,design,bench --out build/signoff/$(ECO_NAME)_bench_709
 
-# The ECO on the released routed database, as the flow builds it: the patch
-# plan from the patched netlist and the routed one, then the stage itself.
+# The metal-only ECO on the released routed database: the patch plan on spare
+# cells from the routed netlist, then the stage itself, which connects them and
+# reroutes the nets whose pins changed.
 ECO_FLOW_BUILD := $(ECO_BUILD)/flow
-ECO_PREFIX := $(ECO_NAME)
-
-# setup margin of the first repair, on estimated wires, for the extraction
-export ECO_SETUP_MARGIN := 15
 ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_TT_nldm_2*.lib*))
-ECO_PLAN_INPUTS := $(ECO_SYNTH_BUILD)/fold_engine.v $(FLOW_BUILD)/final.v scripts/eco_cones.py
+ECO_PLAN_INPUTS := $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def scripts/spare_eco.py scripts/eco_cones.py
 ECO_STAGE_INPUTS := $(ECO_FLOW_BUILD)/plan.txt $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/chains.txt \
-    constraints/func.sdc constraints/shift.sdc flow/corners.tcl flow/clocks.tcl flow/extract.tcl flow/eco.tcl $(FLOW_HOOKS)
+    constraints/func.sdc constraints/shift.sdc flow/corners.tcl flow/clocks.tcl flow/extract.tcl flow/spare_eco.tcl $(FLOW_HOOKS)
 ECO_TIMED = /usr/bin/time -f '$(1) %e s %M kB' -a -o $(ECO_FLOW_BUILD)/runtime.txt
 
 .PHONY: eco-plan eco
 
 eco-plan: $(ECO_FLOW_BUILD)/plan.txt
 
-$(ECO_FLOW_BUILD)/plan.hash: FORCE $(ECO_SYNTH_BUILD)/fold_engine.v $(FLOW_BUILD)/final.def
-	$(call content_hash,$(ECO_PLAN_INPUTS),$(ECO_PREFIX))
+$(ECO_FLOW_BUILD)/plan.hash: FORCE $(FLOW_BUILD)/final.def
+	@mkdir -p $(ECO_FLOW_BUILD)
+	$(call content_hash,$(ECO_PLAN_INPUTS),)
 
 $(ECO_FLOW_BUILD)/plan.txt: $(ECO_FLOW_BUILD)/plan.hash
-	$(call ECO_TIMED,plan) $(PYTHON) scripts/eco_cones.py \
-	    --patched $(ECO_SYNTH_BUILD)/fold_engine.v --routed $(FLOW_BUILD)/final.v \
-	    --liberty $(ECO_LIBERTY) --prefix $(ECO_PREFIX) \
-	    --plan $@.new --report $(ECO_FLOW_BUILD)/plan.json > $(ECO_FLOW_BUILD)/plan.log 2>&1
+	$(call ECO_TIMED,plan) $(PYTHON) scripts/spare_eco.py --routed $(FLOW_BUILD)/final.v --def $(FLOW_BUILD)/final.def \
+	    --liberty $(ECO_LIBERTY) --plan $@.new --report $(ECO_FLOW_BUILD)/plan_report.txt > $(ECO_FLOW_BUILD)/plan.log 2>&1
 	mv $@.new $@
 
 eco: $(ECO_FLOW_BUILD)/final.gds
 
 $(ECO_FLOW_BUILD)/eco.hash: FORCE $(ECO_FLOW_BUILD)/plan.txt
-	$(call content_hash,$(ECO_STAGE_INPUTS),$(THREADS) $(ECO_PREFIX) $(ECO_SETUP_MARGIN) $(ROUTE_SETTINGS))
+	$(call content_hash,$(ECO_STAGE_INPUTS),$(THREADS) $(ROUTE_SETTINGS))
 
 $(ECO_FLOW_BUILD)/final.def: $(ECO_FLOW_BUILD)/eco.hash
 	cp $(FLOW_BUILD)/4_cts_macros.txt $(ECO_FLOW_BUILD)/4_cts_macros.txt
-	FLOW_BUILD=$(ECO_FLOW_BUILD) ECO_START=$(FLOW_BUILD) ECO_PLAN=$(ECO_FLOW_BUILD)/plan.txt ECO_PREFIX=$(ECO_PREFIX) \
-	    $(call ECO_TIMED,eco) $(PNR_RUN) flow/eco.tcl > $(ECO_FLOW_BUILD)/eco.log 2>&1
+	FLOW_BUILD=$(ECO_FLOW_BUILD) ECO_START=$(FLOW_BUILD) ECO_PLAN=$(ECO_FLOW_BUILD)/plan.txt \
+	    $(call ECO_TIMED,eco) $(PNR_RUN) flow/spare_eco.tcl > $(ECO_FLOW_BUILD)/eco.log 2>&1
 
-# the configuration's [frozen] exceptions against the cells that the stage swept
-# and the registers that it added to the tree
+# the stage's report against the configuration's [frozen] table and goals: no
+# cell added, removed, resized or moved, spares alone used; the check must fail
+# on a report with one moved cell
 ECO_FROZEN_CHECK = $(PYTHON) scripts/eco_frozen_check.py --config $(ECO_CONFIG) \
     --report $(ECO_FLOW_BUILD)/eco_report.txt --plan $(ECO_FLOW_BUILD)/plan.txt
 
-.PHONY: eco-frozen-check
+.PHONY: eco-frozen-check eco-frozen-check-selftest
 eco-frozen-check: $(ECO_FLOW_BUILD)/final.def
 	$(ECO_FROZEN_CHECK)
+
+eco-frozen-check-selftest: $(ECO_FLOW_BUILD)/final.def
+	sed -E 's/^(cells added [0-9]+ removed [0-9]+ resized [0-9]+ moved) [0-9]+/\1 1/' $(ECO_FLOW_BUILD)/eco_report.txt \
+	    > $(ECO_FLOW_BUILD)/eco_report_moved.txt
+	! $(PYTHON) scripts/eco_frozen_check.py --config $(ECO_CONFIG) --report $(ECO_FLOW_BUILD)/eco_report_moved.txt \
+	    --plan $(ECO_FLOW_BUILD)/plan.txt && echo "PASS: the check fails on a report with one moved cell"
 
 $(ECO_FLOW_BUILD)/final.gds: $(ECO_FLOW_BUILD)/final.def flow/merge_gds.py flow/picture.py $(ECO_CONFIG)
 	$(ECO_FROZEN_CHECK)
@@ -112,7 +118,7 @@ $(ECO_FLOW_BUILD)/final.gds: $(ECO_FLOW_BUILD)/final.def flow/merge_gds.py flow/
 # as built.
 ECO_XCHECK_SOURCES := $(patsubst %,$(ECO_SRC)/%,$(RTL_FILES) $(sort $(wildcard macros/*.sv)))
 ECO_LAYOUT_VARS := FLOW_BUILD=$(ECO_FLOW_BUILD) VIEWS_BUILD=$(ECO_BUILD)/views SCAN_BUILD=$(ECO_BUILD)/scan \
-    XCHECK_BUILD=$(ECO_BUILD)/xcheck XCHECK_SOURCES="$(ECO_XCHECK_SOURCES)" \
+    XCHECK_BUILD=$(ECO_BUILD)/xcheck XCHECK_SOURCES="$(ECO_XCHECK_SOURCES)" SPARES_USED=$(ECO_FLOW_BUILD)/eco_cells.txt \
     -o $(ECO_FLOW_BUILD)/final.def -o $(ECO_FLOW_BUILD)/final.gds
 
 # equivalence of the ECO's routed netlist with the patched RTL, and the check

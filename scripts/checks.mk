@@ -103,8 +103,10 @@ SPARES_CHECK_BUILD := build/spares/check
 SPARES_SELFTEST_GROUP ?= 40
 
 .PHONY: check-spares check-spares-selftest
+# SPARES_USED names the spare cells that an ECO connected
+SPARES_USED ?=
 check-spares: $(SPARES_LAYOUT) scripts/spares_report.py
-	$(PYTHON) scripts/spares_report.py $(SPARES_LAYOUT)
+	$(PYTHON) scripts/spares_report.py $(SPARES_LAYOUT) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # The check must fail on a copy of the layout without the north-west corner's
 # group, on distance alone.

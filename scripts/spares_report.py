@@ -126,6 +126,7 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef-dir", default=str(PLATFORM / "lef"), help="folder of the kit's LEF files")
     parser.add_argument("--reach", type=float, default=30.0, help="largest distance from a cell to a spare group (um)")
+    parser.add_argument("--used", help="file of the spare cells that an ECO connected, one a line")
     args = parser.parse_args()
 
     try:
@@ -166,6 +167,13 @@ def main():
         print(f"FAIL: {args.def_file} holds no spare cells")
         return 1
     spares = {name for kinds in groups.values() for names in kinds.values() for name in names}
+    used = set()
+    if args.used:
+        used = set(Path(args.used).read_text().split())
+        if not used:
+            failures.append(f"{args.used} names no spare cell")
+        for name in sorted(used - spares):
+            failures.append(f"{name} is used by the ECO but is no spare cell")
     kind_counts = {}
     for group, kinds in sorted(groups.items()):
         for kind, names in kinds.items():
@@ -192,10 +200,12 @@ def main():
     spare_area = sum(area(components[n][0]) for n in spares)
     row_area = sum(count_x * count_y * sites[site][0] * sites[site][1] for site, count_x, count_y in rows)
 
-    # reach: every placed cell to the middle of its nearest group
+    # reach: every placed cell to the middle of its nearest group, of the cells
+    # that are still free
     middles = {}
     for group, kinds in groups.items():
-        points = [centre(components[n]) for names in kinds.values() for n in names if components[n][1] is not None]
+        points = [centre(components[n]) for names in kinds.values() for n in names
+                  if components[n][1] is not None and n not in used]
         if points:
             middles[group] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
     farthest = (0.0, None, None, None)
@@ -255,7 +265,24 @@ def main():
 
     tied_inputs = 0
     open_outputs = 0
-    for name in sorted(spares):
+    for name in sorted(used & spares):
+        master = components[name][0]
+        group = int(SPARE.match(name).group(1))
+        for pin, info in masters[master]["pins"].items():
+            if info["use"] in {"POWER", "GROUND"}:
+                continue
+            on = net_of.get((name, pin), [])
+            if len(on) != 1:
+                failures.append(f"used spare {name}/{pin} is on {len(on)} nets")
+                continue
+            terms = nets[on[0]]["terms"]
+            if info["direction"] == "INPUT":
+                ties = [i for i, _ in terms if i in spares and SPARE.match(i).group(2) == "tie"]
+                if ties:
+                    failures.append(f"used spare {name}/{pin} is still tied by {ties[0]}")
+            elif info["direction"] == "OUTPUT" and len(terms) < 2:
+                failures.append(f"used spare {name}/{pin} drives nothing")
+    for name in sorted(spares - used):
         master = components[name][0]
         group = int(SPARE.match(name).group(1))
         is_tie = SPARE.match(name).group(2) == "tie"
@@ -294,6 +321,11 @@ def main():
 
     # report
     print(f"spare groups {len(groups)}, spare cells {len(spares)}")
+    if args.used:
+        untouched = [group for group, kinds in groups.items()
+                     if not any(n in used for names in kinds.values() for n in names)]
+        print(f"used by the ECO {len(used)}: {' '.join(sorted(used))}")
+        print(f"spare cells left {len(spares - used)}, groups untouched {len(untouched)} of {len(groups)}")
     for kind in sorted(kind_counts, key=lambda k: list(GROUP).index(k) if k in GROUP else len(GROUP)):
         print(f"  {kind:<11} {kind_counts[kind]:5d}")
     print(f"spare area {spare_area:.1f} um2, {100 * spare_area / cell_area:.2f}% of the standard cells' "
