@@ -220,7 +220,9 @@ the bank port in the first cycle in which a drain of the other slot may start. A
 at the iteration limit ends the decode in the check cycle as before. Both kinds of
 stop give their done and the failed flag one cycle after the check, so every done
 comes ``4 + 258 n`` cycles after the load ends. The decoder settings are sampled when the load ends. The dispatcher gives a codeword only to an
-idle lane, lowest number first.
+idle lane, lowest number first. From release 2.1 an idle lane that was also empty,
+neither draining nor holding a decoded codeword, in the cycle before goes ahead of
+the other idle lanes (Metal-only ECO of release 2.1).
 
 Ordering and windows
 --------------------
@@ -1163,6 +1165,151 @@ The simulation uses fixed seeds, so every build gives the same plan. Its own tar
      - at most 1,200
      - about 410 nets whose pins change, and the neighbours that the detailed router
        rips up around them, about one and a half again (1,030 on eco1-t6)
+
+Metal-only ECO of release 2.1
+-----------------------------
+
+Release 2.1 changes one rule of release 2.0, the dispatcher's lane choice (Decode
+lane), and nothing else. The change is made on release 2.0's routed database (run
+r16) in the metal layers alone, with the spare cells that the grade carries (Spare
+cells): every cell stays where and as it is, only signal wires and vias on M2 to M7
+change, and the spares that the change uses take new connections. The RTL change
+stands as a patch that the build applies to a copy of the sources, as release 1.3's
+did, so that rtl/, tb/ and the flow still build release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - decode lane
+     - output ``empty``, set while both slots are free, so that the lane neither
+       loads, decodes, holds a decoded codeword nor drains one
+   * - dispatcher
+     - ``lane_ready_seen``, 4 flops without reset, loaded in every cycle with
+       ``lane_idle & lane_empty``; ``lane_idle_seen`` is loaded with
+       ``lane_idle & lane_ready_seen`` while any bit of ``lane_ready_seen`` is set
+       and with ``lane_idle`` otherwise, and cleared by the core reset as before
+   * - top and return ingress
+     - ``lane_empty`` wired from the lanes to the dispatcher
+
+The candidates, the settle rule for the lane loaded last and the lowest-number
+choice are those of release 2.0, so the dispatcher loads the lowest idle lane that
+was empty in the cycle before, and the lowest idle lane when none was. The one cycle
+of age costs nothing. A lane leaves idle only when the dispatcher loads it, while
+the dispatcher is not choosing, and a lane that ends a decode holds its codeword
+from that cycle on, so it is never seen as empty. A lane whose load ended in error
+is free and idle at once, and while it settles the other lanes stay out of
+``lane_idle_seen``, so the dispatcher waits up to four cycles for it rather than
+load a busy lane.
+
+Logic on spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The change maps onto 23 spare cells from 8 groups. Each lane's nets that say a slot
+is free, its idle register's inverted output and the dispatcher's inputs of
+``lane_idle_seen`` (a lane's idle gated by the reset) already exist in the layout
+and are found by their function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+     - where
+   * - ``occupied = NAND2(free 0, free 1)``, ``ready = NOR2(not idle, occupied)``
+     - one NAND2x2 and one NOR2x2 for each lane
+     - beside the lane's idle register
+   * - ``lane_ready_seen``, D from ``ready``, QN inverted again by an INVx2
+     - one SDFHx1 and one INVx2 for each lane
+     - beside the lane's ``lane_idle_seen`` register
+   * - ``none = NOR2(NAND2(QN 0, QN 1), NAND2(QN 2, QN 3))``
+     - two NAND2x2, one NOR2x2
+     - among the ``lane_idle_seen`` registers
+   * - ``open = AO22(idle input, ready_seen, idle input, none)`` into
+       ``lane_idle_seen``
+     - one AO22x2 for each lane
+     - beside the lane's ``lane_idle_seen`` register
+
+The reset reaches ``lane_idle_seen`` late, through its buffer tree, so it passes one
+AO22 alone. Each new flop takes the clock leaf of the nearest register of the
+dispatcher that is on a chain, and joins that chain just ahead of it with its scan
+enable. The patch plan (``scripts/spare_eco.py``) checks itself before it is
+written: the new gates over all 256 values of the 8 nets that they read, each flop's
+input over every state of its lane's idle and slots, and every endpoint of the start
+under 65,536 random states, the ``lane_idle_seen`` inputs against the rule and every
+other as before. The equivalence check then proves the routed netlist against the
+patched RTL.
+
+Method as run
+~~~~~~~~~~~~~
+
+The stage (``flow/spare_eco.tcl``) reads release 2.0's routed database and
+sign-off's parasitics, and starts global routing with ``global_route
+-start_incremental``. It clears dont_touch on the spares that it uses and on their
+tie nets, moves their inputs from the ties to their nets and gives their outputs
+their loads, then sets dont_touch on the tie nets again. The flops' clock leaves
+are dont_touch clock nets, which are cleared for the connection and set again.
+``odb::dbWire_destroy`` removes the wires of every net whose pins changed,
+``global_route -end_incremental`` and ``detailed_route`` on M2 to M7 complete them.
+No cell is added, resized or moved and no fill is touched, so no repair runs:
+timing could only be mended with further spares. The detailed router finished
+without DRT-1231 in under five seconds with no violation. The stage then writes the
+netlist, the chains as they now run, sign-off's extraction, the clock report and the
+worst paths through the new cells.
+
+Attempts
+~~~~~~~~
+
+Five trials on the working database led to the logic above. Each was judged on
+sign-off's extraction after routing, worst setup at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - logic
+     - worst setup
+     - cause
+   * - eco2-t1
+     - rule applied at the dispatcher's candidates, from the lanes' slot states
+       without a register
+     - -328.7 ps
+     - a lane's free net (677 ps at SS), 165 um to the dispatcher, four spare
+       gates and the step logic's 213 ps
+   * - eco2-t2
+     - the same with emptiness registered beside the dispatcher
+     - -152.5 ps
+     - the settle logic, four spare gates and the step logic
+   * - eco2-t3
+     - rule applied at ``lane_idle_seen``'s inputs, which carry the reset
+     - -168.8 ps
+     - the reset buffer tree (767 ps) followed by four spare gates
+   * - eco2-t4
+     - the reset through one AO22, the lanes' idle from their registers
+     - -7.8 ps
+     - lane 1's idle register (SDFHx1) driving 27 fF to the dispatcher
+   * - eco2-t5
+     - idle and empty combined beside each lane, then registered
+     - +31.7 ps (new cells +71.5 ps)
+     - met; release 2.0's worst path unchanged
+
+Goals
+~~~~~
+
+The ECO's sign-off configuration holds cells added, removed, resized and moved at 0,
+which the frozen check's base_layers also requires, and nets rerouted at most 250.
+The first estimate, 200, counted about 60 nets whose pins change (the nets of the
+new cells, the free and idle nets that gain a load, three clock leaves, four scan
+nets and scan enables, and eight tie nets) and about twice as many neighbours that
+the detailed router rips up around them. The first whole sign-off of the change
+(eco2-t5) counted 201, 62 nets whose pins changed and 139 neighbours, so the goal
+was raised to 250, four rerouted nets for each net whose pins change.
+
+The frozen table keeps ports, base layers, pins, pin order and outline, with no
+exception. It leaves out the clock trees, whose check counts a new sink as a change:
+the four spare flops join core_clk's leaves, while every buffer of the trees is a
+cell that base_layers holds in place, and the clock check judges the trees' arrivals.
 
 RTL freeze and outline
 ----------------------

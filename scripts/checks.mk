@@ -19,7 +19,8 @@ SCAN_NETLIST ?= $(firstword $(wildcard $(CHECKS_FLOW_BUILD)/final.v) $(SCAN_BUIL
 SCAN_CHAINS ?= $(CHECKS_FLOW_BUILD)/chains.txt
 SCAN_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-    --cells $(SCAN_CELL_MODELS) $(addprefix --macro ,$(MACRO_MODELS)) --sim "$(SIM_RUN)"
+    --cells $(SCAN_CELL_MODELS) $(addprefix --macro ,$(MACRO_MODELS)) --sim "$(SIM_RUN)" \
+    $(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
 $(SCAN_BUILD)/fold_engine.v: $(SCAN_LAYOUT) tests/scan/write_netlist.tcl
 	@mkdir -p $(SCAN_BUILD)

@@ -363,8 +363,9 @@ def run(arguments):
         drivers = net_drivers(instances, directions)
     problems = {}
     parities = {}
+    used = set(Path(arguments.spares_used).read_text().split()) if arguments.spares_used else set()
     flop_count = sum(1 for name, (master, _) in instances.items()
-                     if master.startswith("SDFH") and not name.startswith("spare_"))
+                     if master.startswith("SDFH") and (not name.startswith("spare_") or name in used))
     traced_total = 0
     for chain in chains:
         index = chain["index"]
@@ -492,6 +493,7 @@ def main():
     parser.add_argument("--harness", default="tests/scan/scan_tb.sv")
     parser.add_argument("--sim", help="simulator command")
     parser.add_argument("--build", default="build/scan")
+    parser.add_argument("--spares-used", help="file of the spare cells that an ECO connected, whose flops are on chains")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--break-chain", type=int, metavar="CHAIN",
