@@ -83,8 +83,9 @@ bench-mutants:
 # the 1.5 GHz grade's with the ratio subset, run beside the flow at full size
 # through routing at the 1.5 GHz grade, which sign-off's layout and timing checks
 # then judge, followed by release 2.1's metal-only ECO on that database with
-# sign-off's frozen, equiv and routing checks; what fails there must stand in
-# signoff/pending. Thread counts are
+# sign-off's frozen, equiv and routing checks (the routing check runs on the ECO's
+# layout alone, which holds release 2.0's wires with the change); what fails there
+# must stand in signoff/pending. Thread counts are
 # pinned (sign-off 4 and 3 jobs, the ratio runs 3, the flow 8 threads), so that
 # results repeat and the three branches fill 15 cores.
 .PHONY: ci-function ci-grade ci-layout
@@ -107,7 +108,7 @@ ci-layout:
 	$(MAKE) route THREADS=8
 	$(MAKE) check-floorplan
 	signoff run $(CONFIG_1500) --early build/flow/3_place.def --out build/signoff/ci_early -j 6
-	signoff run $(CONFIG_1500) --only placement,macros,grid,routing,corners,parasitics,slack --out build/signoff/ci_layout -j 6
+	signoff run $(CONFIG_1500) --only placement,macros,grid,corners,parasitics,slack --out build/signoff/ci_layout -j 6
 	$(MAKE) equiv
 	$(MAKE) eco-synth $(ECO_FLOW_BUILD)/final.def THREADS=8
 	$(MAKE) eco-frozen-check eco-frozen-check-selftest
