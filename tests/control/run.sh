@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tests/control/run.sh [tb_scoreboard tb_reorder tb_egress tb_control]
+# usage: tests/control/run.sh [tb_scoreboard tb_reorder tb_egress tb_control tb_dispatch]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -14,6 +14,7 @@ sources() {
     tb_scoreboard) echo rtl/fold_scoreboard.sv rtl/sram_128x64.sv macros/fakeram7_128x64.sv $gates ;;
     tb_reorder)    echo rtl/reorder_buffer.sv rtl/sram_256x128.sv macros/fakeram_256x128.sv $gates ;;
     tb_egress)     echo rtl/egress.sv $gates ;;
+    tb_dispatch)   echo rtl/return_dispatch.sv $gates ;;
     tb_control)    echo rtl/fold_scoreboard.sv rtl/reorder_buffer.sv rtl/egress.sv \
                         rtl/sram_128x64.sv rtl/sram_256x128.sv \
                         macros/fakeram7_128x64.sv macros/fakeram_256x128.sv $gates ;;
