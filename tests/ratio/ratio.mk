@@ -4,16 +4,33 @@ PYTHON ?= python3
 RATIO_BUILD ?= build/ratio
 RATIO_JOBS ?= 4
 RATIO_SOURCE ?= .
+RATIO_SEED ?= 1
 
-.PHONY: ratio ratio-ci
+.PHONY: ratio ratio-ci ratio-lane-choice ratio-lane-choice-base
 
 # every run of design.json at seven core_clk periods and four phase sets
 ratio:
-	$(PYTHON) tests/ratio/ratio.py --build $(RATIO_BUILD) --source $(RATIO_SOURCE) --jobs $(RATIO_JOBS)
+	$(PYTHON) tests/ratio/ratio.py --build $(RATIO_BUILD) --source $(RATIO_SOURCE) --jobs $(RATIO_JOBS) \
+	    --seed $(RATIO_SEED)
 
 # the periods at which the returns run was seen to fail, at three phase sets
 ratio-ci:
 	$(PYTHON) tests/ratio/ratio.py --build $(RATIO_BUILD)/ci --source $(RATIO_SOURCE) --jobs $(RATIO_JOBS) \
-	    --periods 0.640,0.667,0.690 --phases 0/0,417/707,833/293
+	    --periods 0.640,0.667,0.690 --phases 0/0,417/707,833/293 --seed $(RATIO_SEED)
+
+# The workload run at core_clk 0.620 ns, chan_clk and host_clk started 833 and
+# 293 ps after it, where the lowest idle lane missed the sustained rate on the RTL
+# of dd0c9dc.
+# Release 2.1's lane choice must pass at every seed. Release 2.0 must fail at
+# seed 1 on the rate, and the other seeds are reported.
+RATIO_LANE_CHOICE := --periods 0.620 --phases 833/293 --runs workload --seeds 1,2,3,4
+
+ratio-lane-choice: eco-src
+	$(PYTHON) tests/ratio/ratio.py --build build/ratio_lane_choice --source $(ECO_SRC) --jobs $(RATIO_JOBS) \
+	    $(RATIO_LANE_CHOICE)
+
+ratio-lane-choice-base:
+	$(PYTHON) tests/ratio/ratio.py --build build/ratio_lane_choice_base --source . --jobs $(RATIO_JOBS) \
+	    $(RATIO_LANE_CHOICE) --must-fail 1 --fail-line 'core cycles per codeword at chan_clk'
 
 .DEFAULT_GOAL := $(ratio_default_goal)

@@ -30,6 +30,11 @@ def arguments():
                         help="phase sets, comma separated: CHAN/HOST in ps after core_clk, or drawn")
     parser.add_argument("--runs", default="", help="runs to keep, comma separated names (all of design.json)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seeds", default="", help="seeds, comma separated (the one of --seed)")
+    parser.add_argument("--must-fail", default="",
+                        help="seeds whose runs must fail with a line that matches --fail-line, comma separated; "
+                             "the runs of other seeds are reported and must only reach a verdict")
+    parser.add_argument("--fail-line", default="BENCH FAIL", help="regular expression for --must-fail")
     parser.add_argument("--jobs", type=int, default=4, help="runs side by side, and the compile jobs")
     parser.add_argument("--opt", default="-O1", help="C++ optimization of the bench")
     parser.add_argument("--timeout", type=int, default=600, help="seconds a run may take")
@@ -111,11 +116,11 @@ def judge(log_text, exit_code):
     return "pass", bad
 
 
-def run_one(binary, log_dir, job, args):
-    period, phase, plusargs = job
-    words = plusargs.split() + phase_plusargs(phase) + [f"+verilator+seed+{args.seed}", f"+seed={args.seed}",
+def run_one(binary, log_dir, job, args, several_seeds):
+    period, phase, plusargs, seed = job
+    words = plusargs.split() + phase_plusargs(phase) + [f"+verilator+seed+{seed}", f"+seed={seed}",
                                                          f"+period_ns={period}"]
-    name = f"{period}_{phase.replace('/', '-')}_{run_name(plusargs)}"
+    name = f"{period}_{phase.replace('/', '-')}_{run_name(plusargs)}" + (f"_seed{seed}" if several_seeds else "")
     log_path = log_dir / f"{name}.log"
     start = time.time()
     try:
@@ -128,11 +133,11 @@ def run_one(binary, log_dir, job, args):
     text = log_path.read_text(errors="replace") if log_path.exists() else ""
     verdict, bad = judge(text, exit_code)
     figures = re.findall(r"^FIGURE (\S+) (\S+)", text, re.MULTILINE)
-    return {"period": period, "phase": phase, "run": run_name(plusargs), "verdict": verdict, "bad": bad[:3],
-            "figures": figures, "seconds": seconds, "log": str(log_path), "command": " ".join(words)}
+    return {"period": period, "phase": phase, "run": run_name(plusargs), "seed": seed, "verdict": verdict,
+            "bad": bad[:3], "figures": figures, "seconds": seconds, "log": str(log_path), "command": " ".join(words)}
 
 
-def table(results, periods, phases, runs):
+def table(results, periods, phases, runs, seeds):
     out = []
     figure_names = {}
     for result in results:
@@ -144,11 +149,13 @@ def table(results, periods, phases, runs):
         out.append(f"core_clk {period} ns")
         header = ["run"] + phases
         rows = []
-        for run in runs:
-            label = run + (f" [{', '.join(figure_names[run])}]" if figure_names.get(run) else "")
+        for run, seed in [(run, seed) for run in runs for seed in seeds]:
+            label = run + (f" seed {seed}" if len(seeds) > 1 else "")
+            label += f" [{', '.join(figure_names[run])}]" if figure_names.get(run) else ""
             row = [label]
             for phase in phases:
-                found = [r for r in results if r["period"] == period and r["phase"] == phase and r["run"] == run]
+                found = [r for r in results if r["period"] == period and r["phase"] == phase and r["run"] == run
+                         and r["seed"] == seed]
                 if not found:
                     row.append("NOT RUN")
                     continue
@@ -161,6 +168,34 @@ def table(results, periods, phases, runs):
             out.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
         out.append("")
     return "\n".join(out)
+
+
+def expected_failures(results, must_fail, fail_line, report):
+    """Runs that broke the expectation: a seed of must_fail whose run did not fail with
+    a matching line, or a run of another seed that reached no verdict of the bench."""
+    pattern = re.compile(fail_line)
+    missed = []
+    for result in results:
+        text = Path(result["log"]).read_text(errors="replace") if Path(result["log"]).exists() else ""
+        matched = [line for line in text.splitlines() if BAD_LINE.search(line) and pattern.search(line)]
+        name = f"{result['run']} at {result['period']} ns, phases {result['phase']}, seed {result['seed']}"
+        if result["seed"] in must_fail:
+            if result["verdict"] == "FAIL" and matched:
+                report.append(f"failed as expected: {name}: {matched[0].strip()}")
+            else:
+                report.append(f"FAIL: {name} was expected to fail with /{fail_line}/ and ended {result['verdict']}")
+                missed.append(result)
+        elif result["verdict"] in ("pass", "FAIL"):
+            report.append(f"reported: {name}: {result['verdict']}")
+        else:
+            report.append(f"FAIL: {name} reached no verdict: {result['verdict']}")
+            missed.append(result)
+    if missed:
+        report.append(f"FAIL: {len(missed)} of {len(results)} runs did not end as expected")
+    else:
+        report.append(f"PASS: every run at seed {', '.join(map(str, must_fail))} failed as expected, "
+                      f"{len(results)} runs")
+    return missed
 
 
 def main():
@@ -176,8 +211,13 @@ def main():
         keep = args.runs.split(",")
         plusargs = [p for p in plusargs if run_name(p).split(",")[0] in keep or run_name(p) in keep]
     runs = [run_name(p) for p in plusargs]
+    seeds = [int(seed) for seed in args.seeds.split(",") if seed] or [args.seed]
+    must_fail = [int(seed) for seed in args.must_fail.split(",") if seed]
     if not periods or not phases or not runs:
         print("FAIL: no period, phase or run to run")
+        return 1
+    if any(seed not in seeds for seed in must_fail):
+        print(f"FAIL: a seed that must fail ({args.must_fail}) is not run")
         return 1
     for phase in phases:
         if phase != "drawn" and not re.fullmatch(r"\d+/\d+", phase):
@@ -194,26 +234,30 @@ def main():
     log_dir.mkdir(exist_ok=True)
     for old in log_dir.glob("*.log"):
         old.unlink()
-    jobs = [(period, phase, p) for period in periods for phase in phases for p in plusargs]
-    print(f"{len(jobs)} runs: {len(periods)} periods, {len(phases)} phase sets, {len(runs)} runs, "
+    jobs = [(period, phase, p, seed) for period in periods for phase in phases for p in plusargs for seed in seeds]
+    seed_note = f", {len(seeds)} seeds" if len(seeds) > 1 else ""
+    print(f"{len(jobs)} runs: {len(periods)} periods, {len(phases)} phase sets, {len(runs)} runs{seed_note}, "
           f"{args.jobs} side by side", flush=True)
     run_start = time.time()
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda job: run_one(binary, log_dir, job, args), jobs))
+        results = list(pool.map(lambda job: run_one(binary, log_dir, job, args, len(seeds) > 1), jobs))
     run_seconds = time.time() - run_start
 
-    report = [table(results, periods, phases, runs)]
+    report = [table(results, periods, phases, runs, seeds)]
     failed = [r for r in results if r["verdict"] != "pass"]
     for result in failed:
-        report.append(f"FAIL: {result['run']} at {result['period']} ns, phases {result['phase']}: {result['verdict']}, "
-                      f"see {result['log']}")
+        seed = f", seed {result['seed']}" if len(seeds) > 1 else ""
+        report.append(f"{'failed' if must_fail else 'FAIL'}: {result['run']} at {result['period']} ns, "
+                      f"phases {result['phase']}{seed}: {result['verdict']}, see {result['log']}")
         for line in result["bad"]:
             report.append(f"  {line.strip()}")
         report.append(f"  repeat: {binary} {result['command']}")
     serial = sum(r["seconds"] for r in results)
     report.append(f"wall time: build {build_seconds:.0f} s, runs {run_seconds:.0f} s "
                   f"({serial:.0f} s of run time on {args.jobs} jobs), the longest run {max(r['seconds'] for r in results):.1f} s")
-    if failed:
+    if must_fail:
+        failed = expected_failures(results, must_fail, args.fail_line, report)
+    elif failed:
         report.append(f"FAIL: {len(failed)} of {len(results)} runs")
     else:
         report.append(f"PASS: {len(results)} runs")
