@@ -78,6 +78,11 @@ begin
     & exists s: lane_slot_t do lanes[l][s].state = SLOT_FREE end;
 end;
 
+function lane_empty(l: lane_t): boolean;
+begin
+  return forall s: lane_slot_t do lanes[l][s].state = SLOT_FREE end;
+end;
+
 function any_lane_idle(): boolean;
 begin
   return exists l: lane_t do lane_idle(l) end;
@@ -229,12 +234,15 @@ ruleset k: codeword_t do
   end;
 end;
 
--- query and accept into the lowest idle lane; a held return waits at the head
+-- query and accept into the lowest idle lane whose slots are all free, or else
+-- the lowest idle lane; a held return waits at the head
 
 rule "dispatch"
   head.phase = HEAD_ARRIVED & any_lane_idle() & !held_at_query(head.codeword) & !others_wait()
 ==>
 var k: codeword_t;
+var found: boolean;
+var target: lane_t;
 var chosen: boolean;
 begin
   k := head.codeword;
@@ -243,19 +251,32 @@ begin
     error "return of a codeword that is not requested";
   endif;
   scoreboard[k] := LOADING;
-  chosen := false;
+
+  -- lane
+  found := false;
   for l: lane_t do
-    if !chosen & lane_idle(l) then
-      for s: lane_slot_t do
-        if !chosen & lanes[l][s].state = SLOT_FREE then
-          lanes[l][s].state := SLOT_LOADING;
-          lanes[l][s].codeword := k;
-          head.phase := HEAD_LOADING;
-          head.lane := l;
-          head.slot := s;
-          chosen := true;
-        endif;
-      endfor;
+    if !found & lane_idle(l) & lane_empty(l) then
+      target := l;
+      found := true;
+    endif;
+  endfor;
+  for l: lane_t do
+    if !found & lane_idle(l) then
+      target := l;
+      found := true;
+    endif;
+  endfor;
+
+  -- slot
+  chosen := false;
+  for s: lane_slot_t do
+    if !chosen & lanes[target][s].state = SLOT_FREE then
+      lanes[target][s].state := SLOT_LOADING;
+      lanes[target][s].codeword := k;
+      head.phase := HEAD_LOADING;
+      head.lane := target;
+      head.slot := s;
+      chosen := true;
     endif;
   endfor;
 end;
