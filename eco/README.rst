@@ -3,11 +3,13 @@ Functional ECO
 
 A functional change to a released, routed block is made as an ECO on its routed
 database, so that the released RTL and scripts stay as they are and make still
-rebuilds that database. The RTL and test changes stand here as patches
-(``eco/*.patch``), which ``make eco-src`` applies to a copy of the sources in
-build/ECO_NAME/src, never in place. The ECO has its own sign-off configuration,
-signoff/fold_engine_ECO_NAME.toml, with the specification's limits, a [frozen] table on
-the released DEF and its own goals for cells added, moved and nets rerouted.
+rebuilds that database. The RTL changes stand here as patches (``eco/*.patch``),
+which ``make eco-src`` applies to a copy of the sources in build/ECO_NAME/src, never
+in place. The ECO has its own sign-off configuration,
+signoff/fold_engine_ECO_NAME.toml, with the specification's limits, a [frozen] table
+on the released DEF and its own goals for cells added, removed, resized and moved and
+nets rerouted. Release 2.1 (ECO_NAME eco2) is a metal-only ECO on release 2.0's
+routed database: the change uses spare cells and no cell is added or moved.
 
 .. list-table::
    :header-rows: 1
@@ -20,20 +22,30 @@ the released DEF and its own goals for cells added, moved and nets rerouted.
    * - ``make eco-synth``
      - synthesizes the patched RTL with the released synthesis script and settings
    * - ``make eco-test``
-     - the unit tests named in ECO_UNIT_TESTS on the patched copy
+     - the unit tests named in ECO_UNIT_TESTS on the patched copy (``make eco-lane-test``:
+       the lane's unit test there)
    * - ``make eco-bench``
      - sign-off's lock, design and bench checks of the ECO's configuration
    * - ``make eco-plan``, ``make eco``
-     - the patch plan from the patched and the routed netlists, then the ECO stage on
+     - the patch plan on spare cells from the routed netlist, then the ECO stage on
        the released routed database, its GDS and picture, in build/ECO_NAME/flow
-   * - ``make eco-frozen-check``
-     - the configuration's [frozen] exceptions against the cells that the stage swept
-       and the registers that it added to the tree
+   * - ``make eco-frozen-check``, ``make eco-frozen-check-selftest``
+     - the stage's report against the configuration's [frozen] table and goals, and
+       the same check on a report with one moved cell, which it must fail
    * - ``make eco-equiv``, ``make eco-equiv-selftest``
      - equivalence of the ECO's routed netlist with the patched RTL, and the same check
        on the released netlist, which it must not pass
+   * - ``make dispatch-test``, ``make dispatch-test-base``
+     - the dispatcher's unit test on the patched copy, and on release 2.0's RTL, where
+       it must fail
 
-The stage (flow/eco.tcl) and the patch plan (scripts/eco_cones.py) are described in
-the plan (Functional ECO of release 1.3). Release 1.3 was built this way on release 1.2's routed
-database. Its patches are merged into rtl/, tb/ and tests/ since then, and it rebuilds
-from its own commit (README, Releases).
+The stage (flow/spare_eco.tcl) and the patch plan (scripts/spare_eco.py) are
+described in the plan (Metal-only ECO of release 2.1). ``make signoff`` builds
+release 2.0's database, the ECO and its views, and signs them off with
+signoff/fold_engine_eco2.toml; ``make eco-bench`` runs sign-off's lock, design and
+bench checks of the patched sources at 667 ps and at 709 ps.
+
+Release 1.3 was a functional ECO on release 1.2's routed database that added cells
+(the plan, Functional ECO of release 1.3; flow/eco.tcl and scripts/eco_cones.py). Its
+patches are merged into rtl/, tb/ and tests/ since then, and it rebuilds from its own
+commit (README, Releases).

@@ -47,6 +47,14 @@ $(ECO_SYNTH_BUILD)/fold_engine.v: $(ECO_SYNTH_BUILD)/synth.hash
 eco-test: $(ECO_SRC)/applied
 	CONTROL_BUILD=$(abspath $(ECO_BUILD)/control) sh $(ECO_SRC)/tests/control/run.sh $(ECO_UNIT_TESTS)
 
+# the lane's unit test on the patched copy
+.PHONY: eco-lane-test
+eco-lane-test: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_BUILD)/lane
+	cd $(ECO_SRC) && verilator --binary --timing --assert -j 3 --top-module lane_tb --timescale 1ns/1ps \
+	    --Mdir $(abspath $(ECO_BUILD)/lane/obj) -o lane_tb -f tests/lane/files.f > $(abspath $(ECO_BUILD)/lane/build.log) 2>&1
+	cd $(ECO_SRC) && $(abspath $(ECO_BUILD)/lane/obj/lane_tb)
+
 # sign-off's lock, design and bench checks of the patched sources, at the ECO's
 # period and at the 1.41 GHz grade's (ECO_CONFIG_709)
 ECO_CONFIG_709 := signoff/fold_engine_$(ECO_NAME)_709.toml
