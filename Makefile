@@ -98,6 +98,7 @@ ci-function: test xcheck capture-check
 ci-grade: design-1500-check
 	signoff run $(CONFIG_1500) --only lock,design,bench --out build/signoff/ci_function_1500 -j 3
 	$(MAKE) ratio-ci RATIO_JOBS=3
+	$(MAKE) dispatch-test dispatch-test-base eco-lane-test
 
 # The constraint checks (unconstrained endpoints, unmatched constraints and the
 # exceptions) run once, in the early run on the placed and stitched design,
