@@ -52,6 +52,37 @@ against 733), and the scan check's chain table is that of the ECO's layout. The
 clock tree gained 21 sinks on leaves that clock neither a gate nor a port register.
 
 
+Release 2.1, the lane choice
+----------------------------
+
+Release 2.1 replaces release 2.0 in place. It is release 2.0's routed database with
+the dispatcher's lane choice changed in the metal layers alone (the plan, Metal-only
+ECO of release 2.1), so the outline, every pin with its layer, place and size, the
+supply pins, the clocks and every port budget are release 2.0's, and ``make
+check-pins`` holds the abstract to release 1.3's as before. What the top level takes
+anew:
+
+- the netlist, GDS, parasitics and timing models at SS, TT and FF of run r17, each
+  model written in a session of its own corner. The change reaches no port and no
+  port's path: 23 spare cells join the dispatcher's logic, and four of them are flops
+  on three of core_clk's leaves, whose rerouting moves the macros' clock arrivals by
+  at most 0.4 ps at SS and 0.3 ps at FF against run r16 (the offset tables of both
+  runs). The models keep release 2.0's 776 pins;
+- the range of core_clk periods that the ratio runs cover: on release 2.1's RTL the
+  twelve runs pass at core_clk 0.625, 0.640, 0.650, 0.667, 0.690, 0.709 and 0.760 ns
+  with four sets of chan_clk and host_clk phases at seed 1, except the returns run at
+  0.650 ns with both phases at 0, which fails on the bench's own check of a short
+  return's padding across a chan_clk reset; at seed 2 the returns run at 0.625 ns and
+  the core reset run at 0.640 ns fail on the bench's checks the same way, and release
+  2.0 fails the first of these checks at seed 2 too (tests/ratio/README.rst, Open).
+  The block is signed off at 667 ps alone;
+- the spare cells that remain: 562 in 45 groups, 37 of them untouched, every cell
+  within 24.4 um of a group with free cells.
+
+The lane choice reaches the ports only through the order in which lanes finish, which
+the reorder buffer hides, and through the sustained rate, which the bench measures as
+in release 2.0 (196, 240, 229 and a fold spacing of 256 core cycles at 667 ps).
+
 Release 2.0, the 1.5 GHz grade
 ------------------------------
 

@@ -1294,6 +1294,137 @@ sign-off's extraction after routing, worst setup at SS.
      - +31.7 ps (new cells +71.5 ps)
      - met; release 2.0's worst path unchanged
 
+Record of run r17
+~~~~~~~~~~~~~~~~~
+
+Run r17 (commit d251d2d, ``make signoff RUN=r17`` in a clean checkout) rebuilt
+release 2.0's routed database, whose DEF equals run r16's byte for byte, and ran the
+stage on it. Its patch plan and stage report equal those of trial eco2-t5. The change
+uses 23 spare cells of 8 groups:
+
+.. csv-table:: Spare cells used by run r17
+   :header: "cell", "master", "place (um)", "function"
+
+   "``spare_17_nand``", NAND2x2_ASAP7_75t_R, "74.8, 108.8", "lane 0 occupied"
+   "``spare_17_nor``", NOR2x2_ASAP7_75t_R, "75.1, 108.5", "lane 0 ready"
+   "``spare_27_flop``", SDFHx1_ASAP7_75t_R, "76.3, 197.4", "lane 0 ready seen"
+   "``spare_27_inverter_0``", INVx2_ASAP7_75t_R, "78.0, 198.4", "lane 0 ready seen"
+   "``spare_14_nand``", NAND2x2_ASAP7_75t_R, "137.4, 88.6", "lane 1 occupied"
+   "``spare_14_nor``", NOR2x2_ASAP7_75t_R, "139.4, 89.9", "lane 1 ready"
+   "``spare_22_flop``", SDFHx1_ASAP7_75t_R, "65.6, 152.8", "lane 1 ready seen"
+   "``spare_22_inverter_0``", INVx2_ASAP7_75t_R, "66.9, 154.2", "lane 1 ready seen"
+   "``spare_32_nand``", NAND2x2_ASAP7_75t_R, "73.8, 221.7", "lane 2 occupied"
+   "``spare_32_nor``", NOR2x2_ASAP7_75t_R, "74.7, 220.6", "lane 2 ready"
+   "``spare_32_flop``", SDFHx1_ASAP7_75t_R, "73.9, 219.8", "lane 2 ready seen"
+   "``spare_32_inverter_0``", INVx2_ASAP7_75t_R, "75.7, 220.6", "lane 2 ready seen"
+   "``spare_38_nand``", NAND2x2_ASAP7_75t_R, "113.9, 253.8", "lane 3 occupied"
+   "``spare_38_nor``", NOR2x2_ASAP7_75t_R, "114.2, 253.3", "lane 3 ready"
+   "``spare_33_flop``", SDFHx1_ASAP7_75t_R, "106.4, 217.3", "lane 3 ready seen"
+   "``spare_33_inverter_0``", INVx2_ASAP7_75t_R, "108.2, 217.6", "lane 3 ready seen"
+   "``spare_27_nand``", NAND2x2_ASAP7_75t_R, "77.1, 197.9", "any ready 01"
+   "``spare_26_nand``", NAND2x2_ASAP7_75t_R, "55.9, 187.4", "any ready 23"
+   "``spare_27_nor``", NOR2x2_ASAP7_75t_R, "77.0, 198.2", "none ready"
+   "``spare_27_mux``", AO22x2_ASAP7_75t_R, "77.7, 197.6", "lane 0 open"
+   "``spare_22_mux``", AO22x2_ASAP7_75t_R, "66.7, 153.9", "lane 1 open"
+   "``spare_32_mux``", AO22x2_ASAP7_75t_R, "74.0, 220.3", "lane 2 open"
+   "``spare_33_mux``", AO22x2_ASAP7_75t_R, "107.5, 218.2", "lane 3 open"
+
+It changed the pins of 62 nets, 23 of them new, with 2,181 um of wire among them;
+sign-off's frozen check counts 201 nets rerouted, the 139 others being neighbours that
+the detailed router moved. The longest new net is lane 1's ``ready``, 138.5 um from
+the lane to its flop beside the dispatcher, and the clock leaves and scan enables that
+the flops joined are the longest nets rerouted (up to 109.0 um, 67 pins).
+
+.. csv-table:: Nets whose pins changed in run r17
+   :header: "net", "pins", "length (um)", "what"
+
+   "``spare_17_tie_0_net``", 18, 6.2, "tie, a spare input removed"
+   "``_016935_``", 26, 47.9, "lane 0 slot 0 free"
+   "``_016943_``", 30, 47.5, "lane 0 slot 1 free"
+   "``eco2_occupied_0``", 2, 0.3, "new"
+   "``_010765_``", 4, 19.8, "lane 0 idle register, inverted"
+   "``eco2_ready_0``", 2, 89.9, "new"
+   "``spare_27_tie_1_net``", 1, 0.0, "tie, a spare input removed"
+   "``eco2_not_ready_seen_0``", 4, 3.7, "new"
+   "``clknet_leaf_63__020463_``", 28, 74.8, "clock leaf, a spare flop added"
+   "``net62548``", 6, 37.0, "scan chain or scan enable at a spare flop"
+   "``net57814``", 18, 92.3, "scan chain or scan enable at a spare flop"
+   "``spare_27_tie_0_net``", 13, 3.2, "tie, a spare input removed"
+   "``eco2_ready_seen_0``", 2, 1.5, "new"
+   "``spare_14_tie_0_net``", 18, 3.3, "tie, a spare input removed"
+   "``_016932_``", 31, 73.8, "lane 1 slot 0 free"
+   "``_016945_``", 34, 63.7, "lane 1 slot 1 free"
+   "``eco2_occupied_1``", 2, 2.9, "new"
+   "``_010766_``", 4, 42.5, "lane 1 idle register, inverted"
+   "``eco2_ready_1``", 2, 138.5, "new"
+   "``spare_22_tie_1_net``", 1, 0.0, "tie, a spare input removed"
+   "``eco2_not_ready_seen_1``", 4, 65.0, "new"
+   "``clknet_leaf_66__020463_``", 20, 63.5, "clock leaf, a spare flop added"
+   "``_010725_``", 4, 16.0, "scan chain or scan enable at a spare flop"
+   "``net57799``", 34, 49.9, "scan chain or scan enable at a spare flop"
+   "``spare_22_tie_0_net``", 17, 4.5, "tie, a spare input removed"
+   "``eco2_ready_seen_1``", 2, 0.4, "new"
+   "``spare_32_tie_0_net``", 13, 3.3, "tie, a spare input removed"
+   "``_017065_``", 31, 50.1, "lane 2 slot 0 free"
+   "``_020704_``", 28, 45.8, "lane 2 slot 1 free"
+   "``eco2_occupied_2``", 2, 1.5, "new"
+   "``_010767_``", 4, 16.2, "lane 2 idle register, inverted"
+   "``eco2_ready_2``", 2, 1.1, "new"
+   "``spare_32_tie_1_net``", 1, 0.0, "tie, a spare input removed"
+   "``eco2_not_ready_seen_2``", 4, 54.1, "new"
+   "``clknet_leaf_64__020463_``", 21, 51.3, "clock leaf, a spare flop added"
+   "``_001439_``", 3, 51.6, "scan chain or scan enable at a spare flop"
+   "``net57804``", 35, 58.2, "scan chain or scan enable at a spare flop"
+   "``eco2_ready_seen_2``", 2, 1.6, "new"
+   "``spare_38_tie_0_net``", 18, 2.9, "tie, a spare input removed"
+   "``net59988``", 28, 73.5, "lane 3 slot 0 free"
+   "``_016941_``", 28, 70.2, "lane 3 slot 1 free"
+   "``eco2_occupied_3``", 2, 0.5, "new"
+   "``_010768_``", 4, 19.6, "lane 3 idle register, inverted"
+   "``eco2_ready_3``", 2, 45.3, "new"
+   "``spare_33_tie_1_net``", 1, 0.0, "tie, a spare input removed"
+   "``eco2_not_ready_seen_3``", 4, 83.8, "new"
+   "``_001433_``", 3, 56.2, "scan chain or scan enable at a spare flop"
+   "``net57806``", 67, 109.0, "scan chain or scan enable at a spare flop"
+   "``spare_33_tie_0_net``", 17, 4.3, "tie, a spare input removed"
+   "``eco2_ready_seen_3``", 2, 1.2, "new"
+   "``eco2_any_ready_01``", 2, 0.4, "new"
+   "``spare_26_tie_0_net``", 20, 6.5, "tie, a spare input removed"
+   "``eco2_any_ready_23``", 2, 31.9, "new"
+   "``eco2_none_ready``", 5, 114.2, "new"
+   "``net61138``", 3, 96.1, "lane 0 idle into the dispatcher"
+   "``eco2_open_0``", 2, 3.8, "new"
+   "``net63536``", 3, 47.7, "lane 1 idle into the dispatcher"
+   "``eco2_open_1``", 2, 21.6, "new"
+   "``_027399_``", 3, 14.1, "lane 2 idle into the dispatcher"
+   "``eco2_open_2``", 2, 17.3, "new"
+   "``_026943_``", 3, 36.8, "lane 3 idle into the dispatcher"
+   "``eco2_open_3``", 2, 41.1, "new"
+
+The worst paths through the new cells, on sign-off's extraction in the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack
+     - path
+   * - setup, func, SS
+     - +71.5 ps
+     - lane 1's slot state register, its free net (INVx4, 33 loads, 687 ps), the
+       NAND2 and NOR2 of group 14 and 138.5 um to the flop of group 22
+   * - hold, func, FF
+     - +50.3 ps
+     - lane 2's idle register through the NOR2 of group 32 into the flop beside it
+   * - setup and hold, shift
+     - +9,389.5 ps, +50.3 ps
+     - the same paths in shift mode
+
+Release 2.0's worst paths are unchanged: setup +32.5 ps at SS (r16 +32.4 ps) and
+hold +11.9 ps at FF in both modes. Of the 585 spare cells 562 remain, 37 groups are
+untouched, and every standard cell lies within 24.4 um of a group with free cells
+(``make check-spares`` with the cells used listed).
+
 Goals
 ~~~~~
 

@@ -49,3 +49,20 @@ fold_engine_eco1,setup_slack_ns,0.019201
 fold_engine_eco1,synth_cells,67916
 fold_engine_eco1,timed_endpoints,49018
 fold_engine_eco1,wire_length_um,1.20735e+06
+fold_engine_eco2,bench_codeword_cycles,196
+fold_engine_eco2,bench_fold_spacing_cycles,256
+fold_engine_eco2,bench_mixed_codeword_cycles,229
+fold_engine_eco2,bench_sustained_codeword_cycles,240
+fold_engine_eco2,cell_area_um2,11016.2
+fold_engine_eco2,core_area_um2,45722.9
+fold_engine_eco2,die_area_um2,47701.1
+fold_engine_eco2,excepted_endpoints,154
+fold_engine_eco2,exceptions,21
+fold_engine_eco2,hold_slack_ns,0.01194
+fold_engine_eco2,max_delays_ns,12.917
+fold_engine_eco2,period_ns,0.667
+fold_engine_eco2,power_mw,78.6926
+fold_engine_eco2,setup_slack_ns,0.032482
+fold_engine_eco2,synth_cells,64409
+fold_engine_eco2,timed_endpoints,49329
+fold_engine_eco2,wire_length_um,1.14924e+06
