@@ -1066,7 +1066,7 @@ into release 1.2's routed database.
    * - host parser
      - ``config_spacing``, 8 flops, loaded from configuration bits 27:20 with the
        other fields, cleared by the core reset; the reply fields widen to 28 bits
-      * - egress
+   * - egress
      - ``fold_elapsed``, 12 flops, 1 in the cycle after the read of a fold unit's
        first beat, then counting up each cycle and saturating at 4,095, and 4,095
        after the core reset; ``spacing_open``, 1 flop, loaded in every cycle with

@@ -271,6 +271,46 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - 0
      - 0 router, deck not run
      - 11,016 of cells (sign-off's figure, macros excluded)
+   * - eco2-t1 to eco2-t4
+     - working checkout on r16's database (not committed alone)
+     - the metal-only ECO on spare cells, four logic structures
+     - -328.7, -152.5, -168.8, -7.8
+     - not read
+     - not read
+     - 0
+     - 0 router
+     - the DEF of r16
+   * - eco2-t5
+     - 87f60dc
+     - the ECO, GDS, views, whole sign-off, own checks: frozen (clock_tree), goals
+       (201 nets rerouted against 200) and record failed, scan check counted the spares
+       out
+     - +32.5
+     - 0
+     - +11.9 (FF, both modes)
+     - 0
+     - 0 router, 0 judged deck markers
+     - the cells of r16
+   * - r17
+     - d251d2d, release 2.1
+     - r16's database rebuilt, the ECO, GDS, views, whole sign-off, own checks, release
+       run
+     - +32.5
+     - 0
+     - +11.9 (FF, both modes)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 29,916 (75,754 cells, 23 spares used)
+   * - ci-r17
+     - ac2fc48, ``make ci`` in a clean clone, alone on the machine
+     - routed, sign-off's layout checks, early run and equivalence, the ECO with
+       sign-off's frozen, equiv and routing checks; 1,795 s in all
+     - +32.4 (release 2.0's layout)
+     - 0
+     - +11.9 (FF, both modes)
+     - 0
+     - 0 router, deck not run
+     - the ECO report equals r17's
 
 Records:
 
@@ -306,3 +346,7 @@ Records:
   and the six attempts, and the static drop of run t2 with the three changes tried.
 - r16-release.rst (t1, t2, ir-r3 and r16): release 2.0, the grade at 667 ps, signed
   off; runs/r16-paths.txt holds its worst setup and hold path of each mode and corner.
+- eco2-r17.rst (eco2-t1 to eco2-t5 and r17): release 2.1, the lane choice by a
+  metal-only ECO on spare cells of r16's database, the five logic structures tried,
+  and the sign-off of r17; runs/r17-paths.txt holds its worst setup and hold path of
+  each mode and corner, and runs/layout-r17.png marks the spare cells used.
