@@ -78,18 +78,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload",
+   "+test=workload +channels +request_window=72",
    "+test=throughput",
    "+test=throughput_mixed",
-   "+test=reset_core",
-   "+test=reset_chan",
-   "+test=reset_host",
-   "+test=reset_all",
-   "+test=errors",
-   "+test=returns",
-   "+test=window",
-   "+test=host +spacing",
-   "+test=test_mode"
+   "+test=reset_core +request_window=72",
+   "+test=reset_chan +request_window=72",
+   "+test=reset_host +request_window=72",
+   "+test=reset_all +request_window=72",
+   "+test=errors +request_window=72",
+   "+test=returns +request_window=72",
+   "+test=window +request_window=72",
+   "+test=host +spacing +request_window=72",
+   "+test=test_mode +request_window=72"
   ]
  },
  "spec": "doc/plan.rst",
