@@ -17,6 +17,7 @@ module decode_lane
   input  logic         load_error,
   input  logic         load_abort,
   output logic         idle,
+  output logic         empty,
   output logic         done_valid,
   output logic [8:0]   done_tag,
   output logic         done_failed,
@@ -645,6 +646,10 @@ module decode_lane
                   && (phase == PHASE_NONE || stop_now)
                   && !(end_now && !load_error)
                   && (slot_state[0] == SLOT_FREE || slot_state[1] == SLOT_FREE || slot_freed);
+
+  // empty: both slots free, so the lane neither loads, decodes, holds a decoded
+  // codeword nor drains one
+  assign empty = slot_state[0] == SLOT_FREE && slot_state[1] == SLOT_FREE;
 
   // done and idle
   always_ff @(posedge clk) begin

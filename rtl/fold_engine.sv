@@ -90,6 +90,7 @@ module fold_engine #(
 
   // unit connections
   logic [NUM_LANES-1:0]     lane_idle;
+  logic [NUM_LANES-1:0]     lane_empty;
   logic [NUM_LANES-1:0]     load_lane;
   logic                     load_valid;
   logic [255:0]             load_data;
@@ -227,6 +228,7 @@ module fold_engine #(
     .return_last         (return_last),
     .return_ready        (return_ready),
     .lane_idle           (lane_idle),
+    .lane_empty          (lane_empty),
     .load_lane           (load_lane),
     .load_valid          (load_valid),
     .load_data           (load_data),
@@ -343,6 +345,7 @@ module fold_engine #(
       .load_error             (load_error),
       .load_abort             (load_abort),
       .idle                   (lane_idle[lane]),
+      .empty                  (lane_empty[lane]),
       .done_valid             (done_valid[lane]),
       .done_tag               (done_tag[lane*9 +: 9]),
       .done_failed            (done_failed[lane]),

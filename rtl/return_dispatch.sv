@@ -15,6 +15,7 @@ module return_dispatch #(
   output logic [6:0]           read_address,
   input  logic [255:0]         read_data,
   input  logic [NUM_LANES-1:0] lane_idle,
+  input  logic [NUM_LANES-1:0] lane_empty,
   output logic [NUM_LANES-1:0] load_lane,
   output logic                 load_valid,
   output logic [255:0]         load_data,
@@ -77,6 +78,9 @@ module return_dispatch #(
   logic [NUM_LANES-1:0] recent_lane;
   logic [2:0]           settle;
   logic [NUM_LANES-1:0] candidates;
+  logic [NUM_LANES-1:0] lane_ready_seen;
+  logic [NUM_LANES-1:0] preferred;
+  logic [NUM_LANES-1:0] open_lanes;
   logic [NUM_LANES-1:0] chosen;
 
   logic                 running;
@@ -131,7 +135,12 @@ module return_dispatch #(
   assign advance = running && available && (step == STEP_LOAD || step == STEP_DROP);
   assign read_count_next = read_count + 8'd1;
 
-  // lowest idle lane, skipping the one loaded last until its idle has settled
+  // An idle lane that is empty, neither draining nor holding a decoded codeword,
+  // goes ahead of the other idle lanes, which are left out of lane_idle_seen while
+  // a lane was idle and empty in the cycle before. The lowest of these is loaded,
+  // skipping the one loaded last until its idle has settled.
+  assign preferred = lane_idle & lane_ready_seen;
+  assign open_lanes = lane_ready_seen != '0 ? preferred : lane_idle;
   assign candidates = lane_idle_seen & ~(settle != 3'd0 ? recent_lane : '0);
   assign chosen = candidates & (~candidates + 1'b1);
 
@@ -177,6 +186,12 @@ module return_dispatch #(
     load_data <= read_data;
   end
 
+  // A lane both idle and empty is registered for the next cycle's choice. The
+  // register needs no reset, because the lanes reset their idle and slot states.
+  always_ff @(posedge clk) begin
+    lane_ready_seen <= lane_idle & lane_empty;
+  end
+
   // dispatcher
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -207,7 +222,7 @@ module return_dispatch #(
       load_done_valid <= 1'b0;
       return_dropped <= 1'b0;
       return_errored <= 1'b0;
-      lane_idle_seen <= lane_idle;
+      lane_idle_seen <= open_lanes;
       if (settle != 3'd0) begin
         settle <= settle - 3'd1;
       end

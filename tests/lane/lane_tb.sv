@@ -59,6 +59,7 @@ module lane_tb;
     .load_error             (load_error),
     .load_abort             (load_abort),
     .idle                   (idle),
+    .empty                  (),
     .done_valid             (done_valid),
     .done_tag               (done_tag),
     .done_failed            (done_failed),

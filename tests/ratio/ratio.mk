@@ -21,16 +21,17 @@ ratio-ci:
 # The workload run at core_clk 0.620 ns, chan_clk and host_clk started 833 and
 # 293 ps after it, where the lowest idle lane missed the sustained rate on the RTL
 # of dd0c9dc.
-# Release 2.1's lane choice must pass at every seed. Release 2.0 must fail at
-# seed 1 on the rate, and the other seeds are reported.
+# The lane choice of rtl/ must pass at every seed. Release 2.0's (the copy of
+# tests/control/control.mk) must fail at seed 1 on the rate, and the other seeds
+# are reported.
 RATIO_LANE_CHOICE := --periods 0.620 --phases 833/293 --runs workload --seeds 1,2,3,4
 
-ratio-lane-choice: eco-src
-	$(PYTHON) tests/ratio/ratio.py --build build/ratio_lane_choice --source $(ECO_SRC) --jobs $(RATIO_JOBS) \
+ratio-lane-choice:
+	$(PYTHON) tests/ratio/ratio.py --build build/ratio_lane_choice --source . --jobs $(RATIO_JOBS) \
 	    $(RATIO_LANE_CHOICE)
 
-ratio-lane-choice-base:
-	$(PYTHON) tests/ratio/ratio.py --build build/ratio_lane_choice_base --source . --jobs $(RATIO_JOBS) \
+ratio-lane-choice-base: $(LANE_CHOICE_BASE)/applied
+	$(PYTHON) tests/ratio/ratio.py --build build/ratio_lane_choice_base --source $(LANE_CHOICE_BASE) --jobs $(RATIO_JOBS) \
 	    $(RATIO_LANE_CHOICE) --must-fail 1 --fail-line 'core cycles per codeword at chan_clk'
 
 .DEFAULT_GOAL := $(ratio_default_goal)
