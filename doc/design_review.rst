@@ -124,9 +124,12 @@ of the plan added cases S1 to S6.
      - An 11-codeword transfer window spans at most four channels, about 900 cycles
        per codeword against 225.
      - serious
-     - Transfer requests run to ``k < e + 64``; the read path returns codeword ``k`` only
-       after every codeword up to ``k - W``, which keeps loads inside ``e + W``.
-     - ``test=throughput`` with 16 channels at the specified transfer rate
+     - Transfer requests run to ``k < e + 72``, which covers the 64 transfers that 16
+       channels hold and the two pages on their way east, so every channel stays busy.
+       The read path returns codeword ``k`` only after every codeword up to ``k - W``,
+       which keeps loads inside ``e + W``.
+     - ``+channels`` in the workload run: 16 channels at 2,048 chan_clk cycles a
+       transfer, at most 129 chan_clk cycles a codeword
    * - S4
      - A return of the wrong length leaves its codeword requested forever and shifts
        the next codeword's beats.

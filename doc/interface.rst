@@ -152,7 +152,7 @@ requests go ahead of transfer requests when both are waiting.
 
 Codewords are numbered in egress order: wordline in acceptance order, then page, then
 codeword. Let ``e`` be the number of the oldest codeword not yet streamed east. A
-transfer request for codeword ``k`` is sent only while ``k < e + 64``, in increasing
+transfer request for codeword ``k`` is sent only while ``k < e + 72``, in increasing
 ``k``. A codeword that was returned to idle (after an errored return or a chan_clk
 reset) is requested again by the same rule, so it goes ahead of any higher ``k``.
 
@@ -163,15 +163,31 @@ does not count, because the engine requests that codeword again. The engine hold
 at the head of the read-return stream until ``e`` advances, so a read path that breaks
 the rule can stop the engine, but never corrupts data.
 
-The window of 64 transfers is sized for 16 channels. A transfer of 4 KB at 1.6 GB/s
-occupies its channel for 2.56 us, and the four codewords of a page share one channel,
-so 64 requests spanning 16 source pages on 16 channels keep every channel busy. The
-return port then carries 25.6 GB/s, which is one codeword per 128 chan_clk cycles.
-The engine takes the return stream at that rate. With codewords that converge in two
-iterations and returns offered back to back, it accepts in steady state at least one
-codeword per 129 chan_clk cycles, so the return port and not the lanes bounds the
-sustained rate. In core cycles a rate of ``n`` chan_clk cycles is ``n`` times the
-chan_clk period over the core_clk period.
+The transfer window of 72 is sized for 16 channels. A transfer of 4 KB at 1.6 GB/s
+occupies its channel for 2.56 us (2,048 chan_clk cycles at 1250 ps), and the four
+codewords of a page share one channel, so a channel holds a page for 8,192 cycles. The
+return port carries 25.6 GB/s, which is one codeword per 128 chan_clk cycles, or one
+page per 512, so the port stays full only while all 16 channels are busy. Page
+``p + 16`` shares page ``p``'s channel, and its first transfer request, for codeword
+``4 p + 64``, must be sent by the time that channel has finished page ``p``. With a
+window of ``64 + 4 m`` that request waits until codeword ``4 (p - m)`` has left east,
+and so until page ``p - m - 1``, whose last transfer ended ``512 (m + 1)`` cycles before
+page ``p``'s, has been returned, decoded and streamed and the next page's first codeword
+has followed it. With a window of 64 the testbench's channel run (two-iteration
+codewords) gives 137.3 chan_clk cycles a codeword at core_clk 709 ps and 136.5 at
+667 ps, and each channel then waits that time less one page interval for its next
+page. That time, from the end of a page's last transfer to the next page's first
+codeword leaving east, is therefore ``68 x 137.3 - 8192 = 1144`` chan_clk cycles
+(1.43 us) at 709 ps and 1,090 at 667 ps. It exceeds the 512 cycles that a window of 64
+allows and the 1,024 of a window of 68, so the window is 72, which allows 1,536 cycles
+and gives the channel run 128.0 and 128.1 chan_clk cycles a codeword.
+
+The engine takes the return stream at the port's rate. With codewords that converge in
+two iterations and returns offered back to back, it accepts in steady state at least
+one codeword per 129 chan_clk cycles with four or more lanes, so the return port and
+not the lanes bounds the sustained rate. With two or three lanes the lanes bound the
+rate, at about ``773 / NUM_LANES`` core cycles a codeword. In core cycles a rate of
+``n`` chan_clk cycles is ``n`` times the chan_clk period over the core_clk period.
 
 .. list-table::
    :header-rows: 1

@@ -233,8 +233,19 @@ usable only while ``k < e + 4``. A lane may be loaded with ``k`` only while
 ``k < e + W``, ``W = 2 NUM_LANES + 3``. Then at most ``W - 1`` codewords after ``e``
 are held, three of them in the reorder buffer, so at most ``2 NUM_LANES - 1`` wait in
 lanes and one of the ``2 NUM_LANES`` lane slots is always free for ``e``. Transfer
-requests run ahead to ``k < e + 64`` to keep 16 channels busy, and the read path's
-return-order rule keeps returns inside the loading window.
+requests run ahead to ``k < e + 72``, and the read path's return-order rule keeps
+returns inside the loading window.
+
+The transfer window keeps 16 channels busy at the return port's pace of one page per
+512 chan_clk cycles. A channel holds a page for 8,192 cycles, and page ``p + 16``'s
+first request, for ``k = 4 p + 64``, is due when page ``p``'s last transfer ends. With a
+window of ``64 + 4 m`` it waits until codeword ``4 (p - m)`` has streamed, which is a
+time ``D`` after the end of page ``p - m - 1``'s last transfer, ``512 (m + 1)`` cycles
+earlier. ``D`` covers that page's last return (128 cycles), the crossing and load, two
+decode iterations, the drain to the reorder buffer and two east units. The channel run
+with a window of 64 puts it at 1,144 chan_clk cycles at core_clk 709 ps (interface
+manual, Read requests), so the smallest ``m`` with ``D <= 512 (m + 1)`` is 2, and the
+window is 72 with about 390 cycles of margin.
 
 A chan_clk reset clears the sense flag of every page that still has a codeword not
 yet loaded, because the channel may have lost any sensed page. An entry stays

@@ -452,11 +452,17 @@ def test_generation_and_resets():
 
 def test_transfer_window():
     model = fold_model.FoldModel()
-    for identifier in range(7):
+    for identifier in range(8):
         model.host(job(identifier))
     word = np.zeros(code.CODEWORD_BITS, np.uint8)
-    assert model.read_return(fold_model.tag(0, 5, 1, 0), word) == "dropped"
-    assert model.read_return(fold_model.tag(0, 5, 0, 3), word) == "decoded"
+
+    # three pages of four codewords in every job
+    def tag_of(number):
+        entry, rest = divmod(number, 12)
+        return fold_model.tag(0, entry, rest // 4, rest % 4)
+
+    assert model.read_return(tag_of(fold_model.TRANSFER_WINDOW), word) == "dropped"
+    assert model.read_return(tag_of(fold_model.TRANSFER_WINDOW - 1), word) == "decoded"
 
 
 def main():

@@ -19,7 +19,7 @@ package fold_pkg;
   localparam int GENERATION_WIDTH = 7;
   localparam int SEQ_WIDTH = 12;
   localparam int ENTRIES = 32;
-  localparam int TRANSFER_WINDOW = 64;
+  localparam int TRANSFER_WINDOW = 72;
   localparam int CREDIT_POOL = 16;
 
   // request kinds

@@ -342,7 +342,7 @@ module tb_scoreboard;
       expect_transfer(k, 7'd5);
     end
     expect_quiet(300);
-    $display("done: acceptance, sense before transfer, transfer window of 64");
+    $display("done: acceptance, sense before transfer, transfer window of %0d", TRANSFER_WINDOW);
 
     // answers and the loading window
     query(7'd4, 0, DROP);
@@ -356,7 +356,7 @@ module tb_scoreboard;
     query_valid = 1'b0;
     if (!query_done || query_accept || query_hold) fail("second back-to-back query not dropped");
     query(7'd5, WINDOW - 1, DROP);
-    query(7'd5, 70, DROP);
+    query(7'd5, TRANSFER_WINDOW + 6, DROP);
     $display("done: accept, hold, drop on generation, state and repeat");
 
     // errored load goes back ahead of higher k
@@ -369,7 +369,7 @@ module tb_scoreboard;
     lanes = '{-1, -1, 0, -1};
     lanes_done(7'd5, lanes, '0);
     stream(7'd5, 0);
-    expect_transfer(64, 7'd5);
+    expect_transfer(TRANSFER_WINDOW, 7'd5);
     query(7'd5, 11, ACCEPT, 1'b1);
     query(7'd5, 12, HOLD);
     $display("done: re-request after an errored load, window moves with e");
@@ -392,7 +392,7 @@ module tb_scoreboard;
     for (int k = 1; k < 12; k++) begin
       if (status_valid) fail("status before the wordline left");
       stream(7'd5, k);
-      expect_transfer(64 + k, 7'd5);
+      expect_transfer(TRANSFER_WINDOW + k, 7'd5);
     end
     expect_status(16'h1111, 16'h0214);
     $display("done: several lanes done in one cycle, status mask and id");
