@@ -157,12 +157,13 @@ signoff:
 # hand-off views against the routed block: abstract pins and obstructions, the
 # timing models at SS and FF in a wrapper against flat timing, and the pin order
 VIEWS_CHECK_BUILD ?= $(VIEWS_BUILD)_check
-CHECK_VIEWS = $(PYTHON) scripts/check_views.py --views $(VIEWS_BUILD) --layout $(FLOW_BUILD)
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --views $(VIEWS_BUILD) --layout $(FLOW_BUILD) --config $(SIGNOFF_CONFIG)
 
 check-views: views
 	$(CHECK_VIEWS) --build $(VIEWS_CHECK_BUILD)
 
-# the check must fail on one moved pin in each of its three parts, and there alone
+# the check must fail on one moved pin in each of its first three parts, and there
+# alone, and on a plain copy of the functional constraints in its fourth alone
 check-views-selftest: views
 	@mkdir -p $(VIEWS_CHECK_BUILD)/selftest
 	$(CHECK_VIEWS) --build $(VIEWS_CHECK_BUILD) --break-pin 'program_data[7]' > $(VIEWS_CHECK_BUILD)/selftest/report.txt; \
@@ -171,3 +172,9 @@ check-views-selftest: views
 	    && for part in a b c; do grep -q "^FAIL: ($$part) .*program_data\[7\]" $(VIEWS_CHECK_BUILD)/selftest/report.txt || exit 1; done \
 	    && test $$(grep -c '^FAIL: ' $(VIEWS_CHECK_BUILD)/selftest/report.txt) -eq $$(grep -c '^FAIL: .*program_data\[7\]' $(VIEWS_CHECK_BUILD)/selftest/report.txt) \
 	    && echo "PASS: the views check fails on the moved pin alone"
+	$(CHECK_VIEWS) --build $(VIEWS_CHECK_BUILD) --plain-sdc > $(VIEWS_CHECK_BUILD)/selftest/plain_sdc.txt; \
+	    status=$$?; cat $(VIEWS_CHECK_BUILD)/selftest/plain_sdc.txt; \
+	    test $$status -eq 1 \
+	    && grep -q '^FAIL: (d) constraints.func.sdc: core_clk at ' $(VIEWS_CHECK_BUILD)/selftest/plain_sdc.txt \
+	    && test $$(grep -c '^FAIL: ' $(VIEWS_CHECK_BUILD)/selftest/plain_sdc.txt) -eq $$(grep -c '^FAIL: (d) constraints.func.sdc: ' $(VIEWS_CHECK_BUILD)/selftest/plain_sdc.txt) \
+	    && echo "PASS: the views check fails on a plain copy of the functional constraints alone"

@@ -203,13 +203,15 @@ $(VIEWS_BUILD)/fold_engine.spef: $(FLOW_BUILD)/final.spef
 	test "$$(grep -c '^DensityModel' $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)" -eq 1
 	cp $< $@
 
-$(VIEWS_BUILD)/constraints.%.sdc: constraints/%.sdc
+# The constraints as sign-off read them, with core_clk's period of the layout's run
+# written out, since a top level reads them without the flow's variables.
+$(VIEWS_BUILD)/constraints.%.sdc: constraints/%.sdc flow/view_tables.py $(FLOW_BUILD)/5_route.odb
 	@mkdir -p $(dir $@)
-	cp $< $@
+	$(VIEW_TABLES) sdc --source $< --period '$(CORE_CLK_PERIOD)' --out $@
 
-$(VIEWS_BUILD)/fold_engine.undriven.sdc: constraints/func.sdc
+$(VIEWS_BUILD)/fold_engine.undriven.sdc: constraints/func.sdc flow/view_tables.py $(FLOW_BUILD)/5_route.odb
 	@mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
+	$(VIEW_TABLES) sdc --source $< --period '$(CORE_CLK_PERIOD)' --undriven --out $@
 
 $(VIEWS_BUILD)/fold_engine.lef: $(VIEW_LAYOUT) flow/final.tcl
 	@mkdir -p $(VIEWS_BUILD)/logs

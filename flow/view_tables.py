@@ -227,6 +227,25 @@ def offsets_command(args):
                 ["pin", "clock", "scheduled", "routed_SS", "diff_SS", "routed_FF", "diff_FF"], rows)
 
 
+# constraint copies
+PERIOD_BLOCK = re.compile(r"^# core_clk, at \d+ ps unless.*?\n(?:#.*\n)*if \{\[info exists ::CORE_CLK_PERIOD\]\}.*?\n\} else \{\n"
+                          r"\s*set core_period (\d+)\n\}\n", re.M | re.S)
+
+
+def sdc_command(args):
+    """A constraint file with core_clk's period written out, as the flow's environment resolves it."""
+    text = Path(args.source).read_text()
+    blocks = PERIOD_BLOCK.findall(text)
+    if "-name core_clk" in text:
+        if len(blocks) != 1:
+            raise SystemExit(f"{args.source}: {len(blocks)} blocks that set core_clk's period, one expected")
+        period = args.period or blocks[0]
+        text = PERIOD_BLOCK.sub(f"# core_clk\nset core_period {period}\n", text)
+    if args.undriven:
+        text = "".join(line for line in text.splitlines(keepends=True) if not line.startswith("set_driving_cell"))
+    Path(args.out).write_text(text)
+
+
 # manifest
 def manifest_command(args):
     head = subprocess.run(["git", "rev-parse", "HEAD"], cwd=ROOT, capture_output=True, text=True, check=True).stdout.strip()
@@ -260,6 +279,11 @@ def main():
     offsets.add_argument("--macros", required=True)
     offsets.add_argument("--tables", required=True)
     offsets.add_argument("--out", required=True)
+    sdc = commands.add_parser("sdc")
+    sdc.add_argument("--source", required=True)
+    sdc.add_argument("--period", default="", help="core_clk's period in ps, the file's own default if empty")
+    sdc.add_argument("--undriven", action="store_true", help="without set_driving_cell")
+    sdc.add_argument("--out", required=True)
     manifest = commands.add_parser("manifest")
     manifest.add_argument("--views", required=True)
     manifest.add_argument("--run", required=True)
@@ -267,7 +291,7 @@ def main():
     manifest.add_argument("files", nargs="+")
     args = parser.parse_args()
     {"pins": pins_command, "budgets": budgets_command, "offsets": offsets_command,
-     "manifest": manifest_command}[args.command](args)
+     "sdc": sdc_command, "manifest": manifest_command}[args.command](args)
     return 0
 
 

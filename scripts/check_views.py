@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the hand-off views to the routed block: abstract pins, timing models and pin order."""
+"""Hold the hand-off views to the routed block: abstract pins, timing models, pin order and constraints."""
 
 import argparse
 import hashlib
@@ -7,6 +7,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 import numpy
@@ -342,12 +343,99 @@ def check_models(views, def_path, spef, build, broken):
     return misses
 
 
+# constraints, read by a bare Tcl interpreter as a top level that sets no variable reads them
+SDC_READER = r"""
+proc unknown {args} { return "" }
+proc create_clock {args} {
+    set name ""
+    set period ""
+    foreach {option value} [lrange $args 0 end-1] {
+        if {$option eq "-name"} { set name $value }
+        if {$option eq "-period"} { set period $value }
+    }
+    puts "clock $name $period"
+}
+proc set_max_delay {args} { puts "max_delay [string trim [regsub -all {\s+} [join $args] " "]]" }
+if {[llength $argv] > 1} { set ::CORE_CLK_PERIOD [lindex $argv 1] }
+source [lindex $argv 0]
+"""
+SDC_SOURCES = {"constraints.func.sdc": "constraints/func.sdc", "constraints.shift.sdc": "constraints/shift.sdc",
+               "fold_engine.undriven.sdc": "constraints/func.sdc", "fold_engine.func.sdc": None,
+               "fold_engine.shift.sdc": None}
+
+
+def read_sdc(path, build, period=None):
+    """Clocks {name: period} and the maximum-delay lines of one constraint file."""
+    reader = build / "sdc_reader.tcl"
+    reader.write_text(SDC_READER)
+    env = {key: value for key, value in os.environ.items() if key != "CORE_CLK_PERIOD"}
+    command = ["tclsh", str(reader), str(path)] + ([str(period)] if period is not None else [])
+    result = subprocess.run(command, env=env, capture_output=True, text=True, timeout=60)
+    if result.returncode != 0:
+        raise Unreadable(f"{path}: not read: {result.stderr.strip()[-300:]}")
+    clocks, delays = {}, []
+    for line in result.stdout.splitlines():
+        words = line.split(" ", 1)
+        if words[0] == "clock" and len(line.split()) == 3:
+            clocks[line.split()[1]] = float(line.split()[2])
+        elif words[0] == "max_delay":
+            delays.append(words[1])
+        else:
+            raise Unreadable(f"{path}: unparsed reader line '{line}'")
+    return clocks, delays
+
+
+def signoff_period(config):
+    """core_clk's period in ps that the configuration's functional mode hands the constraints, or None."""
+    settings = tomllib.loads(Path(config).read_text())
+    modes = [mode for mode in settings.get("mode", []) if mode.get("name") == "func"]
+    if len(modes) != 1:
+        raise Unreadable(f"{config}: {len(modes)} functional modes, one expected")
+    period = modes[0].get("vars", {}).get("CORE_CLK_PERIOD")
+    return float(period) if period else None
+
+
+def check_constraints(views, config, build, plain):
+    """(d) every constraint file among the views, read without variables, gives the period sign-off used."""
+    period = signoff_period(config)
+    if period is None:
+        period = read_sdc(ROOT / "constraints/func.sdc", build)[0]["core_clk"]
+    misses = []
+    for name, source in SDC_SOURCES.items():
+        path = views / name
+        if plain and name == "constraints.func.sdc":
+            path = build / "plain.func.sdc"
+            path.write_text((ROOT / source).read_text())
+        if not path.is_file():
+            raise Unreadable(f"no constraint file {views / name}")
+        clocks, delays = read_sdc(path, build)
+        if not clocks:
+            raise Unreadable(f"{path}: no clock")
+        if "core_clk" in clocks and abs(clocks["core_clk"] - period) > 0.001:
+            misses.append(f"{name}: core_clk at {clocks['core_clk']:g} ps, sign-off used {period:g} ps")
+        if source:
+            expected_clocks, expected_delays = read_sdc(ROOT / source, build, int(period))
+            if clocks != expected_clocks:
+                misses.append(f"{name}: clocks {clocks}, sign-off read {expected_clocks}")
+            for got, want in zip(delays, expected_delays):
+                if got != want:
+                    misses.append(f"{name}: set_max_delay {got}, sign-off read {want}")
+            if len(delays) != len(expected_delays):
+                misses.append(f"{name}: {len(delays)} maximum delays, sign-off read {len(expected_delays)}")
+    print(f"(d) constraints: {len(SDC_SOURCES)} files read without variables against core_clk at {period:g} ps "
+          f"({config})")
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, required=True, help="folder of the views")
     parser.add_argument("--layout", type=Path, required=True, help="folder with final.def and final.spef")
     parser.add_argument("--build", type=Path, required=True, help="folder for the timer's files")
+    parser.add_argument("--config", type=Path, required=True, help="sign-off configuration of the views' layout")
     parser.add_argument("--break-pin", default="", help="move this pin in the views' copies read here")
+    parser.add_argument("--plain-sdc", action="store_true",
+                        help="read a plain copy of the functional constraints as constraints.func.sdc")
     args = parser.parse_args()
 
     def_path = args.layout / "final.def"
@@ -361,6 +449,7 @@ def main():
         misses += [f"(a) {miss}" for miss in check_abstract(args.views, def_path, args.break_pin)]
         misses += [f"(b) {miss}" for miss in check_models(args.views, def_path, spef, args.build, args.break_pin)]
         misses += [f"(c) {miss}" for miss in check_pin_order(args.views, def_path, args.break_pin)]
+        misses += [f"(d) {miss}" for miss in check_constraints(args.views, args.config, args.build, args.plain_sdc)]
     except (Unreadable, OSError, ValueError, subprocess.TimeoutExpired) as error:
         print(f"FAIL: {error}", file=sys.stderr)
         return 2
