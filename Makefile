@@ -11,7 +11,6 @@ CONFIG_1500 := signoff/fold_engine_1500.toml
 -include model/murphi/model.mk
 -include scripts/checks.mk
 -include tests/formal/formal.mk
--include eco/eco.mk
 -include tests/capture/capture.mk
 -include tests/ratio/ratio.mk
 -include tests/control/control.mk
@@ -79,13 +78,19 @@ bench:
 bench-mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
-# CI: the function checks on the sources at the 1.41 GHz grade's period, and at
-# the 1.5 GHz grade's with the ratio subset, run beside the flow at full size
-# through routing at the 1.5 GHz grade, which sign-off's layout and timing checks
-# then judge, followed by release 2.1's metal-only ECO on that database with
-# sign-off's frozen, equiv and routing checks (the routing check runs on the ECO's
-# layout alone, which holds release 2.0's wires with the change); what fails there
-# must stand in signoff/pending. Thread counts are
+# The release that ships: its sign-off configuration, which names its RTL (the
+# design file) and its layout, the targets that build that layout, and the
+# variables that point the views and the own checks at it. Release 2.2 is the
+# flow's own layout of rtl/. A release made as an ECO on a routed database sets
+# all three to the ECO's, and CI and make signoff then judge it.
+RELEASE_CONFIG := $(CONFIG_1500)
+RELEASE_LAYOUT := route final
+RELEASE_VARS :=
+
+# CI: the function checks on the sources at the 1.41 GHz grade's period, and
+# sign-off's bench on the shipped release's RTL with the ratio subset, beside the
+# shipped layout built at full size, which sign-off's layout and timing checks
+# then judge. What fails there must stand in signoff/pending. Thread counts are
 # pinned (sign-off 4 and 3 jobs, the ratio runs 3, the flow 8 threads), so that
 # results repeat and the three branches fill 15 cores.
 .PHONY: ci-function ci-grade ci-layout
@@ -96,9 +101,9 @@ ci-function: test xcheck capture-check
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4
 
 ci-grade: design-1500-check
-	signoff run $(CONFIG_1500) --only lock,design,bench --out build/signoff/ci_function_1500 -j 3
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench --out build/signoff/ci_release_bench -j 3
 	$(MAKE) ratio-ci RATIO_JOBS=3
-	$(MAKE) dispatch-test dispatch-test-base eco-lane-test
+	$(MAKE) dispatch-test
 
 # The constraint checks (unconstrained endpoints, unmatched constraints and the
 # exceptions) run once, in the early run on the placed and stitched design,
@@ -106,58 +111,41 @@ ci-grade: design-1500-check
 # SDC names only ports and the scan flops. On the routed design they took more
 # than half of the layout run's time.
 ci-layout:
-	$(MAKE) route THREADS=8
+	$(MAKE) $(RELEASE_LAYOUT) THREADS=8
 	$(MAKE) check-floorplan
-	signoff run $(CONFIG_1500) --early build/flow/3_place.def --out build/signoff/ci_early -j 6
-	signoff run $(CONFIG_1500) --only placement,macros,grid,corners,parasitics,slack --out build/signoff/ci_layout -j 6
+	signoff run $(RELEASE_CONFIG) --early build/flow/3_place.def --out build/signoff/ci_early -j 6
+	signoff run $(RELEASE_CONFIG) --only placement,macros,grid,corners,parasitics,slack,routing \
+	    --out build/signoff/ci_layout -j 6
 	$(MAKE) equiv
-	$(MAKE) eco-synth $(ECO_FLOW_BUILD)/final.def THREADS=8
-	$(MAKE) eco-frozen-check eco-frozen-check-selftest
-	signoff run $(ECO_CONFIG) --only frozen,equiv,routing --out build/signoff/ci_eco -j 6
 
 # whole sign-off: the layout to GDS from what is committed (content hashes rebuild
 # every stage whose inputs changed), sign-off in both modes at SS, TT and FF, and
 # the project's own checks on the routed design: scan shift, four-state reset of the
 # RTL and of the netlist, clock trees, hold buffers, SLVT and utilization, spare
 # cells, the hand-off views against the block and the pins against release 1.3's
-# abstract. Release 2.1 is release 2.0's routed database with the lane choice
-# changed by the metal-only ECO; RELEASE=2.0 signs off release 2.0's own layout
-# and configuration from the same build.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# abstract. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-RELEASE ?= 2.1
+SIGNOFF_OUT := build/signoff/full
+OWN_BUILD := build/own_checks
 
 # The own checks run beside sign-off, their output kept apart and shown after it.
 OWN_CHECKS := scan-check xcheck xcheck-netlist check-clocks check-area check-spares check-views check-pins
 
-ifeq ($(RELEASE),2.0)
-SIGNOFF_CONFIG := $(CONFIG_1500)
-SIGNOFF_OUT := build/signoff/full
-SIGNOFF_LAYOUT := final
-SIGNOFF_VARS :=
-OWN_BUILD := build/own_checks
-else
-SIGNOFF_CONFIG := $(ECO_CONFIG)
-SIGNOFF_OUT := build/signoff/$(ECO_NAME)_full
-SIGNOFF_LAYOUT := eco-synth eco eco-frozen-check-selftest
-SIGNOFF_VARS := $(ECO_LAYOUT_VARS)
-OWN_BUILD := $(ECO_BUILD)/own_checks
-endif
-
 signoff:
-	$(MAKE) $(SIGNOFF_LAYOUT)
-	$(MAKE) $(SIGNOFF_VARS) views
+	$(MAKE) $(RELEASE_LAYOUT)
+	$(MAKE) $(RELEASE_VARS) views
 	@mkdir -p $(OWN_BUILD) && rm -f $(OWN_BUILD)/status $(OWN_BUILD)/log.txt
-	{ $(MAKE) -k $(SIGNOFF_VARS) $(OWN_CHECKS) > $(OWN_BUILD)/log.txt 2>&1; echo $$? > $(OWN_BUILD)/status; } & \
-	    signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); whole=$$?; \
+	{ $(MAKE) -k $(RELEASE_VARS) $(OWN_CHECKS) > $(OWN_BUILD)/log.txt 2>&1; echo $$? > $(OWN_BUILD)/status; } & \
+	    signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); whole=$$?; \
 	    wait; cat $(OWN_BUILD)/log.txt; own=$$(cat $(OWN_BUILD)/status); \
 	    echo "own checks exit $$own, sign-off exit $$whole"; test "$$own" = 0 -a $$whole -eq 0
 
 # hand-off views against the routed block: abstract pins and obstructions, the
-# timing models at SS and FF in a wrapper against flat timing, and the pin order
+# timing models at SS and FF in a wrapper against flat timing, the pin order, and
+# the constraint files against the period of the release's sign-off
 VIEWS_CHECK_BUILD ?= $(VIEWS_BUILD)_check
-CHECK_VIEWS = $(PYTHON) scripts/check_views.py --views $(VIEWS_BUILD) --layout $(FLOW_BUILD) --config $(SIGNOFF_CONFIG)
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --views $(VIEWS_BUILD) --layout $(FLOW_BUILD) --config $(RELEASE_CONFIG)
 
 check-views: views
 	$(CHECK_VIEWS) --build $(VIEWS_CHECK_BUILD)

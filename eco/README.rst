@@ -3,13 +3,21 @@ Functional ECO
 
 A functional change to a released, routed block is made as an ECO on its routed
 database, so that the released RTL and scripts stay as they are and make still
-rebuilds that database. The RTL changes stand here as patches (``eco/*.patch``),
-which ``make eco-src`` applies to a copy of the sources in build/ECO_NAME/src, never
-in place. The ECO has its own sign-off configuration,
-signoff/fold_engine_ECO_NAME.toml, with the specification's limits, a [frozen] table
-on the released DEF and its own goals for cells added, removed, resized and moved and
-nets rerouted. Release 2.1 (ECO_NAME eco2) is a metal-only ECO on release 2.0's
-routed database: the change uses spare cells and no cell is added or moved.
+rebuilds that database. The RTL changes stand as patches (``eco/*.patch``), applied
+to a copy of the sources in build/ECO_NAME/src, never in place, and the ECO has its
+own sign-off configuration, signoff/fold_engine_ECO_NAME.toml, with the
+specification's limits, a [frozen] table on the released DEF and its own goals for
+cells added, removed, resized and moved and nets rerouted.
+
+Release 2.1 (ECO_NAME eco2) was a metal-only ECO on release 2.0's routed database,
+which changed the dispatcher's lane choice on spare cells. Release 2.2 merges
+``rtl.patch`` and ``tests.patch`` into rtl/ and tests/ and is laid out by the flow,
+so the files of that ECO stay here outside the build and CI: eco.mk (not included by
+the Makefile), the patches, design_eco2.json and design_eco2_709.json,
+signoff/fold_engine_eco2.toml and fold_engine_eco2_709.toml, flow/spare_eco.tcl,
+scripts/spare_eco.py and scripts/eco_frozen_check.py. They run at commit 4eccc1f, where
+``make signoff`` rebuilds and signs off release 2.1 (README, Releases). At that commit
+eco.mk gave these targets:
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +29,8 @@ routed database: the change uses spare cells and no cell is added or moved.
        every patch in eco/
    * - ``make eco-synth``
      - synthesizes the patched RTL with the released synthesis script and settings
-   * - ``make eco-test``
-     - the unit tests named in ECO_UNIT_TESTS on the patched copy (``make eco-lane-test``:
-       the lane's unit test there)
+   * - ``make eco-test``, ``make eco-lane-test``
+     - unit tests on the patched copy
    * - ``make eco-bench``
      - sign-off's lock, design and bench checks of the ECO's configuration
    * - ``make eco-plan``, ``make eco``
@@ -35,17 +42,14 @@ routed database: the change uses spare cells and no cell is added or moved.
    * - ``make eco-equiv``, ``make eco-equiv-selftest``
      - equivalence of the ECO's routed netlist with the patched RTL, and the same check
        on the released netlist, which it must not pass
-   * - ``make dispatch-test``, ``make dispatch-test-base``
-     - the dispatcher's unit test on the patched copy, and on release 2.0's RTL, where
-       it must fail
 
 The stage (flow/spare_eco.tcl) and the patch plan (scripts/spare_eco.py) are
-described in the plan (Metal-only ECO of release 2.1). ``make signoff`` builds
-release 2.0's database, the ECO and its views, and signs them off with
-signoff/fold_engine_eco2.toml; ``make eco-bench`` runs sign-off's lock, design and
-bench checks of the patched sources at 667 ps and at 709 ps.
+described in the plan (Metal-only ECO of release 2.1). At 4eccc1f ``make signoff``
+builds release 2.0's database, the ECO and its views, and signs them off with
+signoff/fold_engine_eco2.toml.
 
 Release 1.3 was a functional ECO on release 1.2's routed database that added cells
 (the plan, Functional ECO of release 1.3; flow/eco.tcl and scripts/eco_cones.py). Its
-patches are merged into rtl/, tb/ and tests/ since then, and it rebuilds from its own
-commit (README, Releases).
+patches are merged into rtl/, tb/ and tests/, and it rebuilds from its own commit
+(README, Releases). flow/eco.tcl and scripts/eco_cones.py stay for an ECO that adds
+cells.
