@@ -309,7 +309,7 @@ passes a port buffer and its test clock mux, and drives a tree of its own.
      - source
      - uncertainty, setup and hold (ps)
    * - core_clk
-     - 709 ps
+     - 667 ps
      - controller PLL
      - 20 and 8
    * - chan_clk
@@ -506,7 +506,8 @@ return within 126 generation advances of its request.
        after reset). Empties both buffers on both sides, advances the generation, sets
        the credit counter to 16 and cuts the east unit in flight without
        ``program_last``. The host write side then discards the rest of a packet it
-       was receiving.
+       was receiving and the read-return write side the rest of a return, and neither
+       discard advances a count.
    * - ``chan_rst_n``
      - chan_clk
      - Empties the read-return buffer and drops a partly loaded codeword. Codewords
@@ -516,8 +517,10 @@ return within 126 generation advances of its request.
    * - ``host_rst_n``
      - host_clk
      - Drops a partly received packet and every whole packet not yet parsed. A host
-       unit already started east finishes. Configuration, jobs and status already
-       parsed stay.
+       write already parsed finishes east from its latched length, started or not.
+       Configuration, fold jobs and status already parsed stay, a fold job that waits
+       for an entry included. A controller learns which packets stayed only from their
+       effects: a configuration reply, a host unit east, a wordline-complete reply.
 
 The interface manual (Resets) gives the behaviour in full.
 

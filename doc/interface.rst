@@ -5,7 +5,9 @@ The fold engine has four streams on its west and east edges, one clock and one r
 for each of its three functional domains, and scan access on its south edge. Every
 stream uses a valid/ready or valid/credit handshake, and a beat is transferred on a
 rising edge of the stream's clock where valid and ready (or valid and a credit) are
-both high. Bit 0 is the least significant bit of every field.
+both high. A source may withdraw or change a beat that has not been transferred. The
+engine holds a request on its port until it is taken or ``core_rst_n`` falls. Bit 0 is
+the least significant bit of every field.
 
 Ports
 -----
@@ -146,9 +148,10 @@ Each accepted beat of ``request_data`` is one request.
      - source page address, from the fold job
 
 A page-sense request is sent for every source page of a wordline once the fold job is
-accepted, in acceptance order, bounded only by the 32 wordline entries. A transfer
-request asks for one codeword of a page whose sense request has been sent. Page-sense
-requests go ahead of transfer requests when both are waiting.
+accepted, in acceptance order and, within a job, in page order, bounded only by the
+32 wordline entries. A transfer request asks for one codeword of a page whose sense
+request has been sent. Page-sense requests go ahead of transfer requests when both are
+waiting.
 
 Codewords are numbered in egress order: wordline in acceptance order, then page, then
 codeword. Let ``e`` be the number of the oldest codeword not yet streamed east. A
@@ -225,7 +228,9 @@ beat, and ``return_last`` must be high on beat 127 and only there.
      - beats up to and including the next ``return_last`` are taken and discarded,
        the errored count advances and the codeword is requested again
 
-A short or long return with a stale tag advances the dropped count only.
+A short or long return with a stale tag, or for a codeword not requested, advances the
+dropped count only. The read-return write side pads or cuts every return by its
+``return_last`` before its tag is judged.
 
 Host packets
 ------------
@@ -297,9 +302,10 @@ packet is parsed, and whether a codeword already loaded starts before or after i
 free. The interleave ratio and the fold spacing bind from the next unit boundary on
 the east stream.
 
-Packets are parsed one at a time in stream order. A fold job waits in the host buffer
-while all 32 wordline entries are in use, and a host write waits at the head until it
-has left east, and the packets behind either wait with it.
+Packets are parsed one at a time in stream order. A fold job that finds all 32 wordline
+entries in use is parsed and waits in the parser, and a host write is parsed at the head
+of the host buffer and waits there until it has left east. The packets behind either
+wait in the host buffer.
 
 Program stream
 --------------
@@ -343,29 +349,35 @@ wordline's status reply reports it.
    * - 63:0
      - failed mask in 15:0 (bit ``4 page + codeword``), dropped returns in 31:16,
        errored returns in 47:32, bad host packets in 63:48
-     - the configuration fields as applied, in bits 27:0
+     - each configuration field as applied, in its own bits of 27:0, with 0 in bits 7,
+       11 and 15:13
    * - others
      - 0
      - 0
 
 The three counts are the events since the previous wordline-complete reply, each
-saturating at 65,535. A wordline-complete reply leaves right after the wordline's last
+saturating at 65,535. A return is dropped, and counted, when its tag is judged, which is
+once its first row has crossed into core_clk and the returns ahead of it have gone. A
+bad packet is counted once the host write side has found it bad. An event within a few
+core cycles of a reply's transfer may be carried by that reply or by the next. A wordline-complete reply leaves right after the wordline's last
 codeword, and a configuration reply at the next unit boundary after the packet is
-parsed. A short or long return advances the errored count only when its load into a
-decode lane ends, which follows any wait at the head of the read-return buffer for
-``e`` to advance. The load ends no sooner than the sixth core_clk edge after the chan_clk
-edge that follows the return's last row into the buffer. That row is beat 127 of a long
-return, and the last padded row of a short one, written at the ``128 - b``\ th chan_clk
-edge after its last beat ``b``. The count is carried by the first wordline-complete reply
-that is transferred six or more core_clk edges after the edge at which the load ends,
-and by no other reply.
+parsed. A short or long return advances the errored count only when its load
+into a decode lane ends, which follows any wait at the head of the read-return buffer
+for ``e`` to advance. The load ends no sooner than the sixth core_clk edge after the
+chan_clk edge that writes the return's last row into the buffer: the first chan_clk
+edge after beat 127 of a long return, and the ``128 - b``\ th after the last beat ``b``
+of a short one. The count is carried by the first wordline-complete reply that is
+transferred six or more core_clk edges after the edge at which the load ends, and by no
+other reply.
 
 At a unit boundary the egress chooses in this order: a waiting wordline-complete
 reply; a waiting configuration reply; a fold unit, if fewer than ratio fold units have
 left since the last host unit; a host unit; a fold unit. Status replies do not count
-toward the ratio. A fold unit is ready when its codeword has been decoded and wholly moved
-into the reorder buffer and the fold spacing allows it to start, and a host unit when its
-whole packet is in the host buffer. So either side goes alone while the other is empty.
+toward the ratio. The egress chooses at the boundary whether or not a credit is in hand,
+and keeps its choice until a credit lets it read. A fold unit is ready when its codeword
+has been decoded and wholly moved into the reorder buffer and the fold spacing allows it
+to start, and a host unit when its whole packet is in the host buffer. So either side
+goes alone while the other is empty.
 
 Fold spacing
 ------------
@@ -465,9 +477,12 @@ low for at least 16 cycles of ``scan_clk``.
        Advances the generation. Decoded codewords and everything else in core_clk stay.
    * - ``host_rst_n``
      - Drops a partly received packet and every whole packet not yet parsed. A host
-       unit already started east finishes from its latched length. The host buffer is
-       then emptied on both sides, and ``host_ready`` stays low until it is.
-       Configuration, fold jobs and status already parsed stay.
+       write already parsed finishes east from its latched length, started or not. The
+       host buffer is then emptied on both sides, and ``host_ready`` stays low until it
+       is. Configuration, fold jobs and status already parsed stay, a fold job that
+       waits for an entry included. A controller learns which packets stayed only from
+       their effects: a configuration reply, a host unit east, a wordline-complete
+       reply.
 
 A chan_clk reset stops the loads through a chan_clk register, set at the first chan_clk
 edge after chan_rst_n falls, and a two-stage synchronizer into core_clk. The return
@@ -481,6 +496,11 @@ may see it one edge late), and it cannot be predicted from the ports. A transfer
 request for the codeword that carries the return's own generation shows that the load
 ended and was counted. A request in a later generation shows nothing, because every
 codeword still requested or loading at the reset is requested again.
+
+``request_valid`` and ``program_valid`` fall at the first core_clk edge after
+``core_rst_n`` falls, so a request or a beat may still be transferred at that edge. The
+request's return is then stale, and the east receiver, itself in reset, discards the
+beat.
 
 No port accepts a transfer while the logic behind it is in reset. ``return_ready`` and
 ``host_ready`` are low while the port's own reset (``chan_rst_n``, ``host_rst_n``) is
@@ -516,7 +536,9 @@ of the buffer's handshake, each of which may take one edge more than its two sta
 is then high no later than the fourth host_clk edge after the first core_clk edge after
 the last beat of the last such unit. After a reset of
 core_clk alone, the host write side discards the rest of a packet that was being
-received, up to its ``host_last``, before it takes a header again.
+received, up to its ``host_last``, before it takes a header again. The read-return write
+side likewise discards the rest of a return up to its ``return_last``, so the read path
+finishes a return that it has started. Neither discard advances a count.
 
 Integration rules
 -----------------
@@ -524,6 +546,9 @@ Integration rules
 - The east receiver resets with ``core_rst_n`` and grants 16 beats of credit.
 - The read path keeps the return-order rule above and the generation rules under
   codewords and tags.
+- The host write buffer that drives the host stream resets with ``host_rst_n``, and the
+  read path with ``chan_rst_n``. Each starts again after its reset with a packet's
+  header or a return's first beat.
 - ``scan_en`` and ``test_mode`` are held low in functional operation.
 - With a fold spacing set, at most 32 wordlines are outstanding whenever host writes
   or configuration packets must not wait behind fold jobs, and configuration bits 27:20
