@@ -6,17 +6,36 @@ RATIO_JOBS ?= 4
 RATIO_SOURCE ?= .
 RATIO_SEED ?= 1
 
-.PHONY: ratio ratio-ci ratio-lane-choice ratio-lane-choice-base
+.PHONY: ratio ratio-ci ratio-misses-selftest ratio-lane-choice ratio-lane-choice-base
 
 # every run of design.json at seven core_clk periods and four phase sets
 ratio:
 	$(PYTHON) tests/ratio/ratio.py --build $(RATIO_BUILD) --source $(RATIO_SOURCE) --jobs $(RATIO_JOBS) \
 	    --seed $(RATIO_SEED)
 
-# the periods at which the returns run was seen to fail, at three phase sets
+# The periods at which the returns run was seen to fail, at three phase sets. The
+# runs of tests/ratio/misses.txt must fail with their listed line, and every other
+# run must pass.
 ratio-ci:
 	$(PYTHON) tests/ratio/ratio.py --build $(RATIO_BUILD)/ci --source $(RATIO_SOURCE) --jobs $(RATIO_JOBS) \
 	    --periods 0.640,0.667,0.690 --phases 0/0,417/707,833/293 --seed $(RATIO_SEED)
+
+# The list of misses must not pass a listed run that passes, nor a failure that is
+# not listed: the channel run at 0.690 ns passes in phases 0/0 and fails in 417/707.
+RATIO_MISSES_SELFTEST := --build $(RATIO_BUILD)/ci --source $(RATIO_SOURCE) --jobs $(RATIO_JOBS) \
+    --periods 0.690 --phases 0/0,417/707 --runs workload --seed 1
+
+ratio-misses-selftest:
+	@mkdir -p $(RATIO_BUILD)/selftest
+	{ cat tests/ratio/misses.txt; grep '^0.690 417/707 ' tests/ratio/misses.txt | sed 's|^0.690 417/707 |0.690 0/0 |'; } \
+	    > $(RATIO_BUILD)/selftest/passing.txt
+	$(PYTHON) tests/ratio/ratio.py $(RATIO_MISSES_SELFTEST) --misses $(RATIO_BUILD)/selftest/passing.txt \
+	    > $(RATIO_BUILD)/selftest/passing.log; test $$? -eq 1 \
+	    && grep -q '^FAIL: listed miss workload.* at 0.690 ns, phases 0/0, seed 1 did not fail' $(RATIO_BUILD)/selftest/passing.log
+	$(PYTHON) tests/ratio/ratio.py $(RATIO_MISSES_SELFTEST) --misses '' > $(RATIO_BUILD)/selftest/unlisted.log; \
+	    test $$? -eq 1 && grep -q '^FAIL: 1 of 2 runs, 0 failed runs listed' $(RATIO_BUILD)/selftest/unlisted.log
+	$(PYTHON) tests/ratio/ratio.py $(RATIO_MISSES_SELFTEST)
+	@echo "PASS: the list fails a listed run that passes and an unlisted failure, and passes the listed one"
 
 # The workload run at core_clk 0.620 ns, chan_clk and host_clk started 833 and
 # 293 ps after it, where the lowest idle lane missed the sustained rate on the RTL

@@ -35,6 +35,8 @@ def arguments():
                         help="seeds whose runs must fail with a line that matches --fail-line, comma separated; "
                              "the runs of other seeds are reported and must only reach a verdict")
     parser.add_argument("--fail-line", default="BENCH FAIL", help="regular expression for --must-fail")
+    parser.add_argument("--misses", default="tests/ratio/misses.txt",
+                        help="listed misses: runs that must fail with the given line (empty for none)")
     parser.add_argument("--jobs", type=int, default=4, help="runs side by side, and the compile jobs")
     parser.add_argument("--opt", default="-O1", help="C++ optimization of the bench")
     parser.add_argument("--timeout", type=int, default=600, help="seconds a run may take")
@@ -198,6 +200,40 @@ def expected_failures(results, must_fail, fail_line, report):
     return missed
 
 
+def read_misses(path):
+    """Listed misses {(period, phase, run, seed): pattern}; a line that does not parse stops the run."""
+    misses = {}
+    if not path:
+        return misses
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split(None, 4)
+        if len(words) != 5 or not re.fullmatch(r"\d\.\d{3}", words[0]) or not words[3].isdigit():
+            raise ValueError(f"{path}:{number}: not PERIOD PHASES RUN SEED LINE: {line}")
+        misses[(words[0], words[1], words[2], int(words[3]))] = re.compile(words[4])
+    return misses
+
+
+def judge_misses(results, misses, report):
+    """Failed runs that are not listed, and listed runs that pass or fail otherwise."""
+    wrong = []
+    for result in results:
+        key = (result["period"], result["phase"], result["run"], result["seed"])
+        if key not in misses:
+            if result["verdict"] != "pass":
+                wrong.append(result)
+            continue
+        if result["verdict"] != "pass" and any(misses[key].search(line) for line in result["bad"]):
+            report.append(f"listed miss: {result['run']} at {result['period']} ns, phases {result['phase']}, "
+                          f"seed {result['seed']}: {result['bad'][0].strip()}")
+        else:
+            report.append(f"FAIL: listed miss {result['run']} at {result['period']} ns, phases {result['phase']}, "
+                          f"seed {result['seed']} did not fail with its line ({result['verdict']})")
+            wrong.append(result)
+    return wrong
+
+
 def main():
     args = arguments()
     os.chdir(ROOT)
@@ -213,6 +249,11 @@ def main():
     runs = [run_name(p) for p in plusargs]
     seeds = [int(seed) for seed in args.seeds.split(",") if seed] or [args.seed]
     must_fail = [int(seed) for seed in args.must_fail.split(",") if seed]
+    try:
+        misses = {} if must_fail else read_misses(args.misses)
+    except (OSError, ValueError) as error:
+        print(f"FAIL: {error}")
+        return 1
     if not periods or not phases or not runs:
         print("FAIL: no period, phase or run to run")
         return 1
@@ -245,9 +286,10 @@ def main():
 
     report = [table(results, periods, phases, runs, seeds)]
     failed = [r for r in results if r["verdict"] != "pass"]
+    listed = [] if must_fail else [r for r in failed if (r["period"], r["phase"], r["run"], r["seed"]) in misses]
     for result in failed:
         seed = f", seed {result['seed']}" if len(seeds) > 1 else ""
-        report.append(f"{'failed' if must_fail else 'FAIL'}: {result['run']} at {result['period']} ns, "
+        report.append(f"{'failed' if must_fail or result in listed else 'FAIL'}: {result['run']} at {result['period']} ns, "
                       f"phases {result['phase']}{seed}: {result['verdict']}, see {result['log']}")
         for line in result["bad"]:
             report.append(f"  {line.strip()}")
@@ -257,10 +299,13 @@ def main():
                   f"({serial:.0f} s of run time on {args.jobs} jobs), the longest run {max(r['seconds'] for r in results):.1f} s")
     if must_fail:
         failed = expected_failures(results, must_fail, args.fail_line, report)
-    elif failed:
-        report.append(f"FAIL: {len(failed)} of {len(results)} runs")
     else:
-        report.append(f"PASS: {len(results)} runs")
+        failed = judge_misses(results, misses, report)
+        if failed:
+            report.append(f"FAIL: {len(failed)} of {len(results)} runs, {len(listed)} failed runs listed as misses")
+        else:
+            report.append(f"PASS: {len(results)} runs, of which {len(listed)} fail as listed misses "
+                          f"({args.misses})")
     text = "\n".join(report)
     print(text)
     (build_dir / "summary.txt").write_text(text + "\n")
