@@ -11,7 +11,7 @@ ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "control" / "mutants"
 
 MUTANTS = [
-    ("transfer_window_65", "fold_scoreboard.sv",
+    ("transfer_window_plus_one", "fold_scoreboard.sv",
      "scan_distance < 8'(TRANSFER_WINDOW);", "scan_distance < 8'(TRANSFER_WINDOW + 1);", "tb_scoreboard"),
     ("loading_window_plus_one", "fold_scoreboard.sv",
      "localparam int WINDOW = 2 * NUM_LANES + 3;", "localparam int WINDOW = 2 * NUM_LANES + 4;", "tb_scoreboard"),
