@@ -311,7 +311,25 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - 0
      - 0 router, deck not run
      - the ECO report equals r17's
-
+   * - r18
+     - f80ff2a, release 2.2
+     - routed, GDS, views, whole sign-off, own checks, release run
+     - +38.2
+     - 0
+     - +11.9 (FF, both modes)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 29,877 (77,045 cells)
+   * - ci-r18
+     - 42fcb70, ``.ci/run`` in a clean clone with an empty HOME, alone on the machine
+     - routed with GDS, sign-off's layout, timing and routing checks, early run and
+       equivalence, the bench on rtl/ at 667 and 709 ps; 1,220 s in all
+     - +38.2
+     - 0
+     - +11.9 (FF, both modes)
+     - 0
+     - 0 router, deck not run
+     - final DEF equal to r18's byte for byte
 Records:
 
 - r1-first-placement.rst: the first placement of the whole design, which fixed
@@ -350,3 +368,7 @@ Records:
   metal-only ECO on spare cells of r16's database, the five logic structures tried,
   and the sign-off of r17; runs/r17-paths.txt holds its worst setup and hold path of
   each mode and corner, and runs/layout-r17.png marks the spare cells used.
+- r18-release.rst (r18): release 2.2, the transfer window of 72 with the channel run
+  before and after, the rate at 625 and 690 ps, the power on both workloads and the
+  sign-off of r18; runs/r18-paths.txt holds its worst setup and hold path of each mode
+  and corner, and runs/layout-r18.png is its layout.

@@ -15,23 +15,24 @@ fold_engine,setup_slack_ns,0.019324
 fold_engine,synth_cells,67612
 fold_engine,timed_endpoints,48934
 fold_engine,wire_length_um,1.20332e+06
+fold_engine_1500,bench_channel_codeword_cycles,241
 fold_engine_1500,bench_codeword_cycles,196
 fold_engine_1500,bench_fold_spacing_cycles,256
 fold_engine_1500,bench_mixed_codeword_cycles,229
 fold_engine_1500,bench_sustained_codeword_cycles,240
-fold_engine_1500,cell_area_um2,11016.2
+fold_engine_1500,cell_area_um2,11117.8
 fold_engine_1500,core_area_um2,45722.9
 fold_engine_1500,die_area_um2,47701.1
 fold_engine_1500,excepted_endpoints,154
 fold_engine_1500,exceptions,21
-fold_engine_1500,hold_slack_ns,0.011943
+fold_engine_1500,hold_slack_ns,0.011882
 fold_engine_1500,max_delays_ns,12.917
 fold_engine_1500,period_ns,0.667
-fold_engine_1500,power_mw,77.6345
-fold_engine_1500,setup_slack_ns,0.032372
-fold_engine_1500,synth_cells,64125
-fold_engine_1500,timed_endpoints,49313
-fold_engine_1500,wire_length_um,1.14822e+06
+fold_engine_1500,power_mw,94.8376
+fold_engine_1500,setup_slack_ns,0.038193
+fold_engine_1500,synth_cells,65621
+fold_engine_1500,timed_endpoints,49329
+fold_engine_1500,wire_length_um,1.18132e+06
 fold_engine_eco1,bench_codeword_cycles,195
 fold_engine_eco1,bench_fold_spacing_cycles,256
 fold_engine_eco1,bench_mixed_codeword_cycles,229
