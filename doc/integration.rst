@@ -52,6 +52,29 @@ against 733), and the scan check's chain table is that of the ECO's layout. The
 clock tree gained 21 sinks on leaves that clock neither a gate nor a port register.
 
 
+Release 2.2, the transfer window
+--------------------------------
+
+Release 2.2 replaces release 2.1 in place. It is a new layout by the flow of the RTL
+with release 2.1's lane choice and a transfer window of 72 (interface manual, Read
+requests), on the same floorplan, so the outline, every pin with its layer, place and
+size, the supply pins, the clocks and every port budget are release 2.0's, and ``make
+check-pins`` holds the abstract to release 1.3's (run r18). What the top level takes
+anew:
+
+- every view of run r18: the netlist, GDS, parasitics and timing models at SS, TT and
+  FF, the offset table and the constraint files, which give core_clk at 667 ps with
+  no variable to set;
+- up to 72 transfer requests ahead of the oldest codeword not yet streamed, where
+  release 2.1 sent 64. A read path that holds fewer may keep ``request_ready`` low,
+  and with fewer than 72 the engine takes returns from 16 busy channels below the
+  port's rate;
+- the range of core_clk periods that the ratio runs cover: the twelve runs pass at
+  0.640, 0.650, 0.667, 0.709 and 0.760 ns in four sets of chan_clk and host_clk phases
+  at seed 1, and the channel run misses its rate at 0.625 ns and in two phase sets at
+  0.690 ns (tests/ratio/README.rst, Open). The block is signed off at 667 ps alone;
+- 585 spare cells in 45 groups, none used, every cell within 24.1 um of a group.
+
 Release 2.1, the lane choice
 ----------------------------
 

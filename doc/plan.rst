@@ -1059,6 +1059,12 @@ the mux at the south edge (runs/grade1500-tree.rst, Static drop). All of these
 figures rest on the macros' typical-only views and the analysis budgets, and are
 estimates.
 
+From release 2.2 the bench list appends the channel run to the workload run, and
+sign-off takes its activity from both: about 75 us of returns at the port's full rate
+with four lanes decoding. Run r18 measures 94.8 mW on it, of which the macros draw
+66.7 mW, and 79.2 mW on the workload run alone, where the 88 mW above applies. No
+budget is set for traffic at the full rate.
+
 Functional ECO of release 1.3
 -----------------------------
 
@@ -1185,8 +1191,10 @@ lane), and nothing else. The change is made on release 2.0's routed database (ru
 r16) in the metal layers alone, with the spare cells that the grade carries (Spare
 cells): every cell stays where and as it is, only signal wires and vias on M2 to M7
 change, and the spares that the change uses take new connections. The RTL change
-stands as a patch that the build applies to a copy of the sources, as release 1.3's
-did, so that rtl/, tb/ and the flow still build release 2.0.
+stood as a patch that the build applied to a copy of the sources, as release 1.3's
+did, so that rtl/, tb/ and the flow still built release 2.0. Release 2.2 has the lane
+choice in rtl/ and is laid out anew, and the ECO's scripts run at release 2.1's
+commit (eco/README.rst).
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,100 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 of the fold engine is release 2.1's behaviour with a transfer window of
+72 in place of 64, laid out anew by the flow at 667 ps. Release 2.1's lane choice is
+part of the RTL, so the flow's own layout of rtl/ is the release and no ECO runs. It
+was built as run r18 from the code of commit f80ff2a (runs/r18-release.rst).
+
+Against release 2.1 it differs in:
+
+- RTL: transfer requests run to ``k < e + 72`` (interface manual, Read requests),
+  so that 16 channels stay busy while a page's codewords are on their way east. The
+  lane choice of eco/rtl.patch is in rtl/.
+- Behaviour seen at the ports: a read path may see up to 72 transfer requests ahead
+  of the oldest codeword not yet streamed. With 16 channels at 2.56 us a transfer the
+  engine takes one codeword per 128.0 chan_clk cycles at 709 ps and 128.1 at 667 ps,
+  against 137.3 and 136.5 with a window of 64.
+- Layout: a new layout of the same floorplan, outline, pins, grid and clock structure
+  (77,045 cells against 75,754), the spare cells all free again.
+- Views: every file new, from run r18; the constraint copies give core_clk at 667 ps
+  and the maximum delays that follow it.
+- Sign-off: signoff/fold_engine_1500.toml, the grade's locked limits, on the flow's
+  layout.
+
+Figures of run r18
+~~~~~~~~~~~~~~~~~~
+
+All figures are from run r18's whole sign-off of signoff/fold_engine_1500.toml and
+the project's own checks on the same build; power, drop and timing at the macros rest
+on the macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - run r18
+   * - throughput, sustained rate, three-iteration codewords, fold spacing, channel
+       run
+     - at most 225; at most 241.8; not specified; 256; at most 241.8
+     - 196, 240, 229, 256, 241
+   * - setup at SS with OCV, func and shift
+     - met
+     - +38.2 ps, +6.08 ns
+   * - hold at SS, TT and FF
+     - met, at least 10 ps at SS and FF
+     - +29.9, +21.9 and +11.9 ps in both modes
+   * - core_clk insertion at SS, registers' mean, skew
+     - at most 380 ps (aim 350), 312 ps within 10 ps, at most 60 ps
+     - 357.8 ps (func), 370.5 ps (shift), 311.3 ps, 36.9 ps
+   * - macro clock offsets
+     - at most 150 ps, within 15 ps of schedule
+     - 7.3 to 83.1 ps, within 3.8 ps at SS; up to 29.4 ps (host_clk), 14.9 ps
+       (core_clk) and 11.0 ps (chan_clk) off at FF
+   * - hold buffers, SLVT share
+     - under 7% of cell area, at most 35% of cells (plan 15%)
+     - 1.47%, 6.41%
+   * - static IR drop
+     - at most 3% per rail
+     - 2.65% (VDD), 2.59% (VSS)
+   * - power on the workload at TT
+     - the plan's 88 mW, set for the workload run alone
+     - 94.8 mW with the channel run appended; 79.2 mW on the workload run alone
+   * - router violations, judged deck markers
+     - 0
+     - 0, 0 (100 of 496 windows)
+   * - placed cells, spare cells
+     - about 82,000; a group within 30 um of any cell
+     - 77,045 with 585 spares in 45 groups, every cell within 24.1 um
+   * - coverage, mutants
+     - sign-off's bars
+     - 98.8% of lines, 96.8% of branches; 26 of 30 and 16 of 20
+
+Runs on the release build: ``make signoff RUN=r18 SIGNOFF_ARGS=--record`` (SIGNOFF
+PASS, 28 items, own checks pass) and the release run with sign-off's release bars,
+``signoff run signoff/fold_engine_1500.toml --release`` (SIGNOFF PASS, 29 items, the
+record compared; the bench's twelve runs took 25.5 s). ``.ci/run`` in a clean clone of
+42fcb70, alone on the machine, passed every step in 1,220 s and rebuilt run r18's
+final DEF byte for byte.
+
+Open items of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The channel run misses 129 chan_clk cycles a codeword at core_clk 0.625 ns (129.4)
+  and at 0.690 ns in two of four phase sets (129.6), where the engine's intake of
+  returns, not the window, sets the rate (tests/ratio/README.rst, Open).
+- The two throughput runs keep the testbench's window of 64, because they hold their
+  returns until that many codewords are ready and have 64 in all.
+- Power with the channel run appended to the workload stands over the plan's 88 mW,
+  which was set for the workload alone.
+- Insertion is over the tree's aim of 350 ps in both modes (357.8 and 370.5 ps),
+  under the specification's 380 ps.
+- Release 2.1's open items on the lane choice, and release 2.0's other open items.
+
 Release 2.1
 -----------
 
