@@ -72,7 +72,9 @@ anew:
 - the range of core_clk periods that the ratio runs cover: the twelve runs pass at
   0.640, 0.650, 0.667, 0.709 and 0.760 ns in four sets of chan_clk and host_clk phases
   at seed 1, and the channel run misses its rate at 0.625 ns and in two phase sets at
-  0.690 ns (tests/ratio/README.rst, Open). The block is signed off at 667 ps alone;
+  0.690 ns; at seed 2 the same holds, with the core reset run at 0.640 ns in one phase
+  set failing on the testbench's own count check (tests/ratio/README.rst, Open). The
+  block is signed off at 667 ps alone;
 - 585 spare cells in 45 groups, none used, every cell within 24.1 um of a group.
 
 Release 2.1, the lane choice

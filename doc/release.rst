@@ -86,7 +86,9 @@ Open items of release 2.2
 
 - The channel run misses 129 chan_clk cycles a codeword at core_clk 0.625 ns (129.4)
   and at 0.690 ns in two of four phase sets (129.6), where the engine's intake of
-  returns, not the window, sets the rate (tests/ratio/README.rst, Open).
+  returns, not the window, sets the rate, and at seed 2 the core reset run at
+  0.640 ns fails on the testbench's dropped-count check as on release 2.1
+  (tests/ratio/README.rst, Open; listed in tests/ratio/misses.txt).
 - The two throughput runs keep the testbench's window of 64, because they hold their
   returns until that many codewords are ready and have 64 in all.
 - Power with the channel run appended to the workload stands over the plan's 88 mW,

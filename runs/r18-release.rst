@@ -155,5 +155,11 @@ Not met or not run
   1.41 GHz grade's 709 ps, pass.
 - Shift-mode insertion is 370.5 ps, over the tree's aim of 350 ps and under the
   specification's 380 ps; func-mode insertion 357.8 ps is over the aim as well.
-- The Murphi models were not run again: they hold 4 and 8 codewords, below either
-  window, so the new figure changes none of their states.
+- ``make ratio RATIO_SEED=2``: 329 of 336 pass. The channel run misses at 0.625 ns
+  in every phase set and at 0.690 ns in phases 0/0 and 833/293, and reset_core at
+  0.640 ns, phases 417/707, fails on the testbench's dropped-count check as on
+  release 2.1. All 13 failing runs of both seeds are listed misses.
+
+``make model`` with the window of 72: 11 of 11 runs as expected, with release 2.1's
+state counts (4,096,870 for the message model, 1,890,722 for the scoreboard cycle
+model), since the models hold 4 and 8 codewords, below either window.

@@ -59,7 +59,7 @@ figures are in doc/release.rst.
 | channel run, 16 channels at 2,048 chan_clk cycles a transfer | at most 129 chan_clk cycles a codeword (241.8 core cycles at 667 ps, 227.4 at 709 ps) | 241 at 667 ps (128.1 chan_clk cycles), 226 at 709 ps (128.0); with the window at 64, 137.3 and 136.5 chan_clk cycles | sign-off's bench at 667 and 709 ps (`make bench`), runs/r18-release.rst |
 | transfer window | sized for 16 channels, derived in the interface manual and the plan | 72: 64 transfers and two pages on their way east | interface manual (Read requests), plan (Ordering and windows) |
 | bench figures at 667 ps | throughput at most 225, sustained rate at most 241.8, fold spacing 256 | 196, 240, 229 (three-iteration codewords) and 256, as release 2.1 | sign-off's bench (at 709 ps 196, 226, 229, 256) |
-| `make ratio`, 336 runs | pass | 330 pass at seed 1; the channel run misses 129 at 0.625 ns (129.4) and at 0.690 ns in two phase sets (129.6), where the engine's intake and not the window binds (open, listed misses) | `make ratio` |
+| `make ratio`, 336 runs | pass | 330 pass at seed 1 and 329 at seed 2; the channel run misses 129 at 0.625 ns (129.4) and at 0.690 ns in two phase sets (129.6), where the engine's intake and not the window binds, and at seed 2 the core reset run at 0.640 ns fails on the testbench's own dropped-count check, as on release 2.1 (open, listed misses) | `make ratio`, `make ratio RATIO_SEED=2` |
 | lane choice | an idle empty lane ahead of the other idle lanes | in rtl/; the dispatcher's unit test passes | `make dispatch-test` |
 | hand-off constraints | the period that sign-off used, read without variables | every SDC among the views gives core_clk 667 ps and its maximum delays; a plain copy fails the check | `make check-views`, `make check-views-selftest` |
 | setup at SS with OCV | met | +38.2 ps func, +6.08 ns shift | sign-off (runs/r18-paths.txt) |
@@ -93,6 +93,9 @@ Closed in release 2.2:
 - The hand-off constraint copies give core_clk at the period sign-off used (667 ps),
   with the core reset's and the crossings' maximum delays, and the views check reads
   every SDC among the views without variables.
+- The Murphi models with the window of 72 (`make model`): 11 of 11 as expected, with
+  the same state counts as before (4,096,870 for the message model), since they hold
+  4 and 8 codewords.
 - The interface and integration manuals: the errored count's edge, parsed packets
   at host_rst_n, the configuration reply's zero bits, the rate's lane count, the
   discards at a core reset, and the released core_clk period.
@@ -105,9 +108,13 @@ Open, each with its reason:
   ratio`. The port always had a return to offer there, and `return_ready` was low
   under it for 347 and 404 of about 32,000 chan_clk cycles, so the engine's intake
   sets the rate; a window of 80 changes nothing. The signed-off periods pass. Not
-  traced further (tests/ratio/README.rst, Open). The six runs are listed misses in
-  tests/ratio/misses.txt, which `make ratio` and CI's `make ratio-ci` (two of them)
-  require to fail with their line while every other run passes.
+  traced further (tests/ratio/README.rst, Open). At seed 2 the same run misses at
+  0.625 ns and at 0.690 ns in phases 0/0 and 833/293, and the core reset run at
+  0.640 ns, phases 417/707, fails on the locked testbench's dropped-count check, which
+  counts a dropped return at its last beat while the dispatcher counts it at its first
+  row (as on release 2.1). These 13 runs are listed misses in tests/ratio/misses.txt,
+  which `make ratio` and CI's `make ratio-ci` (two of them) require to fail with their
+  line while every other run passes.
 - The two throughput runs keep the testbench's default window of 64, since they hold
   their returns until that many codewords are ready and have 64 in all; with 72 they
   time out (tb/README.rst).
@@ -135,8 +142,6 @@ Open, each with its reason:
 - Sign-off's DRC deck runs on 100 of the die's 496 windows in a draw.
 - The equivalence self-test that changes one deep gate ends undecided (exit 2 at
   600 s on r13) and stays listed.
-- The Murphi models were not run again for the window of 72: they hold 4 and 8
-  codewords, below either window.
 
 `make views` builds release 2.2's hand-off views into build/views, each corner's
 timing model in a session of its own:
