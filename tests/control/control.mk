@@ -8,7 +8,7 @@ dispatch-test:
 
 # Release 2.0's lane choice, in a copy of the sources with release 2.1's patch
 # of the lane choice taken back (not in CI)
-LANE_CHOICE_BASE := build/lane_choice_base
+LANE_CHOICE_BASE ?= build/lane_choice_base
 
 $(LANE_CHOICE_BASE)/applied: $(wildcard rtl/*.sv macros/*.sv) eco/rtl.patch
 	rm -rf $(LANE_CHOICE_BASE)

@@ -43,6 +43,7 @@ ratio-misses-selftest:
 # The lane choice of rtl/ must pass at every seed. Release 2.0's (the copy of
 # tests/control/control.mk) must fail at seed 1 on the rate, and the other seeds
 # are reported.
+LANE_CHOICE_BASE ?= build/lane_choice_base
 RATIO_LANE_CHOICE := --periods 0.620 --phases 833/293 --runs workload --seeds 1,2,3,4
 
 ratio-lane-choice:
