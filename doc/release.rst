@@ -78,7 +78,7 @@ Runs on the release build: ``make signoff RUN=r18 SIGNOFF_ARGS=--record`` (SIGNO
 PASS, 28 items, own checks pass) and the release run with sign-off's release bars,
 ``signoff run signoff/fold_engine_1500.toml --release`` (SIGNOFF PASS, 29 items, the
 record compared; the bench's twelve runs took 25.5 s). ``.ci/run`` in a clean clone of
-42fcb70, alone on the machine, passed every step in 1,220 s and rebuilt run r18's
+2d94efd, alone on the machine, passed every step in 1,415 s and rebuilt run r18's
 final DEF byte for byte.
 
 Open items of release 2.2

@@ -321,9 +321,10 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - 0 router, 0 judged deck markers
      - 29,877 (77,045 cells)
    * - ci-r18
-     - 42fcb70, ``.ci/run`` in a clean clone with an empty HOME, alone on the machine
+     - 2d94efd, ``.ci/run`` in a clean clone with an empty HOME, alone on the machine
      - routed with GDS, sign-off's layout, timing and routing checks, early run and
-       equivalence, the bench on rtl/ at 667 and 709 ps; 1,220 s in all
+       equivalence, the bench on rtl/ at 667 and 709 ps; 1,415 s in all (1,220 s on
+       42fcb70)
      - +38.2
      - 0
      - +11.9 (FF, both modes)

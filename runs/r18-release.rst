@@ -131,6 +131,9 @@ the machine:
    * - 42fcb70
      - passed in 1,220 s, with those two runs as listed misses
        (tests/ratio/misses.txt); the final DEF again equals run r18's
+   * - 2d94efd
+     - passed in 1,415 s (the misses of seed 2 listed, the lane choice base's copy
+       fixed); the final DEF again equals run r18's
 
 Power
 -----
