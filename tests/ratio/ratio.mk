@@ -21,17 +21,18 @@ ratio-ci:
 	    --periods 0.640,0.667,0.690 --phases 0/0,417/707,833/293 --seed $(RATIO_SEED)
 
 # The list of misses must not pass a listed run that passes, nor a failure that is
-# not listed: the channel run at 0.690 ns passes in phases 0/0 and fails in 417/707.
+# not listed: the core reset run at 0.640 ns and seed 2 passes in phases 0/0 and
+# fails in 417/707.
 RATIO_MISSES_SELFTEST := --build $(RATIO_BUILD)/ci --source $(RATIO_SOURCE) --jobs $(RATIO_JOBS) \
-    --periods 0.690 --phases 0/0,417/707 --runs workload --seed 1
+    --periods 0.640 --phases 0/0,417/707 --runs reset_core --seed 2
 
 ratio-misses-selftest:
 	@mkdir -p $(RATIO_BUILD)/selftest
-	{ cat tests/ratio/misses.txt; grep '^0.690 417/707 ' tests/ratio/misses.txt | sed 's|^0.690 417/707 |0.690 0/0 |'; } \
+	{ cat tests/ratio/misses.txt; grep '^0.640 417/707 reset_core' tests/ratio/misses.txt | sed 's|^0.640 417/707 |0.640 0/0 |'; } \
 	    > $(RATIO_BUILD)/selftest/passing.txt
 	$(PYTHON) tests/ratio/ratio.py $(RATIO_MISSES_SELFTEST) --misses $(RATIO_BUILD)/selftest/passing.txt \
 	    > $(RATIO_BUILD)/selftest/passing.log; test $$? -eq 1 \
-	    && grep -q '^FAIL: listed miss workload.* at 0.690 ns, phases 0/0, seed 1 did not fail' $(RATIO_BUILD)/selftest/passing.log
+	    && grep -q '^FAIL: listed miss reset_core.* at 0.640 ns, phases 0/0, seed 2 did not fail' $(RATIO_BUILD)/selftest/passing.log
 	$(PYTHON) tests/ratio/ratio.py $(RATIO_MISSES_SELFTEST) --misses '' > $(RATIO_BUILD)/selftest/unlisted.log; \
 	    test $$? -eq 1 && grep -q '^FAIL: 1 of 2 runs, 0 failed runs listed' $(RATIO_BUILD)/selftest/unlisted.log
 	$(PYTHON) tests/ratio/ratio.py $(RATIO_MISSES_SELFTEST)
