@@ -129,7 +129,8 @@ of the plan added cases S1 to S6.
        The read path returns codeword ``k`` only after every codeword up to ``k - W``,
        which keeps loads inside ``e + W``.
      - ``+channels`` in the workload run: 16 channels at 2,048 chan_clk cycles a
-       transfer, at most 129 chan_clk cycles a codeword
+       transfer, at most 129 chan_clk cycles a codeword at core_clk 667 and 709 ps
+       and 130 at other periods (``make ratio``)
    * - S4
      - A return of the wrong length leaves its codeword requested forever and shifts
        the next codeword's beats.

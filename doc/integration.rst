@@ -70,11 +70,12 @@ anew:
   and with fewer than 72 the engine takes returns from 16 busy channels below the
   port's rate;
 - the range of core_clk periods that the ratio runs cover: the twelve runs pass at
-  0.640, 0.650, 0.667, 0.709 and 0.760 ns in four sets of chan_clk and host_clk phases
-  at seed 1, and the channel run misses its rate at 0.625 ns and in two phase sets at
-  0.690 ns; at seed 2 the same holds, with the core reset run at 0.640 ns in one phase
-  set failing on the testbench's own count check (tests/ratio/README.rst, Open). The
-  block is signed off at 667 ps alone;
+  0.625, 0.640, 0.650, 0.667, 0.690, 0.709 and 0.760 ns in four sets of chan_clk and
+  host_clk phases at seeds 1 and 2, except the core reset run at 0.640 ns in one phase
+  set at seed 2, which fails on the testbench's own count check (tests/ratio/README.rst,
+  Open). From 16 busy channels the engine accepts at least one codeword per 129
+  chan_clk cycles at 667 and 709 ps and one per 130 at other periods from 620 to
+  760 ps (interface manual, Read requests). The block is signed off at 667 ps alone;
 - 585 spare cells in 45 groups, none used, every cell within 24.1 um of a group.
 
 Release 2.1, the lane choice

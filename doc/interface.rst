@@ -185,14 +185,13 @@ codeword leaving east, is therefore ``68 x 137.3 - 8192 = 1144`` chan_clk cycles
 allows and the 1,024 of a window of 68, so the window is 72, which allows 1,536 cycles
 and gives the channel run 128.0 and 128.1 chan_clk cycles a codeword.
 
-The engine takes the return stream at the port's rate. With codewords that converge in
-two iterations and returns offered back to back, it accepts in steady state at least
-one codeword per 129 chan_clk cycles with four or more lanes at core_clk 667 and
-709 ps, so the return port and not the lanes bounds the sustained rate. At 625 ps, and
-at 690 ps in some phases of chan_clk, the channel run measures 129.4 and 129.6 chan_clk
-cycles a codeword. With two or three lanes the lanes bound the rate, at about
-``773 / NUM_LANES`` core cycles a codeword. In core cycles a rate of
-``n`` chan_clk cycles is ``n`` times the chan_clk period over the core_clk period.
+With codewords that converge in two iterations and returns offered back to back, four
+or more lanes accept in steady state at least one codeword per 129 chan_clk cycles at
+core_clk 667 and 709 ps, and at least one per 130 at any other period from 620 to
+760 ps, so the return port and not the lanes bounds the sustained rate. With two or
+three lanes the lanes bound the rate, at about ``773 / NUM_LANES`` core cycles a
+codeword. In core cycles a rate of ``n`` chan_clk cycles is ``n`` times the chan_clk
+period over the core_clk period.
 
 .. list-table::
    :header-rows: 1

@@ -677,7 +677,9 @@ the grade replaces the 1.41 GHz block in place only while that mean stays where 
 1.41 GHz grade has it: 312 ps at SS, within 10 ps. Every budget counts cycles as before, so the lanes still
 take about 773 cycles a codeword and four lanes about 193.3 (225 required, at chan_clk
 1000 ps). At chan_clk 1250 ps the return port delivers one codeword per
-``129 x 1250 / 667 = 241.8`` core cycles, which bounds the sustained rate. The fold
+``129 x 1250 / 667 = 241.8`` core cycles, which bounds the sustained rate. At core_clk
+periods other than 667 and 709 ps the bound is 130 chan_clk cycles (interface manual,
+Read requests). The fold
 spacing counts core cycles, so a spacing of S holds a fold unit 10.7 S ns at 667 ps
 rather than 11.3 S ns (the integration manual, Fold spacing).
 

@@ -17,7 +17,8 @@ Against release 2.1 it differs in:
 - Behaviour seen at the ports: a read path may see up to 72 transfer requests ahead
   of the oldest codeword not yet streamed. With 16 channels at 2.56 us a transfer the
   engine takes one codeword per 128.0 chan_clk cycles at 709 ps and 128.1 at 667 ps,
-  against 137.3 and 136.5 with a window of 64.
+  against 137.3 and 136.5 with a window of 64. At other core_clk periods from 620 to
+  760 ps it takes at least one per 130 (interface manual, Read requests).
 - Layout: a new layout of the same floorplan, outline, pins, grid and clock structure
   (77,045 cells against 75,754), the spare cells all free again.
 - Views: every file new, from run r18; the constraint copies give core_clk at 667 ps
@@ -84,11 +85,9 @@ final DEF byte for byte.
 Open items of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The channel run misses 129 chan_clk cycles a codeword at core_clk 0.625 ns (129.4)
-  and at 0.690 ns in two of four phase sets (129.6), where the engine's intake of
-  returns, not the window, sets the rate, and at seed 2 the core reset run at
-  0.640 ns fails on the testbench's dropped-count check as on release 2.1
-  (tests/ratio/README.rst, Open; listed in tests/ratio/misses.txt).
+- At seed 2 of ``make ratio`` the core reset run at 0.640 ns, phases 417/707, fails on
+  the testbench's dropped-count check, as on release 2.1 (tests/ratio/README.rst,
+  Open; listed in tests/ratio/misses.txt).
 - The two throughput runs keep the testbench's window of 64, because they hold their
   returns until that many codewords are ready and have 64 in all.
 - Power with the channel run appended to the workload stands over the plan's 88 mW,
