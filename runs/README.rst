@@ -331,6 +331,16 @@ ideal clocks. Area is standard cells and macros, taps excluded.
      - 0
      - 0 router, deck not run
      - final DEF equal to r18's byte for byte
+   * - ci-r18b
+     - 33d0f55, ``.ci/run`` in a clean clone with an empty HOME, alone on the machine,
+       with the channel run's bound of 130 away from 667 and 709 ps
+     - the same steps; ratio-ci 108 runs, none failing; 1,417 s in all
+     - +38.2
+     - 0
+     - +11.9 (FF, both modes)
+     - 0
+     - 0 router, deck not run
+     - final DEF equal to r18's byte for byte
 Records:
 
 - r1-first-placement.rst: the first placement of the whole design, which fixed
@@ -370,6 +380,6 @@ Records:
   and the sign-off of r17; runs/r17-paths.txt holds its worst setup and hold path of
   each mode and corner, and runs/layout-r17.png marks the spare cells used.
 - r18-release.rst (r18): release 2.2, the transfer window of 72 with the channel run
-  before and after, the rate at 625 and 690 ps, the power on both workloads and the
+  before and after, the rate at 625 and 690 ps and its bound there, the power on both workloads and the
   sign-off of r18; runs/r18-paths.txt holds its worst setup and hold path of each mode
   and corner, and runs/layout-r18.png is its layout.

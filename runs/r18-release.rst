@@ -194,4 +194,8 @@ bench:
    * - ``make ratio-misses-selftest``
      - on the channel run at 0.690 ns
      - on reset_core at 0.640 ns and seed 2, pass
+   * - ``.ci/run`` in a clean clone, alone on the machine
+     - 2d94efd: passed in 1,415 s, 2 listed misses in ratio-ci
+     - 33d0f55: passed in 1,417 s, ratio-ci without misses, the final DEF equal to
+       run r18's
 

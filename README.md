@@ -76,7 +76,7 @@ figures are in doc/release.rst.
 | router violations, judged deck markers | 0 | 0, 0 (84,323 stock markers in 100 of 496 windows, not judged) | sign-off |
 | equivalence | the netlist against the RTL | proved (sign-off's equiv and rtl) | sign-off |
 | coverage, mutants | sign-off's bars; a survivor gets a better test | 98.8% of lines, 96.8% of branches; 26 of 30 and 16 of 20, the survivors of release 2.0 | sign-off; at 709 ps 98.5%, 96.3%, 26 of 30 and 16 of 20 (CI on 42fcb70) |
-| CI | near 30 minutes alone, judging the release that ships | 1,415 s for `.ci/run` with an empty HOME in a clean clone of 2d94efd, nothing else on the machine (the packages already installed; 1,220 s on 42fcb70): every step passed, sign-off's bench on rtl/ at 667 ps and its layout, timing and routing checks on its own layout, whose final DEF equals run r18's byte for byte; ratio-ci 108 runs with its 2 listed misses | `make ci` |
+| CI | near 30 minutes alone, judging the release that ships | 1,417 s for `.ci/run` with an empty HOME in a clean clone of 33d0f55, nothing else on the machine (the packages already installed): every step passed, sign-off's lock, design and bench on rtl/ at 667 ps and its layout, timing and routing checks on its own layout, whose final DEF equals run r18's byte for byte; ratio-ci 108 runs, none failing | `make ci` |
 | sign-off | SIGNOFF PASS in both modes at SS, TT and FF, pending empty, and the release run | SIGNOFF PASS (28 checks, 6 not applicable); release run SIGNOFF PASS (29 checks, the record compared) | sign-off |
 
 ## Status
